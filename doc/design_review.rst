@@ -1,0 +1,143 @@
+=============
+Design review
+=============
+
+The plan of the channel-estimation array was reviewed by working concrete cases through it, and each fault was fixed
+before design work. R1 to R13 are the findings against the architecture plan, S1 to S5 those of a second review of the
+specification and constraints. The tests are the testbench's runs, named by their plusarg, and the project's own
+checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 17 25 7 28 18
+
+   * - ID
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Last subband waits for the next frame
+     - Subband 31 is updated only when the next frame is complete, or never when pilots stop. A source at the array's
+       own rate falls about 200 cycles behind each frame, because a buffer was freed only as a whole.
+     - high
+     - Pilot buffers are tracked per subband, and a closing slot updates the last projected subband when the next one
+       is not held. Disable and init act after it.
+     - framing (gaps, one frame then stop), workload (array's own rate)
+   * - R2
+     - First bus access after the bus reset is lost
+     - A write in the first cycle after ``hresetn`` meets a slave still held by a reset synchronizer and is dropped
+       with OKAY.
+     - high
+     - ``hresetn`` is used directly as the register file's synchronous reset.
+     - ahb, resets
+   * - R3
+     - A reset of one domain breaks the crossings
+     - Toggle commands give a phantom init, a bus reset changes beta in use, and a command written during a core
+       reset is answered OKAY and lost.
+     - high
+     - Configuration is writable only while disabled and is copied into ``clk`` registers at the enable rise.
+       Commands use request and acknowledge, each side idles while the other is in reset, and a command during a
+       core reset gets ERROR.
+     - resets, reset_cdc
+   * - R4
+     - Gated flops miss the synchronous reset
+     - Enable flops reset to 0 close their gates, so the flops behind them see no edge during ``rst_n``.
+     - high
+     - Every clock gate is held open while its local reset is asserted.
+     - reset_cdc (random start state), four-state simulation after reset
+   * - R5
+     - P in 16 bits overflows and grows
+     - With an eigenvalue spread of 1000, strong entries keep 5 bits, and a silent subband at beta = 0.95 wraps after
+       about 95 frames.
+     - high
+     - P keeps its upper triangle in 32 bits and saturates. The division by beta is skipped below the energy
+       threshold, and the reciprocal is defined down to its minimum input.
+     - silent
+   * - R6
+     - A node cannot stall on row backpressure
+     - A stalled node adds a stale partial to the chain, which corrupts P for good.
+     - high
+     - The spine counts rows that have left and withholds ``slot_start`` from all four nodes together.
+     - backpressure
+   * - R7
+     - Insertion budget leaves out derate and driver
+     - 300 + 260 ps with the 5% derate is 588 ps, and the port driver takes it over 595 ps.
+     - high
+     - Top 230 ps and node 290 ps give 571 ps with derate and driver. The clock tree is LVT.
+     - insertion and skew script on every routed layout, SLVT count
+   * - R8
+     - Residual and update overrun the slot
+     - The update of an antenna waits for its residual to leave the pipeline, so the plain order takes 210 to 218
+       cycles.
+     - medium
+     - Each lane interleaves two antennas, shown cycle by cycle in *Slot schedule*.
+     - workload (``subband_cycles`` at most 208)
+   * - R9
+     - Sizing rule can pick one lane
+     - One lane takes about 400 cycles a subband.
+     - medium
+     - LANES is 2 or 3, whichever is nearer 25,000 cells, and the slot follows it.
+     - first synthesis at both values, workload
+   * - R10
+     - Spine centre band is congested
+     - With the 256x256 at the centre, the buses need 73 to 84% of the vertical tracks before the macro's pins.
+     - medium
+     - The macro and gain engine move to the south third, the pilot bus is shared and the south basis streams merge.
+     - global-route overflow and congestion of the first top placement
+   * - R11
+     - Mirrored pins miss the tracks
+     - In an MX copy M4 and M6 pins cannot both land on tracks.
+     - medium
+     - Every node signal pin is on M4, and height, channel and origins put every pin of all four copies on a track.
+     - floorplan check (pin layers and tracks)
+   * - R12
+     - Utilization is set before the scan swap
+     - Muxed flops add 11 to 13% of cell area, so a core sized to 53% reads about 55.5% once placed.
+     - medium
+     - 53% is measured on the placed netlist with scan flops, taps and macros.
+     - floorplan check in CI
+   * - R13
+     - Shift hold behind clock gates is not timed
+     - With the test enable held at 1 by case analysis, a gate passes no edge in the timer, so shift hold behind it
+       is never repaired.
+     - medium
+     - The flow reads constraints with ``scan_en`` and ``test_mode`` free, and the case analysis stands only in the
+       sign-off constraints.
+     - shift-mode hold at the fast corner in sign-off
+   * - S1
+     - Re-enable during the closing slot changes beta
+     - Enable low for about four ``clk`` cycles while the old run finishes lets the copy of beta change in the middle
+       of a P update.
+     - high
+     - ``STATUS.running`` acknowledges enable, and writes to ``CTRL`` and the configuration get ERROR while it
+       differs. Fixed in the specification.
+     - ahb, reset_cdc
+   * - S2
+     - Port delays ignore the neighbours' clock insertion
+     - A 700 ps pilot path signs off clean.
+     - high
+     - Port delays are referred to the mean clock arrival at the port registers at each corner. Fixed in the
+       constraints.
+     - sign-off port budgets and port-register skew
+   * - S3
+     - A core reset in mid-frame misaligns pilots
+     - After ``rst_n`` alone in mid-frame, pilots stay misaligned or the array hangs.
+     - high
+     - Pilots are discarded until ``pilot_sof`` after any core reset, and an early ``pilot_sof`` ends the frame.
+       Fixed.
+     - framing, resets
+   * - S4
+     - P saturates on a line-of-sight channel
+     - On a low-rank channel the unexcited directions of P grow until they saturate, and s turns negative.
+     - high
+     - Case A restores P when q is negative, and the no_div rule skips the division for the whole matrix before an
+       entry leaves half range. Fixed.
+     - los_channel
+   * - S5
+     - A core reset resumes on a half-written P
+     - After ``rst_n`` alone, tracking continues from a P matrix that the reset cut off mid-update.
+     - high
+     - An init follows every ``rst_n`` before the first slot, and ``STATUS.init_pending`` shows it. Fixed.
+     - resets

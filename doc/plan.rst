@@ -1,0 +1,768 @@
+=======================================
+Channel-estimation array: specification
+=======================================
+
+The design
+==========
+
+The channel-estimation array tracks, for each of 32 subbands, a rank-8 eigenbasis of the channel seen by the 64
+antennas of a massive-MIMO radio unit. It takes pilot estimates from the FFT block, one frame of 256 beats for all
+subbands, and sends the updated basis rows to the beamforming-weight block. It runs at 1.0625 GHz (941 ps) in ASAP7,
+and software configures it over AHB-Lite.
+
+Each subband is tracked by projection approximation subspace tracking (PAST). For a pilot vector x of 64 complex
+values, a basis W of 64 x 8 complex values and the 8 x 8 Hermitian inverse-correlation matrix P of the projection, one
+frame updates a subband as follows, with the forgetting factor beta (0.95 by default)::
+
+   y = W^H x
+   h = P y,   s = beta + y^H h,   g = h / s
+   P <- (P - g h^H) / beta
+   e = x - W y
+   W <- W + e g^H
+
+The section "Arithmetic" gives the exact integer form that the RTL, the reference model and the testbench follow.
+
+Partition
+---------
+
+The array is one hardened node, placed four times, around a spine that is the top level's own logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Level
+     - Instances
+     - Contents
+   * - ``ce_node``
+     - ``u_node_nw``, ``u_node_ne``, ``u_node_se``, ``u_node_sw``
+     - pilot writer, ``LANES`` complex multiply-accumulate lanes, chain adder, basis readout, four 256x128 macros
+       (two basis banks), two 256x64 macros (pilot buffers)
+   * - ``ce_array``
+     - top
+     - ``ce_spine`` (pilot distribution, chain input, gain engine, broadcast, slot scheduler, basis merge, AHB-Lite
+       register file), one 256x256 macro for P, the four nodes
+
+Node n owns antennas 16n to 16n + 15. The node number is also the chain order, with NW 0, NE 1, SE 2 and SW 3. The
+strap input ``node_index`` tells a node its number, which it uses only to set the initial basis.
+
+Number formats
+==============
+
+Every value is a two's-complement integer with a fixed LSB weight. Complex values have two components of the width
+given, I (real) and Q (imaginary).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 10 14 36
+
+   * - Value
+     - Bits
+     - LSB
+     - Range
+     - At overflow
+   * - pilot x
+     - 16
+     - 2^-15
+     - [-1, 1)
+     - from the FFT block
+   * - basis W
+     - 16
+     - 2^-15
+     - [-1, 1)
+     - row update saturates
+   * - node partial, chain data, y20
+     - 20
+     - 2^-15
+     - [-16, 16)
+     - wraps
+   * - y16 (broadcast projection)
+     - 16
+     - 2^-13
+     - [-4, 4)
+     - saturates
+   * - g16 (broadcast gain)
+     - 16
+     - 2^-13
+     - [-4, 4)
+     - saturates
+   * - e16 (residual)
+     - 16
+     - 2^-15
+     - [-1, 1)
+     - saturates, truncated
+   * - P entries
+     - 32
+     - 2^-24
+     - [-128, 128)
+     - saturates
+   * - h
+     - 32
+     - 2^-24
+     - [-128, 128)
+     - saturates
+   * - q = Re(y^H h)
+     - 32
+     - 2^-24
+     - [-128, 128)
+     - saturates
+   * - s
+     - 33
+     - 2^-24
+     - [-256, 256)
+     - cannot overflow
+   * - r = 1/s
+     - 27 unsigned
+     - 2^-24
+     - [0, 8)
+     - at most 4 by the clamp
+   * - BETA
+     - 16 unsigned
+     - 2^-15
+     - [0, 2)
+     - register
+   * - INV_BETA
+     - 16 unsigned
+     - 2^-14
+     - [0, 4)
+     - register
+   * - P_INIT, THRESHOLD
+     - 32
+     - 2^-24
+     - [-128, 128)
+     - registers
+
+The ranges follow from the algorithm. Each column of W has unit norm, so no basis entry exceeds 1 in magnitude, and
+the largest positive word (1 - 2^-15) stands for 1.
+
+A projection is bounded by ``|y_k| <= ||w_k|| ||x||``. With every pilot component within full scale, ``||x||`` is at
+most sqrt(64 x 2) = 11.3, which stays below the 16 that 20 bits reach at LSB 2^-15. A node's partial sum is smaller still
+(sqrt(16 x 2) = 5.7). The chain sum can therefore wrap only after a column of W has grown past 16 / 11.3 = 1.41 times
+unit norm, which is why the late change makes it saturate.
+
+The broadcast keeps y at LSB 2^-13, so y16 covers +-4. That holds every pilot vector with ``||x|| <= 4``, which is a
+backoff to an rms of 4 / sqrt(128) = 0.35 of full scale per component. Stronger pilots saturate y16 in the directions
+where they line up with the basis.
+
+For a positive P with largest eigenvalue p_max, ``||P y||^2 <= p_max y^H P y``. Writing ``u^2 = y^H P y`` gives
+``|g| <= sqrt(p_max) u / (beta + u^2)``, whose largest value over u is 0.5 sqrt(p_max / beta). The 16-bit gain at +-4
+therefore does not saturate while p_max stays below 64 beta (60.8 at the default beta).
+
+The residual is the part of x outside the tracked subspace, so ``||e|| <= ||x||`` for an orthonormal basis, and a single
+entry above full scale saturates.
+
+In steady state P approaches (1 - beta) times the inverse correlation of y, so a direction that carries energy E holds
+about (1 - beta) / E. At the strongest backed-off pilots (E = 16) this is 0.0031, or 2^15.7 LSBs, which keeps about 16
+significant bits. The no_div rule below stops any entry at half range (64), which a direction reaches at
+E = 0.05 / 64 = 7.8e-4. Thirty-two bits at 2^-24 hold +-128, so the division by beta after the check cannot saturate
+while beta is above 0.5. Below that, INV_BETA is 2 or more and an entry can still saturate after the division.
+
+h and q saturate at +-128, and q cannot be negative in exact arithmetic. s = beta + q needs 33 bits. The reciprocal's
+input is clamped to at least S_MIN = 0.25, so r is at most 4, which is 2^26 LSBs in 27 unsigned bits. INV_BETA reaches
+just under 4, so beta must be at least 0.25. Software writes INV_BETA as 1 / BETA, and the array does not check it.
+
+Arithmetic
+==========
+
+All values are integers in units of their LSB. ``>>>`` is an arithmetic shift right (floor), ``sat_N(v)`` clamps v to
+[-2^(N-1), 2^(N-1) - 1] and ``wrap_N(v)`` keeps the low N bits of v as a signed value. For a complex value v, vr is its
+I component and vi its Q component. Products and sums are exact before the shift.
+
+Node
+----
+
+Node n works on its local antennas i = 0 to 15 (global antenna a = 16n + i) and basis columns k = 0 to 7 of one
+subband. The projection accumulates conj(W) x::
+
+   Ar_k = sum_i (wr_ik * xr_i + wi_ik * xi_i)
+   Ai_k = sum_i (wr_ik * xi_i - wi_ik * xr_i)
+   partial_k = (wrap20(Ar_k >>> 15), wrap20(Ai_k >>> 15))
+
+Accumulators of 35 bits are exact, because wrap20 of the shifted sum depends only on the sum modulo 2^35.
+
+The chain starts from zero at NW and passes NW, NE, SE and SW in that order. Each node adds per component::
+
+   chain_out_k = wrap20(chain_in_k + partial_k)
+
+The value that SW sends is y20, which the spine turns into the broadcast projection::
+
+   y16_k = sat16(y20_k >>> 2)
+
+With the broadcast y16 and g16 of the same subband (written y and g below), the node forms the residual and updates
+each row::
+
+   Er_i = (xr_i << 13) - sum_k (wr_ik * yr_k - wi_ik * yi_k)
+   Ei_i = (xi_i << 13) - sum_k (wr_ik * yi_k + wi_ik * yr_k)
+   e_i  = (sat16(Er_i >>> 13), sat16(Ei_i >>> 13))
+
+   Ur_ik = er_i * gr_k + ei_i * gi_k
+   Ui_ik = ei_i * gr_k - er_i * gi_k
+   W'_ik = (sat16(wr_ik + (Ur_ik >>> 13)), sat16(wi_ik + (Ui_ik >>> 13)))
+
+The residual uses W before the update, which is the W that the projection used, and the pilots of the same subband
+and frame.
+
+Spine
+-----
+
+The spine keeps the diagonal P_jj (real) and the upper entries P_jk, j < k, of each subband. A lower entry is
+P_kj = conj(P_jk). From y16 of subband s and P of s it forms::
+
+   h_j = sat32((sum_k P_jk * y16_k) >>> 13)
+   q   = sat32((sum_j (yr_j * hr_j + yi_j * hi_j)) >>> 13)
+   s   = (BETA << 9) + q
+
+The complex product in h_j is (pr * yr - pi * yi) + j (pr * yi + pi * yr).
+
+Case A, q < 0, means that P has lost positivity, for example after saturation. The gain g16 is then 0 for every k,
+so the basis does not move, and P of the subband is set to its initial value.
+
+Case B, q >= 0::
+
+   s_c    = max(s, 2^22)
+   r      = floor(2^48 / s_c)
+   g_j    = sat16((r * h_j) >>> 35)
+   d_jk   = P_jk - ((g_j * conj(h_k)) >>> 13)        for j <= k
+   no_div = (q < THRESHOLD) or (a component of some d_jk lies outside [-2^30, 2^30))
+   P'_jk  = sat32(d_jk)                              if no_div
+   P'_jk  = sat32((d_jk * INV_BETA) >>> 14)          otherwise
+
+The shift and the saturation in g_j apply per component, and g_j conj(h_k) is
+(gr * hr + gi * hi) + j (gi * hr - gr * hi). On the diagonal only the real part is used, and d_jj has an imaginary
+part of 0, so P stays Hermitian.
+
+The P update takes two passes. The first computes every d_jk and decides no_div for the whole matrix, and the second
+writes P'. A subband whose energy q is below THRESHOLD is silent, and dividing by beta would let P grow by 1 / beta
+every frame. When any entry would leave half range, skipping the division for the whole matrix keeps every entry
+unsaturated and P Hermitian and positive. This also stops the growth of unexcited directions on a low-rank channel.
+
+The spine broadcasts y16 and g16 of s to all four nodes.
+
+Initial state
+-------------
+
+An init sets, for every subband, W_ak = (0x7FFF, 0) where global antenna a equals k (a < 8) and 0 elsewhere, so only
+node 0 holds non-zero rows. P gets P_INIT on the diagonal and 0 in every other entry.
+
+Late change
+-----------
+
+After closure the chain add saturates and the residual rounds to nearest, as an ECO on the closed node. The two
+formulas then read::
+
+   chain_out_k = sat20(chain_in_k + partial_k)
+   e_i = (sat16((Er_i + 2^12) >>> 13), sat16((Ei_i + 2^12) >>> 13))
+
+The node leaves at least 80 ps of setup slack on the chain path and carries spare cells (about 2% of its cells) near
+the chain adder and the residual logic for it.
+
+Packing
+=======
+
+A complex 16-bit word is 32 bits with I in the low half and Q in the high half.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Layout
+   * - basis row, 256 bits
+     - word k (0 to 7) at [32k+31:32k]. Words 0 to 3 are held in the bank's first 256x128 macro, words 4 to 7 in the
+       second.
+   * - pilot beat, 256 bits
+     - antenna j of the beat (0 to 7) at [32j+31:32j]
+   * - pilot buffer word, 64 bits
+     - bits [64m+63:64m] of a beat, which hold antennas 2m and 2m+1 of the beat. The address is
+       8 x subband + pair, with pair = local antenna / 2. Beat 2n of a subband gives node n its local antennas 0 to
+       7 (pairs 0 to 3), beat 2n+1 its antennas 8 to 15 (pairs 4 to 7).
+   * - basis bank
+     - bank b (0, 1) holds local antennas 8b to 8b+7, at address 8 x subband + (local antenna mod 8)
+   * - broadcast, 512 bits
+     - y16 word k at [32k+31:32k], g16 word k at [256+32k+31:256+32k]
+   * - chain data, 320 bits
+     - component k: real part at [40k+19:40k], imaginary part at [40k+39:40k+20]
+   * - node basis index, 9 bits
+     - {subband[4:0], local antenna[3:0]}. At the top, ``basis_antenna`` = 16n + local antenna.
+   * - P in the 256x256
+     - subband s in rows 8s to 8s+7. Value v (0 to 63) at row 8s + floor(v / 8), bits [32(v mod 8)+31:32(v mod 8)].
+       v = j holds P_jj. The upper entry (j, k) with j < k is number m = j(15 - j)/2 + k - j - 1 in row-major order
+       (0 to 27), with its real part at v = 8 + 2m and its imaginary part at v = 9 + 2m.
+
+Slots and scheduling
+====================
+
+The slot is the time that one node spends on one subband. The spine starts a slot in all four nodes at once with a
+one-cycle ``slot_start``, so the nodes run in lockstep. A slot projects one subband, updates the subband projected in
+the previous projecting slot, or both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 10 10 46
+
+   * - Slot kind
+     - project
+     - update
+     - init
+     - Runs
+   * - projection and update
+     - 1
+     - 1
+     - 0
+     - in steady state, projection of s, then residual and update of s - 1
+   * - projection only
+     - 1
+     - 0
+     - 0
+     - first slot after the array was idle, when no projected subband waits
+   * - closing
+     - 0
+     - 1
+     - 0
+     - when the next subband is not held, or a stop is requested, so that the last projected subband never waits for
+       later pilots
+   * - init
+     - 0
+     - 0
+     - 1
+     - 256 cycles of bank writes in each node, while the spine writes the initial P into all 256 rows
+
+With the slot the spine sends ``slot_subband`` and ``slot_parity``, which name the subband to project and its pilot
+buffer. For the update the node uses the subband and parity that it latched at that subband's projection.
+
+Slot length
+-----------
+
+Each lane takes 8 cycles an antenna for the projection and 16 for the residual and update, and a slot needs 16
+cycles of pipeline fill and drain. The slot length L is therefore::
+
+   L = max(24 * ceil(16 / LANES) + 16,  t_gain + t_chain - t_residual + margin)
+
+where t_chain is the slot cycle at which the chain sum reaches the spine, t_gain the gain engine's latency up to the
+broadcast, t_residual the slot cycle at which the residual starts, and margin the cycles that the broadcast takes to
+reach the node's broadcast register. The node part is 400 cycles at LANES = 1, 208
+at 2 and 160 at 3. The residual phase starts at the same slot cycle in every slot kind, so the gain engine has the
+same budget after a closing slot. An init slot is longer than L, and the spine starts no slot until it has ended.
+
+At LANES = 2 the projection reads one row per lane every 8 cycles and takes 64 cycles plus the fill. The chain starts
+at a fixed slot cycle once the partials are ready. From NW's output register to the spine's sum register it takes 5
+cycles (the output registers of NE, SE and SW, the spine's input register and its sum register). The spine may add
+hop registers up to 10 cycles in all. The sum of s reaches the spine at about cycle 70, and the gain of s has until
+the residual of s starts in the next slot, about 190 cycles later. Each node keeps two y and g sets, so the broadcast
+of s can arrive while s - 1 is in use.
+
+The residual and update of a lane interleave two antennas, because the update of antenna i needs e_i, which leaves the
+pipeline after its last product. The order is R0 R1 U0 R2 U1 ... R7 U6 U7, 8 cycles each, 128 cycles in all. The
+residual reads a row once and keeps it for the update, which writes it back.
+
+Scheduler
+---------
+
+The spine runs slots in (frame, subband) order while the array is running. It starts a slot when L cycles have
+passed since the previous slot start and the backpressure hold allows it:
+
+- a projection slot for subband s when s's pilot region is held,
+- a closing slot for the last projected subband when the next subband's region is not held or a stop is requested.
+
+The backpressure hold keeps a slot whose update phase updates subband u from starting while a row of u's previous
+update has not yet left the top port. The spine keeps a 7-bit count of rows still to leave for each subband, set to
+64 when u is updated. It withholds ``slot_start`` from all four nodes together, so no row is dropped and the nodes stay
+in lockstep.
+
+While the array runs, a stop begins when the synchronized enable falls or an init is taken. No projection slot starts after it, the
+closing slot runs for the last projected subband, and the held regions are then dropped. After a disable the array is
+idle and ``running`` falls. For an init the array waits until no row is still to leave, runs the init slot, clears
+``framing_error`` and resumes. If enable has fallen by the end of the closing slot, the array goes idle instead and
+the init stays pending for the next enable rise. Once the array waits for rows or runs the init slot, the init
+completes whatever enable does.
+
+Throughput and lanes
+--------------------
+
+Each node completes one subband update per slot, and the four nodes work in parallel, so in steady state the array
+updates one subband every L cycles. At LANES = 2 this is 208 cycles, and a frame of 32 subbands takes 6656 cycles
+(6.26 us). The testbench's workload run reports ``subband_cycles``, the mean number of cycles between two completed
+subband updates of one node over a full frame in steady state. The goal is ``subband_cycles`` at most 208.
+
+``LANES`` is 2 by default, and the RTL supports 1 to 3. One lane misses the throughput goal by far. After the first
+synthesis at LANES = 2 and at LANES = 3, LANES is set to whichever of the two brings the node nearer 25,000 cells.
+With one or three lanes, the lanes share the two banks by a fixed schedule in which no bank or pilot buffer gets two
+accesses in one cycle.
+
+Slot schedule
+=============
+
+The document *Slot schedule* shows the slot cycle by cycle for each value of LANES, with every latency and every bank
+and pilot buffer access counted, the slot cycles of the chain, broadcast and residual, and the order in which a node
+reads out its rows. The budgets of the node's ports are derived in the document *Node port budgets*.
+
+Pilots, regions and framing
+===========================
+
+A frame is 256 beats, subband-major, 8 beats per subband, and the spine sends beats 2n and 2n+1 of each subband to
+node n over one shared bus. Each node writes a beat as four 64-bit words into the pilot buffer of the frame's parity.
+The first frame after ``rst_n`` goes into buffer 0, and every frame start, early ones included, switches buffers. The
+spine signals a frame start to all four nodes on ``pilot_sof`` in the cycle that it sends beat 0, so every node
+switches buffers with it.
+
+The spine tracks each (parity, subband) region through three states:
+
+- free, where it accepts beats,
+- filling, once it holds some beats,
+- held, once all 8 beats are written into the nodes' buffers.
+
+A held region is freed at the end of the slot that ran the residual of its subband. A beat is taken only into a free
+or filling region, and a projection reads only a held one. Because of this, the pilot writer and the datapath do not
+work on one region at the same time. On a buffer macro the datapath has priority and the writer waits.
+
+The rules by which beats at the top port are taken, held back or discarded, and the framing errors, are given in the
+section "Pilot input" of *Interface*.
+
+Basis readout and merge
+=======================
+
+After the update of a subband, each node reads its 16 updated rows in cycles when the banks are idle and offers them
+to the spine. The datapath has priority on a bank. A node keeps a queue of up to 32 subbands awaiting readout and a
+small output buffer. The spine merges the four nodes round-robin onto the top port and counts the rows that leave for
+the backpressure hold. A row is next overwritten one frame later, so backpressure shorter than a frame stalls nothing.
+The port protocol is given in the section "Basis output" of *Interface*.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 14 26
+
+   * - Clock
+     - Functional period
+     - Shift period
+     - Uncertainty, setup / hold
+   * - ``clk``
+     - 0.941 ns
+     - 10 ns
+     - 28 / 8 ps
+   * - ``hclk``
+     - 2.0 ns, asynchronous to ``clk``
+     - 10 ns
+     - 60 / 8 ps (functional), 28 / 8 ps (shift)
+
+The modes are ``func`` and ``shift``, each with its own constraints, and the SDC clock names are the port names. In
+``shift`` the sign-off constraints set ``scan_en`` and ``test_mode`` to 1, and in ``func`` to 0. The flow reads one set
+of constraints that leaves both free, so that shift paths behind clock gates get hold repair. Nodes have only
+``clk``. Setup is timed at SS, 0.63 V, 100 C and hold also at FF.
+
+Port delays count from the mean clock arrival at the port registers, taken at each corner once the clock tree is
+built.
+
+Resets
+======
+
+``rst_n`` resets the ``clk`` domain and ``hresetn`` the ``hclk`` domain. In normal use both are asserted at power-up.
+You then write the configuration registers and set ``CTRL.enable``. The ``clk`` domain copies the configuration, runs
+the init that follows every ``rst_n``, and starts taking pilots at the next ``pilot_sof``.
+
+``rst_n`` is asserted asynchronously and released through a two-stage synchronizer in the spine. Its flops are the
+only ones with an asynchronous reset, they stay off the scan chains, and ``test_mode`` = 1 forces their output
+inactive. The spine registers the synchronized reset and sends it to each node, which registers it at its port before
+fan-out. ``hresetn`` is synchronous to ``hclk`` by the AHB-Lite protocol, so the register file uses it directly as a
+synchronous reset and takes a transfer in the first cycle after it. Every other flop has a synchronous reset or none,
+and every clock gate is held open while its local reset is asserted.
+
+The flops of the synchronizers that carry one domain's state into the other have no reset. They follow their source
+within two cycles of their own clock, which each minimum length below covers, so the first cycle after either reset
+sees the other domain's true state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - Resets
+     - Outcome
+   * - ``rst_n`` alone
+     - datapath, scheduler, pilot regions, nodes, rows in flight, the ``clk`` copies of the configuration (to the
+       register defaults), ``framing_error``. Sets init pending.
+     - ``CTRL.enable`` stays 1, so the ``clk`` domain sees enable rise after the reset, copies the unchanged
+       configuration, runs the init and resumes at the next ``pilot_sof``. ``STATUS.core_reset`` and
+       ``core_reset_seen`` show the reset.
+   * - ``hresetn`` alone
+     - every register of the register file, to its reset value (``CTRL.enable`` = 0), and the command request
+     - The ``clk`` domain sees enable fall, finishes its closing slot and stops. The values in use, which are its
+       own copies, do not change.
+   * - both
+     - both domains
+     - idle, with an init pending and the registers at their reset values
+
+While the logic behind a port is in reset, the port takes nothing. ``pilot_ready`` and ``basis_valid`` are 0 during a
+core reset, and during ``hresetn`` the slave answers with ``ahb_readyout`` = 1 and OKAY.
+
+Minimum lengths
+---------------
+
+Both lengths assume that both clocks run during the reset.
+
+``rst_n`` must be low for at least 16 ``clk`` cycles. Inside the ``clk`` domain the reset passes the synchronizer's
+two stages, the spine's reset register and the node's port register, then the clock gate's enable, after which the
+gated flops need one cycle to act. That is 6 cycles. The ``hclk`` domain must then see the core reset through its own
+two-flop synchronizer, which takes 2 ``hclk`` periods (4.25 ``clk`` cycles). Doubled for the unknown phase between the
+two clocks, this is 8.5 cycles, and the total of 14.5 cycles leaves 1.5 cycles of margin within 16.
+
+``hresetn`` must be low for at least 4 ``hclk`` cycles. The register file needs one ``hclk`` edge. The ``clk`` domain
+must see the reset through its two-flop synchronizer, which takes 2 ``clk`` periods (1.9 ns), doubled to 3.8 ns or
+1.9 ``hclk`` cycles. The total of 2.9 cycles leaves 1.1 cycles of margin within 4. The ``hclk`` domain has no clock
+gates.
+
+Clock-domain crossings
+======================
+
+Every crossing goes through ``ce_sync``, a two-flop synchronizer, except the configuration, which is copied while it
+cannot change. Each crossing path is bounded to one ``clk`` period without clock latency and has no hold check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 42
+
+   * - Signal
+     - From
+     - To
+     - Scheme
+   * - ``rst_n``
+     - outside
+     - ``clk``
+     - reset synchronizer, asserted asynchronously, released after two stages
+   * - ``CTRL.enable``
+     - ``hclk``
+     - ``clk``
+     - ``ce_sync``. Its rise is the copy event.
+   * - init request
+     - ``hclk``
+     - ``clk``
+     - ``ce_sync``, four-phase request and acknowledge
+   * - init acknowledge
+     - ``clk``
+     - ``hclk``
+     - ``ce_sync``
+   * - running, initializing, init pending, framing error
+     - ``clk``
+     - ``hclk``
+     - ``ce_sync``, one per bit
+   * - core reset state
+     - ``clk``
+     - ``hclk``
+     - ``ce_sync``
+   * - ``hclk`` reset state
+     - ``hclk``
+     - ``clk``
+     - ``ce_sync``
+   * - ``BETA``, ``INV_BETA``, ``P_INIT``, ``THRESHOLD``
+     - ``hclk``
+     - ``clk``
+     - copied into ``clk`` registers at the synchronized enable rise. Software cannot write them while enable or
+       running is 1, so they are stable then.
+
+Each side of the command handshake returns to idle while it sees the other side in reset. ``hclk`` clears the
+request while it sees the core reset, and ``clk`` clears the acknowledge while it sees the ``hclk`` reset. A command
+pending at a core reset is covered by the init that follows every ``rst_n``.
+
+Behaviour at the limits
+=======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Limit
+     - Behaviour
+   * - pilots stop, or gaps between frames
+     - The closing slot updates the last projected subband, so every held subband is updated and read out without
+       waiting for the next frame.
+   * - source at exactly the array's rate
+     - Regions are freed one subband at a time, so the source never waits for a whole buffer.
+   * - silent or faded subband (q below THRESHOLD)
+     - P is updated without the division by beta and does not grow.
+   * - an entry of P near half range
+     - The whole matrix skips the division in that update.
+   * - P has lost positivity (q < 0)
+     - Case A. The gain is 0 and P returns to its initial value.
+   * - s below 0.25
+     - The reciprocal uses 0.25.
+   * - pilots above ``||x|| = 4``
+     - y16 saturates. The chain wraps only with a basis column above 1.41 times unit norm.
+   * - ``basis_ready`` low for longer than a frame
+     - The backpressure hold stops all four nodes together, ``pilot_ready`` then falls as regions stay held, and no
+       row is lost.
+   * - reset of one domain alone, in mid-traffic
+     - As in the section "Resets". No command is created or lost silently, and no value in use changes.
+   * - enable set again before the closing slot ends
+     - The write gets ERROR while ``running`` differs from ``enable``, so beta cannot change during a P update.
+   * - early ``pilot_sof``, or a beat after beat 255
+     - Framing error, as in the section "Pilot input" of *Interface*.
+   * - init while rows wait to leave
+     - The init waits until every row has left the top port.
+
+Clock gating and scan
+=====================
+
+``ce_clock_gate`` wraps the kit's ``ICGx1_ASAP7_75t_R`` cell, with its test enable tied to ``scan_en``. Each node gates
+each lane and its broadcast registers, and the spine gates the gain engine, whenever they are idle.
+
+Scan is full, with muxed flops swapped in after the floorplan and stitched by location after global placement. A
+node's chains end at its own ports, so no chain runs from one node into another. Chains are balanced within a clock,
+and none changes clock, so no lockup latch is needed. The project's own shift simulation runs every chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Level
+     - Ports
+     - Chains
+   * - ``ce_node``
+     - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - 4 chains of ``clk`` flops
+   * - ``ce_array``
+     - ``scan_en``, ``test_mode``, ``scan_in[19:0]``, ``scan_out[19:0]``
+     - chains 4n to 4n+3 are node n's, 16 to 18 hold the spine's ``clk`` flops, 19 the ``hclk`` flops
+
+The scan ports are declared in the RTL with ``scan_out`` tied low, and the top wires each node's chains to its own
+top ports.
+
+Floorplan
+=========
+
+The die is a rectangle of 268.32 x 446.04 um. A spine 64 um wide runs north to south in the middle over the full
+height, and two nodes are stacked on each side. NW is placed R0, SW MX, NE MY and SE R180, so the east column mirrors
+the west and the south row mirrors the north. Pilots enter on the south edge, basis rows leave on the north edge, and
+AHB-Lite enters on the west edge. The clock pin is on the south edge at the west corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Object
+     - x (um)
+     - y (um)
+   * - NW, NE
+     - 2.16 and 166.16
+     - 226.80
+   * - SW, SE
+     - 2.16 and 166.16
+     - 3.24
+   * - spine
+     - 102.16 to 166.16
+     - 0 to 446.04
+
+Node outline
+------------
+
+The node starts at 100 x 216 um and is sized after the first synthesis to 53% starting utilization, which counts
+cells, taps and macros over the core on the placed netlist with scan flops, before the clock tree and repair. Two
+macro columns stand against the outer edge. Each holds one basis bank (two 256x128 macros of 16.72 x 84 um, stacked)
+and one 256x64 macro (16.72 x 42 um), 210 um in all, which sets the node's height. The macros are flipped so that
+their pins face the spine. Lane 0 sits between the columns and lane 1 east of the second column. The pilot writer,
+broadcast registers, chain adder, readout and control sit along the spine-facing edge. When the node is resized, its
+width takes up the change.
+
+At 53%, the starting outline holds 11,450 um2 of cells and macros. The macros take 7,020 um2, which leaves about
+4,430 um2, or 0.18 um2 a cell for 25,000 cells (an estimate until the first synthesis).
+
+All 1,709 node pins sit on the spine-facing edge, on M4. The chain pins (642) sit on every track (0.048 um) and take
+the 31 um at the end of the edge that faces the die's horizontal centre line, with ``chain_in`` and ``chain_out`` of
+each bit side by side. The other pins sit on every second track (0.096 um). The pilot and basis pins (526) take 51 um
+at the other end, and the broadcast and slot pins, with clock, reset, strap and scan (541 in all), take 52 um in
+between. The clock pin is at the middle of the edge.
+
+Every hop of the chain is short in all four copies. NW to NE and SE to SW cross the spine in a straight line (64 um).
+NE to SE crosses the channel, and because the two copies mirror each other about it, a bit that sits d from the end
+of the edge runs 2d plus the channel, at most 69 um. SW reaches the spine's chain input register at the centre. No
+hop runs a node's full height. The chain pins are packed on every track for this reason, since on every second track
+the NE to SE hop would reach 131 um.
+
+Pins on track
+-------------
+
+M4 runs horizontally, with tracks at y = 0.012 + 0.048k um from the origin, in the node and at the top alike. A pin
+at y = 0.012 + 0.048m inside a node lands on a top-level track when the node's origin y is a multiple of 0.048 um for
+an R0 or MY copy, and when it is 0.024 um more than a multiple of 0.048 um for an MX or R180 copy, provided the node's
+height is a multiple of 0.048 um. The height must also be an even number of 0.27 um rows, so that every copy keeps
+its rail order. Both together make it a multiple of 2.16 um, and 216 um is 100 such steps.
+
+With the node origins on the 0.27 um row grid, the north origins must be multiples of 2.16 um and the south origins
+1.08 um more than a multiple of 2.16 um. The channel between the nodes is then 1.08 + 2.16j um, and 7.56 um, within the
+10 um limit, is chosen to give the AHB-Lite bus room on its way to the spine. A margin of 3.24 um at the south and north edges gives the
+origins above. The pins lie on a vertical edge, so their x position needs no track.
+
+Spine layout
+------------
+
+The pilot input registers and distribution sit at the south end, with one shared pilot bus north to the upper nodes.
+The SW and SE basis streams merge at the south end into one bus, and the basis merge and output registers sit at the
+north end. The 256x256 macro (33.25 x 84 um) and the gain engine sit in the south third, out of the centre band, which
+carries the chain crossings, the broadcast fan-out and the full-height buses. The chain input register and the
+broadcast registers sit at the centre. The register file sits at the west side of the centre and is fed through the
+channel between NW and SW. Its 95 pins sit on the west edge within the channel's span, on M4 and M6, which offer 137
+tracks there at every second track.
+
+Nodes route on M1 to M6, with supply pins on M6. The top routes up to M7, which it can also run over the nodes.
+
+Clock tree
+==========
+
+A top trunk on M6 and M7 runs from the clock pin to the spine's centre (about 357 um), and branches of equal length
+(about 144 um) reach the four node clock pins and the spine's own tree. The spine's registers are balanced to the
+nodes' mean arrival. SRAM clock pins join the register tree, and flops and clock buffers are LVT by default, so that
+SLVT (at most 28% of cells) is left for logic paths.
+
+The clock insertion to every flop and macro must stay within 595 ps to match the FFT and beamforming blocks, with the
+5% late derate and the clock port's driver included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - Budget
+   * - top, pin to node clock pin
+     - 230 ps
+   * - node, clock pin to sink
+     - 290 ps
+   * - sum with the 5% derate, 520 x 1.05
+     - 546 ps
+   * - clock port driver
+     - 25 ps
+   * - insertion
+     - 571 ps, 24 ps under the cap
+
+The node's figure is confirmed from its first clock tree before the top's tree is built. Skew must stay within 100 ps
+across both levels. The identical node trees and the equal branches to them keep hold small on the hops between
+nodes.
+
+Power
+=====
+
+Nodes have followpins on M1 and M2 and straps on M5 and M6, with their supply pins on the M6 straps. The top adds M7
+straps over nodes and spine and is fed at points that stand for the chip grid's vias above it. Because the drops of
+the two levels add, the 3% static drop per rail is shared out, with 1.0% in the node and 2.0% at the top. At the
+typical corner's 0.7 V these are 7 mV and 14 mV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 20 25
+
+   * - Macro
+     - Power
+     - Count
+     - Total
+   * - 256x128 (basis)
+     - 3 mW
+     - 16
+     - 48 mW
+   * - 256x64 (pilot buffer)
+     - 2 mW
+     - 8
+     - 16 mW
+   * - 256x256 (P)
+     - 6 mW
+     - 1
+     - 6 mW
