@@ -1,0 +1,87 @@
+// Channel-estimation array testbench
+`timescale 1ns/1ps
+
+module ce_array_tb;
+
+  import ce_bench::*;
+
+  real clk_period_ns = 0.941;
+  real clk_high_ns = 0.471;
+  real clk_low_ns = 0.470;
+  real hclk_phase_ns = 0.3137;
+  real watchdog_us = 150.0;
+
+  ce_array_if bus ();
+  ce_array_bench bench;
+
+  wire [19:0] scan_out;
+
+  ce_array dut (
+    .clk (bus.clk),
+    .rst_n (bus.rst_n),
+    .hclk (bus.hclk),
+    .hresetn (bus.hresetn),
+    .pilot_valid (bus.pilot_valid),
+    .pilot_ready (bus.pilot_ready),
+    .pilot_sof (bus.pilot_sof),
+    .pilot_data (bus.pilot_data),
+    .basis_valid (bus.basis_valid),
+    .basis_ready (bus.basis_ready),
+    .basis_antenna (bus.basis_antenna),
+    .basis_subband (bus.basis_subband),
+    .basis_data (bus.basis_data),
+    .ahb_sel (bus.ahb_sel),
+    .ahb_addr (bus.ahb_addr),
+    .ahb_trans (bus.ahb_trans),
+    .ahb_write (bus.ahb_write),
+    .ahb_size (bus.ahb_size),
+    .ahb_burst (bus.ahb_burst),
+    .ahb_prot (bus.ahb_prot),
+    .ahb_ready (bus.ahb_readyout),
+    .ahb_wdata (bus.ahb_wdata),
+    .ahb_readyout (bus.ahb_readyout),
+    .ahb_resp (bus.ahb_resp),
+    .ahb_rdata (bus.ahb_rdata),
+    .scan_en (1'b0),
+    .test_mode (1'b0),
+    .scan_in (20'h0),
+    .scan_out (scan_out)
+  );
+
+  // Generate the core clock from the period the harness passes
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    clk_high_ns = $floor(clk_period_ns * 500.0 + 0.5) / 1000.0;
+    clk_low_ns = clk_period_ns - clk_high_ns;
+    $display("[0.000 ns] clk period %0.3f ns, hclk period 2.000 ns", clk_period_ns);
+    forever begin
+      #(clk_low_ns);
+      bus.clk = 1'b1;
+      #(clk_high_ns);
+      bus.clk = 1'b0;
+    end
+  end
+
+  // Run the fabric clock with a phase that never lines up with clk
+  initial begin
+    #(hclk_phase_ns);
+    forever begin
+      #1.0;
+      bus.hclk = ~bus.hclk;
+    end
+  end
+
+  // Stop a run that hangs
+  initial begin
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    #(watchdog_us * 1000.0);
+    $display("BENCH FAIL: watchdog expired after %0.1f us", watchdog_us);
+    $fatal(1, "watchdog");
+  end
+
+  initial begin
+    bench = new(bus);
+    bench.run();
+  end
+
+endmodule
