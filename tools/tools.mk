@@ -1,0 +1,72 @@
+# Team tools
+#
+# Every call of the synthesis, layout, simulation and equivalence tools stands
+# here, so that a change of tools touches this folder alone.
+
+THREADS ?= 6
+
+# Synthesis and the reference for the equivalence check
+# $(call synthesize,RESULTS_DIR,REPORTS_DIR,LOGS)
+define synthesize
+	RESULTS_DIR=$(1) REPORTS_DIR=$(2) NUM_CORES=$(THREADS) \
+	  gatesyn --run-record $(2)/synth.run.json tools/synth.tcl > $(3)/synth.log 2>&1
+	grep -h "FLOW-040\|PROOF-001" $(3)/synth.log
+	gatesyn ref --top $(DESIGN_NAME) $(foreach lib,$(SLOW_LIB_FILES) $(ADDITIONAL_LIBS),--lib $(lib)) \
+	  --remove-port $(SCAN_OUT_PORT) --threads $(THREADS) \
+	  --findings $(1)/reference.findings -o $(1)/reference.v $(VERILOG_FILES) > $(3)/reference.log 2>&1
+endef
+
+# Elaboration of the RTL that synthesis reads, with the cells it instantiates
+# $(call lint,TOP,OUTPUT,LOG)
+define lint
+	gatesyn elab --top $(1) $(foreach lib,$(SLOW_LIB_FILES) $(ADDITIONAL_LIBS),--lib $(lib)) \
+	  -o $(2) $(VERILOG_FILES) > $(3) 2>&1
+endef
+
+# Layout: one stage script in a fresh session
+# $(call layout,SCRIPT,LOG)
+# A name in the constraints that matches nothing fails the stage.
+define layout
+	laypnr -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1
+	! grep -E -m5 '^\[WARNING STA-[0-9]+\] .* not found\.' $(2)
+endef
+
+# Equivalence of a netlist with the reference of its synthesis
+# The checker refuses linked paths and inputs in its own folder, so it runs in
+# the real folder with its inputs one level below. Scan outputs are taken off
+# both sides and scan_en is held at 0, so the chains are not compared.
+# $(call prove,NETLIST,FOLDER,LOG)
+define prove
+	rm -rf $(2) && mkdir -p $(2)/in
+	cp $(RESULTS_DIR)/reference.v $(RESULTS_DIR)/reference.v.boxes $(2)/in/
+	cp -r $(RESULTS_DIR)/1_synth_stages $(2)/in/stages
+	python3 tools/strip_ports.py $(1) $(2)/in/netlist.v $(SCAN_OUT_PORT)
+	{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN_NAME)'"; \
+	  echo "verilog_design2_top: '$(DESIGN_NAME)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIB_FILES) $(ADDITIONAL_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {$(SCAN_ENABLE_PORT): 0}"; \
+	  echo "ignored_cells: ['$(TAP_CELL_NAME)']"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "report_json: report.json"; } > $(2)/job.yaml
+	cd "$$(realpath $(2))" && eqcheck --config job.yaml > $(abspath $(3)).part 2>&1; \
+	  status=$$?; tail -5 $(abspath $(3)).part; test $$status -eq 0
+	mv $(3).part $(3)
+endef
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# Simulation of a testbench, compiled and run at once in four states
+# $(call simulate,FILE_LIST,TOP,SEED,LOG)
+define simulate
+	poppy sim -f $(1) --top $(2) --threads $(THREADS) +seed=$(3) > $(4) 2>&1
+endef
