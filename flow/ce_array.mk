@@ -1,0 +1,89 @@
+# Array settings by stage
+
+export DESIGN_NAME := ce_array
+NODE_DIR := $(FLOW_BUILD)/ce_node/results
+
+# Synthesis
+# The nodes come in as their placed abstract and timing views, so the node's
+# own RTL stays out of the file list.
+SPINE_MODULES := ce_array ce_spine ce_ahb_regs ce_core_ctrl ce_pilot_in ce_scheduler ce_gain_engine \
+  ce_multiplier ce_reciprocal ce_basis_merge ce_row_buffer ce_clock_gate ce_sync ce_reset_sync \
+  ce_sram_256x256
+export VERILOG_FILES := rtl/ce_pkg.sv $(foreach module,$(SPINE_MODULES),rtl/$(module).sv)
+export SDC_FILE := constraints/ce_array.flow.sdc
+export SDC_DIRS := /opt/signoff
+export SYNTH_DERATE_MARGIN := 0.05
+export SYNTH_EFFORT := high
+NODE_VIEWS := $(NODE_DIR)/ce_node.lef $(NODE_DIR)/ce_node_slow.lib
+export ADDITIONAL_LEFS := $(ASAP7_LEF_DIR)/fakeram7_256x256.lef $(NODE_DIR)/ce_node.lef
+export ADDITIONAL_LIBS := $(ASAP7_LIB_DIR)/fakeram7_256x256.lib $(NODE_DIR)/ce_node_slow.lib
+# The reset synchronizer needs a flop with an asynchronous clear.
+export DONT_USE_CELLS := $(filter-out DFFASRHQN*,$(DONT_USE_CELLS))
+
+# Floorplan
+# Node origins lie on a 2.16 um grid, a common multiple of the 0.27 um rows
+# and the 0.048 um M4 pitch, so the rows line up and, with the node's height
+# at 0.024 (mod 0.048), every node pin of all four copies is on a track.
+export FLOORPLAN_TCL := flow/top_floorplan.tcl
+export NODE_MACRO := ce_node
+export NODE_PLACEMENT := u_node_nw west north R0 u_node_ne east north MY u_node_se east south R180 u_node_sw west south MX
+export NODE_ORIGIN_GRID := 2.16
+export NODE_CHANNEL := 6.0
+export NODE_CHANNEL_LIMIT := 10.0
+export SPINE_WIDTH := 64.0
+export CORE_MARGIN_ROWS := 8
+export CORE_MARGIN_X := 1.08
+export P_MACRO := fakeram7_256x256
+export P_MACRO_HEIGHT_SHARE := 0.17
+export MACRO_HALO := 1.0
+export TAPCELL_DISTANCE := 25
+export MIN_ROUTING_LAYER := M2
+export FLOORPLAN_CHECK := top
+export PIN_LAYER := M4
+export MAX_ROUTING_LAYER := M7
+export LEVEL_TOP_LAYER := M7
+export TOP_PIN_LAYER_HORIZONTAL := M4
+export TOP_PIN_LAYER_VERTICAL := M5
+
+# Scan
+# Node chains run through the nodes' own ports; the spine's clk flops take
+# chains 16 to 18 and its hclk flops chain 19. Synchronizer flops stay off.
+export SCAN_CHAIN_PLAN := clk 16 3 hclk 19 1
+export SCAN_ENABLE_PORT := scan_en
+export SCAN_IN_PORT := scan_in
+export SCAN_OUT_PORT := scan_out
+export SCAN_EXCLUDE := *u_sync_*.stage* *u_reset_sync.stage*
+export SCAN_BAND_ROWS := 10
+export SCAN_INVERTER_CELL := INVx2_ASAP7_75t_L
+
+# Power grid
+# M7 straps run over nodes and spine and take the nodes' M6 supply pins.
+export PDN_TCL := flow/top_pdn.tcl
+export PDN_M5_WIDTH := 0.12
+export PDN_M5_SPACING := 0.072
+export PDN_M5_PITCH := 5.376
+export PDN_M5_OFFSET := 0.312
+export PDN_M6_WIDTH := 0.288
+export PDN_M6_SPACING := 0.096
+export PDN_M6_PITCH := 5.376
+export PDN_M6_OFFSET := 0.52
+export PDN_M7_WIDTH := 0.544
+export PDN_M7_SPACING := 0.192
+export PDN_M7_PITCH := 10.752
+export PDN_M7_OFFSET := 1.0
+export PDN_M7_CUT_PITCH := 0.078
+
+# Placement
+export PLACE_DENSITY := 0.60
+export PLACE_SEED := 1
+export PORT_BUFFER_CELL := BUFx2_ASAP7_75t_L
+
+# Spare cells
+export SPARE_SHARE := 0
+export SPARE_ANCHORS :=
+export SPARE_CELLS := NAND2x1_ASAP7_75t_R
+export TIELO_CELL_AND_PORT := TIELOx1_ASAP7_75t_L L
+
+# Repair and legalization
+export SLEW_MARGIN := 20
+export CAP_MARGIN := 20

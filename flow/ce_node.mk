@@ -1,0 +1,79 @@
+# Node settings by stage
+
+export DESIGN_NAME := ce_node
+
+# Synthesis
+NODE_MODULES := ce_node ce_node_ctrl ce_node_memory ce_lane ce_complex_mult ce_residual_scale \
+  ce_bcast_regs ce_chain_adder ce_pilot_writer ce_readout ce_clock_gate ce_sram_256x128 ce_sram_256x64
+export VERILOG_FILES := rtl/ce_pkg.sv $(foreach module,$(NODE_MODULES),rtl/$(module).sv)
+export SDC_FILE := constraints/ce_node.flow.sdc
+export SDC_DIRS := /opt/signoff
+export SYNTH_DERATE_MARGIN := 0.05
+export SYNTH_EFFORT := high
+export ABSTRACT_SDC_FILE := constraints/ce_node.views.sdc
+export ADDITIONAL_LEFS := $(ASAP7_LEF_DIR)/fakeram_256x128.lef $(ASAP7_LEF_DIR)/fakeram_256x64.lef
+export ADDITIONAL_LIBS := $(ASAP7_LIB_DIR)/fakeram_256x128.lib $(ASAP7_LIB_DIR)/fakeram_256x64.lib
+
+# Floorplan
+# The height is 804 rows of 0.27 um. An even count keeps the rail order in
+# mirrored copies, and 804 = 4 (mod 8) puts the height at 0.024 (mod 0.048),
+# which makes the M4 tracks symmetric about the node's centre line.
+export CORE_UTILIZATION := 53
+export UTILIZATION_TOLERANCE := 0.5
+export PLACE_GROWTH_SHARE := 0.028
+export DIE_ROWS := 804
+export CORE_MARGIN_ROWS := 4
+export CORE_MARGIN_X := 1.08
+export BASIS_MACRO := fakeram_256x128
+export PILOT_MACRO := fakeram_256x64
+export MACRO_HALO := 1.0
+# Each lane selects its row from both banks, so the placer pulls both lanes
+# east of column 1. A gap of 12% of the logic width between the columns gave
+# 19 ps more slack and less crowding than 32%, and still leaves room for
+# column 0's pins and their hold buffers.
+export MACRO_COLUMN_GAP_SHARE := 0.12
+export MACRO_PIN_KEEPOUT := 3.0
+export TAPCELL_DISTANCE := 25
+export PIN_LAYER := M4
+export PIN_TRACK_STEP := 2
+export MIN_ROUTING_LAYER := M2
+export FLOORPLAN_CHECK := node
+export MAX_ROUTING_LAYER := M6
+export LEVEL_TOP_LAYER := M6
+
+# Scan
+# One plan entry a clock: its port, its first chain and its chain count.
+export SCAN_CHAIN_PLAN := clk 0 4
+export SCAN_ENABLE_PORT := scan_en
+export SCAN_IN_PORT := scan_in
+export SCAN_OUT_PORT := scan_out
+export SCAN_EXCLUDE :=
+export SCAN_BAND_ROWS := 10
+export SCAN_INVERTER_CELL := INVx2_ASAP7_75t_L
+
+# Power grid
+# Strap pitch and offsets put every M5 and M6 strap on its layer's tracks:
+# 5.376 um is 112 M5 pitches and 84 M6 pitches.
+export PDN_M5_WIDTH := 0.12
+export PDN_M5_SPACING := 0.072
+export PDN_M5_PITCH := 5.376
+export PDN_M5_OFFSET := 0.312
+export PDN_M6_WIDTH := 0.288
+export PDN_M6_SPACING := 0.096
+export PDN_M6_PITCH := 5.376
+export PDN_M6_OFFSET := 0.52
+
+# Placement
+export PLACE_DENSITY := 0.62
+export PLACE_SEED := 1
+export PORT_BUFFER_CELL := BUFx2_ASAP7_75t_L
+
+# Spare cells
+export SPARE_SHARE := 0.02
+export SPARE_ANCHORS := u_chain.* *u_lane.residual* *u_lane.error_*
+export SPARE_CELLS := NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx2_ASAP7_75t_R AO22x1_ASAP7_75t_R \
+  OAI21x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R MAJx2_ASAP7_75t_R BUFx2_ASAP7_75t_R
+
+# Repair and legalization
+export SLEW_MARGIN := 20
+export CAP_MARGIN := 20
