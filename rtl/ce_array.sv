@@ -49,7 +49,8 @@ module ce_array (
   logic [3:0]        node_rst_n;
   logic [3:0]        node_pilot_valid;
   logic [3:0]        node_pilot_sof;
-  logic [255:0]      node_pilot_data;
+  logic [255:0]      north_pilot_data;
+  logic [255:0]      south_pilot_data;
   logic [3:0]        node_pilot_ready;
   logic              bcast_valid;
   logic [4:0]        bcast_subband;
@@ -102,7 +103,8 @@ module ce_array (
     .node_rst_n       (node_rst_n),
     .node_pilot_valid (node_pilot_valid),
     .node_pilot_sof   (node_pilot_sof),
-    .node_pilot_data  (node_pilot_data),
+    .north_pilot_data (north_pilot_data),
+    .south_pilot_data (south_pilot_data),
     .node_pilot_ready (node_pilot_ready),
     .bcast_valid      (bcast_valid),
     .bcast_subband    (bcast_subband),
@@ -142,7 +144,7 @@ module ce_array (
     .node_index      (2'd0),
     .pilot_valid     (node_pilot_valid[0]),
     .pilot_sof       (node_pilot_sof[0]),
-    .pilot_data      (node_pilot_data),
+    .pilot_data      (north_pilot_data),
     .pilot_ready     (node_pilot_ready[0]),
     .bcast_valid     (bcast_valid),
     .bcast_subband   (bcast_subband),
@@ -172,7 +174,7 @@ module ce_array (
     .node_index      (2'd1),
     .pilot_valid     (node_pilot_valid[1]),
     .pilot_sof       (node_pilot_sof[1]),
-    .pilot_data      (node_pilot_data),
+    .pilot_data      (north_pilot_data),
     .pilot_ready     (node_pilot_ready[1]),
     .bcast_valid     (bcast_valid),
     .bcast_subband   (bcast_subband),
@@ -202,7 +204,7 @@ module ce_array (
     .node_index      (2'd2),
     .pilot_valid     (node_pilot_valid[2]),
     .pilot_sof       (node_pilot_sof[2]),
-    .pilot_data      (node_pilot_data),
+    .pilot_data      (south_pilot_data),
     .pilot_ready     (node_pilot_ready[2]),
     .bcast_valid     (bcast_valid),
     .bcast_subband   (bcast_subband),
@@ -232,7 +234,7 @@ module ce_array (
     .node_index      (2'd3),
     .pilot_valid     (node_pilot_valid[3]),
     .pilot_sof       (node_pilot_sof[3]),
-    .pilot_data      (node_pilot_data),
+    .pilot_data      (south_pilot_data),
     .pilot_ready     (node_pilot_ready[3]),
     .bcast_valid     (bcast_valid),
     .bcast_subband   (bcast_subband),

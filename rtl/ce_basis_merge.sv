@@ -22,16 +22,29 @@ module ce_basis_merge (
   // Row width (antenna, subband and data)
   localparam int WIDTH = 6 + 5 + 256;
 
+  // Entries of the queue at the north end, each one credit of the south end
+  localparam logic [1:0] QUEUE_ENTRIES = 2'd2;
+
   logic [3:0][WIDTH-1:0] node_row;
   logic                  south_valid;
   logic [WIDTH-1:0]      south_row;
   logic                  south_push;
-  logic                  south_pop;
+  logic                  south_send;
   logic                  south_empty_next;
   logic                  south_last;
   logic                  south_pick;
   logic                  south_grant;
+  logic [1:0]            credits;
+  logic                  hop_valid;
+  logic [WIDTH-1:0]      hop_row;
+  logic                  credit_return;
+  logic                  credit_hop;
+  logic [1:0][WIDTH-1:0]  queue_row;
+  logic                  queue_head;
+  logic                  queue_tail;
+  logic [1:0]            queue_count;
   logic                  south_taken;
+  logic                  south_pop;
   logic [1:0]            north_last;
   logic [1:0]            north_pick;
   logic [1:0]            north_candidate;
@@ -48,9 +61,11 @@ module ce_basis_merge (
   end
 
   // Take the south rows into one register at the south end
+  // The register empties into the hop toward the north end whenever the queue there has room, which the
+  // south end knows from its credits alone, so no control signal crosses the die within a cycle.
   assign south_push = (node_ready[2] && node_valid[2]) || (node_ready[3] && node_valid[3]);
-  assign south_pop = south_taken && south_valid;
-  assign south_empty_next = !south_push && (!south_valid || south_pop);
+  assign south_send = south_valid && credits != 2'd0;
+  assign south_empty_next = !south_push && (!south_valid || south_send);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -88,10 +103,56 @@ module ce_basis_merge (
     end
   end
 
-  // Merge the north nodes and the south register in turn at the north end
+  // Count the free queue entries at the south end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits <= QUEUE_ENTRIES;
+    end else begin
+      credits <= credits - 2'(south_send) + 2'(credit_hop);
+    end
+  end
+
+  // Carry the south rows north and the credits south through hop registers halfway along the spine
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hop_valid <= 1'b0;
+      credit_hop <= 1'b0;
+    end else begin
+      hop_valid <= south_send;
+      credit_hop <= credit_return;
+    end
+    if (south_send) begin
+      hop_row <= south_row;
+    end
+  end
+
+  // Queue the south rows at the north end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_head <= 1'b0;
+      queue_tail <= 1'b0;
+      queue_count <= 2'd0;
+      credit_return <= 1'b0;
+    end else begin
+      if (hop_valid) begin
+        queue_tail <= !queue_tail;
+      end
+      if (south_pop) begin
+        queue_head <= !queue_head;
+      end
+      queue_count <= queue_count + 2'(hop_valid) - 2'(south_pop);
+      credit_return <= south_pop;
+    end
+    if (hop_valid) begin
+      queue_row[queue_tail] <= hop_row;
+    end
+  end
+
+  // Merge the north nodes and the south queue in turn at the north end
+  assign south_pop = south_taken;
   assign north_wanted[0] = node_valid[0] && !node_ready[0];
   assign north_wanted[1] = node_valid[1] && !node_ready[1];
-  assign north_wanted[2] = south_valid && !south_pop;
+  assign north_wanted[2] = queue_count != 2'd0 && !south_pop;
   assign north_wanted[3] = 1'b0;
 
   always_comb begin
@@ -129,7 +190,7 @@ module ce_basis_merge (
     end else if (node_ready[1]) begin
       push_row = node_row[1];
     end else begin
-      push_row = south_row;
+      push_row = queue_row[queue_head];
     end
   end
 

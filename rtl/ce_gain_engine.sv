@@ -220,8 +220,8 @@ module ce_gain_engine
   logic [7:0] next_step;
   mode_t      next_mode;
   logic [5:0] next_issue;
-  mode_t      mode_pipe [4];
-  logic [5:0] issue_pipe [4];
+  mode_t      mode_pipe [5];
+  logic [5:0] issue_pipe [5];
   logic [10:0] codes [4];
 
   logic signed [31:0] operand_a [4];
@@ -229,6 +229,7 @@ module ce_gain_engine
   logic signed [48:0] product [4];
   logic signed [49:0] pair [2];
   logic               pair_subtract [2];
+  logic               pair_gain;
 
   logic signed [35:0] difference [2];
   logic               difference_in_range [2];
@@ -307,20 +308,20 @@ module ce_gain_engine
   // Register the operand codes one step ahead of the issue, then carry the issue along the pipeline
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
-      for (int d = 0; d < 4; d++) begin
+      for (int d = 0; d < 5; d++) begin
         mode_pipe[d] <= MODE_NONE;
       end
     end else begin
       mode_pipe[0] <= next_mode;
-      for (int d = 1; d < 4; d++) begin
+      for (int d = 1; d < 5; d++) begin
         mode_pipe[d] <= mode_pipe[d-1];
       end
     end
     issue_pipe[0] <= next_issue;
-    for (int d = 1; d < 4; d++) begin
+    for (int d = 1; d < 5; d++) begin
       issue_pipe[d] <= issue_pipe[d-1];
     end
-    q_first <= issue_pipe[2] == 6'd0;
+    q_first <= issue_pipe[3] == 6'd0;
     for (int m = 0; m < 4; m++) begin
       codes[m] <= operand_codes(next_mode, next_issue, m);
     end
@@ -362,14 +363,18 @@ module ce_gain_engine
     );
   end
 
-  // Add product pairs, with the sign or shift that the issue needs
-  assign pair_subtract[0] = mode_pipe[2] == MODE_H && (issue_pipe[2] < 6'd8 || !issue_pipe[2][0]);
-  assign pair_subtract[1] = (mode_pipe[2] == MODE_H && issue_pipe[2] >= 6'd8 && issue_pipe[2][0])
-                            || (mode_pipe[2] == MODE_D && issue_pipe[2][4:2] != 3'd0);
+  // Decode the sign or shift that each issue needs a step before the product pairs are added
+  always_ff @(posedge gated_clk) begin
+    pair_gain <= mode_pipe[2] == MODE_G;
+    pair_subtract[0] <= mode_pipe[2] == MODE_H && (issue_pipe[2] < 6'd8 || !issue_pipe[2][0]);
+    pair_subtract[1] <= (mode_pipe[2] == MODE_H && issue_pipe[2] >= 6'd8 && issue_pipe[2][0])
+                        || (mode_pipe[2] == MODE_D && issue_pipe[2][4:2] != 3'd0);
+  end
 
+  // Add product pairs
   always_ff @(posedge gated_clk) begin
     for (int p = 0; p < 2; p++) begin
-      if (mode_pipe[2] == MODE_G) begin
+      if (pair_gain) begin
         pair[p] <= 50'(product[2*p] >>> 16) + 50'(product[2*p+1]);
       end else if (pair_subtract[p]) begin
         pair[p] <= 50'(product[2*p]) - 50'(product[2*p+1]);
@@ -380,7 +385,10 @@ module ce_gain_engine
   end
 
   // Accumulate h, then hold it rounded in the same registers
-  assign h_index = h_target(issue_pipe[3]);
+  always_ff @(posedge gated_clk) begin
+    h_index <= h_target(issue_pipe[3]);
+  end
+
   assign h_sum_re = acc_re[h_index] + 52'(pair[0]);
   assign h_sum_im = acc_im[h_index] + 52'(pair[1]);
 
@@ -390,7 +398,7 @@ module ce_gain_engine
         acc_re[j] <= 52'sd0;
         acc_im[j] <= 52'sd0;
       end
-    end else if (mode_pipe[3] == MODE_H) begin
+    end else if (mode_pipe[4] == MODE_H) begin
       for (int j = 0; j < 8; j++) begin
         if (3'(j) == h_index) begin
           acc_re[j] <= h_sum_re;
@@ -409,9 +417,9 @@ module ce_gain_engine
   assign energy = {7'd0, beta, 9'd0} + q_value;
 
   always_ff @(posedge gated_clk) begin
-    if (mode_pipe[3] == MODE_Q && q_first) begin
+    if (mode_pipe[4] == MODE_Q && q_first) begin
       q_sum <= 52'(pair[0]) + 52'(pair[1]);
-    end else if (mode_pipe[3] == MODE_Q) begin
+    end else if (mode_pipe[4] == MODE_Q) begin
       q_sum <= q_sum + 52'(pair[0]) + 52'(pair[1]);
     end
     if (step == 8'(GAIN_Q_SATURATE)) begin
@@ -426,7 +434,7 @@ module ce_gain_engine
     end else if (step == 8'(GAIN_RECIPROCAL_START)) begin
       case_a <= q_value[31];
       no_div <= $signed(q_value) < $signed(threshold);
-    end else if (mode_pipe[3] == MODE_D) begin
+    end else if (mode_pipe[4] == MODE_D) begin
       if (!difference_in_range[0] || !difference_in_range[1]) begin
         no_div <= 1'b1;
       end
@@ -443,29 +451,29 @@ module ce_gain_engine
 
   // Scale h by the reciprocal into the gain
   always_ff @(posedge gated_clk) begin
-    if (mode_pipe[3] == MODE_G) begin
-      g_re[issue_pipe[3][2:0]] <= case_a ? 16'sd0 : saturate_16(64'(pair[0] >>> 19));
-      g_im[issue_pipe[3][2:0]] <= case_a ? 16'sd0 : saturate_16(64'(pair[1] >>> 19));
+    if (mode_pipe[4] == MODE_G) begin
+      g_re[issue_pipe[4][2:0]] <= case_a ? 16'sd0 : saturate_16(64'(pair[0] >>> 19));
+      g_im[issue_pipe[4][2:0]] <= case_a ? 16'sd0 : saturate_16(64'(pair[1] >>> 19));
     end
   end
 
   // Subtract each pair from its stored entry
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      difference[p] = 36'(signed'(row_data[32*{issue_pipe[3][1:0], 1'(p)} +: 32])) - 36'(pair[p] >>> 13);
+      difference[p] = 36'(signed'(row_data[32*{issue_pipe[4][1:0], 1'(p)} +: 32])) - 36'(pair[p] >>> 13);
       difference_in_range[p] = difference[p][35:30] == 6'b000000 || difference[p][35:30] == 6'b111111;
     end
   end
 
   // Collect the updated row
   always_ff @(posedge gated_clk) begin
-    if (mode_pipe[3] == MODE_D) begin
+    if (mode_pipe[4] == MODE_D) begin
       for (int p = 0; p < 2; p++) begin
-        write_row[32*{issue_pipe[3][1:0], 1'(p)} +: 32] <= saturate_32(64'(difference[p]));
+        write_row[32*{issue_pipe[4][1:0], 1'(p)} +: 32] <= saturate_32(64'(difference[p]));
       end
-    end else if (mode_pipe[2] == MODE_B) begin
+    end else if (mode_pipe[3] == MODE_B) begin
       for (int m = 0; m < 4; m++) begin
-        write_row[32*{issue_pipe[2][0], 2'(m)} +: 32] <= saturate_32(64'(product[m] >>> 14));
+        write_row[32*{issue_pipe[3][0], 2'(m)} +: 32] <= saturate_32(64'(product[m] >>> 14));
       end
     end
   end

@@ -8,29 +8,32 @@ module ce_multiplier (
 );
 
   logic signed [31:0] multiplicand_held;
-  logic signed [16:0] multiplier_low;
-  logic signed [16:0] multiplier_middle;
-  logic signed [16:0] multiplier_high;
-  logic signed [27:0] low_product;
-  logic signed [27:0] middle_product;
-  logic signed [26:0] high_product;
+  logic signed [16:0] multiplier_copy [4];
+  logic signed [21:0] partial [8];
 
-  // Register the operands, with a copy of the multiplier for each partial product to cut its load
+  // Register the operands, with a copy of the multiplier for each pair of partial products to cut its load
   always_ff @(posedge clk) begin
     multiplicand_held <= multiplicand;
-    multiplier_low <= multiplier;
-    multiplier_middle <= multiplier;
-    multiplier_high <= multiplier;
+    for (int copy = 0; copy < 4; copy++) begin
+      multiplier_copy[copy] <= multiplier;
+    end
   end
 
-  // Form three partial products, short enough for one cycle
+  // Form one partial product for each nibble of the multiplicand, the top nibble signed
+  // Nibbles keep each product to a few rows, so its adder fits the cycle with room, and the join of the eight
+  // takes the next cycle.
   always_ff @(posedge clk) begin
-    low_product <= $signed({1'b0, multiplicand_held[10:0]}) * multiplier_low;
-    middle_product <= $signed({1'b0, multiplicand_held[21:11]}) * multiplier_middle;
-    high_product <= $signed(multiplicand_held[31:22]) * multiplier_high;
+    for (int part = 0; part < 7; part++) begin
+      partial[part] <= $signed({1'b0, multiplicand_held[4*part +: 4]}) * multiplier_copy[part / 2];
+    end
+    partial[7] <= $signed(multiplicand_held[31:28]) * multiplier_copy[3];
   end
 
-  // Join them in the next stage's adder
-  assign product = (49'(high_product) <<< 22) + (49'(middle_product) <<< 11) + 49'(low_product);
+  // Join them in a cycle of their own
+  always_ff @(posedge clk) begin
+    product <= (49'(partial[7]) <<< 28) + (49'(partial[6]) <<< 24) + (49'(partial[5]) <<< 20)
+               + (49'(partial[4]) <<< 16) + (49'(partial[3]) <<< 12) + (49'(partial[2]) <<< 8)
+               + (49'(partial[1]) <<< 4) + 49'(partial[0]);
+  end
 
 endmodule

@@ -233,9 +233,21 @@ module ce_node_ctrl
     end
   end
 
-  // Check the slot spacing
+  // Check the slot spacing once a reset has acted
+  // Before the first reset every register may hold anything, those that bring the reset here too, so the
+  // check waits for eight cycles of reset in a row, half the reset's minimum length. The count and flag are
+  // two-state, so they start at 0 in simulation, and only the check reads them.
+  bit [2:0] reset_run;
+  bit       checking;
+
   always_ff @(posedge clk) begin
-    if (!reset && slot_start)
+    if (!reset)
+      reset_run <= 3'd0;
+    else if (reset_run != 3'd7)
+      reset_run <= reset_run + 3'd1;
+    if (reset_run == 3'd7)
+      checking <= 1'b1;
+    if (checking && !reset && slot_start)
       assert (!busy && !init_active);
   end
 

@@ -10,7 +10,8 @@ module ce_pilot_in (
   output logic         pilot_ready,
   output logic [3:0]   node_valid,
   output logic [3:0]   node_sof,
-  output logic [255:0] node_data,
+  output logic [255:0] south_data,
+  output logic [255:0] north_data,
   input  logic [3:0]   node_ready,
   output logic [63:0]  region_held,
   output logic [63:0]  region_filling,
@@ -37,8 +38,10 @@ module ce_pilot_in (
   // Parity of the first frame after reset, which the nodes assume as well
   localparam logic FIRST_PARITY = 1'b0;
 
-  // Cycles after a beat during which the node's ready still shows the time before it
-  localparam logic [2:0] READY_LAG = 3'd4;
+  // Cycles after a beat during which the node's ready still shows the time before it. A north node's beat and
+  // its ready each pass a hop register on the way along the spine, so it is ignored for two cycles more.
+  localparam logic [2:0] SOUTH_READY_LAG = 3'd4;
+  localparam logic [2:0] NORTH_READY_LAG = 3'd6;
 
   logic         head_valid;
   logic         head_sof;
@@ -57,6 +60,11 @@ module ce_pilot_in (
   logic [5:0]   confirm_region;
 
   logic         out_valid;
+  logic [3:0]   bus_valid;
+  logic [3:0]   bus_sof;
+  logic [1:0]   north_valid;
+  logic [1:0]   north_sof;
+  logic [1:0]   north_ready;
   logic [3:0]   ready_seen;
   logic [2:0]   blind [4];
   logic         target_ready;
@@ -78,7 +86,7 @@ module ce_pilot_in (
   logic         region_is_free;
   logic         start_is_free;
 
-  // Register the port beat, which drives the shared bus and stays there for the cycle after it is sent
+  // Register the port beat, which drives the bus and stays there for the cycle after it is sent
   assign incoming = pilot_valid && pilot_ready;
   assign pop = drop || sent;
   assign head_usable = head_valid && !sent;
@@ -95,7 +103,7 @@ module ce_pilot_in (
     end
     if (incoming) begin
       head_sof <= pilot_sof;
-      node_data <= pilot_data;
+      south_data <= pilot_data;
     end
   end
 
@@ -114,10 +122,10 @@ module ce_pilot_in (
         blind[n] <= 3'd0;
       end
     end else begin
-      ready_seen <= node_ready;
+      ready_seen <= {node_ready[3:2], north_ready};
       for (int n = 0; n < 4; n++) begin
         if (send && send_node == 2'(n)) begin
-          blind[n] <= READY_LAG;
+          blind[n] <= (n < 2) ? NORTH_READY_LAG : SOUTH_READY_LAG;
         end else if (blind[n] != 3'd0) begin
           blind[n] <= blind[n] - 3'd1;
         end
@@ -279,19 +287,39 @@ module ce_pilot_in (
     end
   end
 
-  // Drive the shared pilot bus, one cycle a beat
+  // Drive the pilot bus at the south end, one cycle a beat
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      node_valid <= 4'd0;
-      node_sof <= 4'd0;
+      bus_valid <= 4'd0;
+      bus_sof <= 4'd0;
     end else begin
       for (int n = 0; n < 4; n++) begin
-        node_valid[n] <= send && send_node == 2'(n);
-        node_sof[n] <= send && send_sof && send_node == 2'(n);
+        bus_valid[n] <= send && send_node == 2'(n);
+        bus_sof[n] <= send && send_sof && send_node == 2'(n);
       end
     end
   end
 
-  assign out_valid = node_valid != 4'd0;
+  assign out_valid = bus_valid != 4'd0;
+
+  // Carry the north nodes' beats and readies through a hop register halfway along the spine
+  // The bus from the south end would else cross the die's height in one cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      north_valid <= 2'd0;
+      north_sof <= 2'd0;
+      north_ready <= 2'd0;
+    end else begin
+      north_valid <= bus_valid[1:0];
+      north_sof <= bus_sof[1:0];
+      north_ready <= node_ready[1:0];
+    end
+    if (bus_valid[1:0] != 2'd0) begin
+      north_data <= south_data;
+    end
+  end
+
+  assign node_valid = {bus_valid[3:2], north_valid};
+  assign node_sof = {bus_sof[3:2], north_sof};
 
 endmodule

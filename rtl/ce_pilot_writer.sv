@@ -87,9 +87,21 @@ module ce_pilot_writer
       pilot_ready <= !pending || last_word;
   end
 
-  // Check the spine's spacing of beats
+  // Check the spine's spacing of beats once a reset has acted
+  // Before the first reset every register may hold anything, those that bring the reset here too, so the
+  // check waits for eight cycles of reset in a row, half the reset's minimum length. The count and flag are
+  // two-state, so they start at 0 in simulation, and only the check reads them.
+  bit [2:0] reset_run;
+  bit       checking;
+
   always_ff @(posedge clk) begin
-    if (!reset && pilot_valid)
+    if (!reset)
+      reset_run <= 3'd0;
+    else if (reset_run != 3'd7)
+      reset_run <= reset_run + 3'd1;
+    if (reset_run == 3'd7)
+      checking <= 1'b1;
+    if (checking && !reset && pilot_valid)
       assert (!pending);
   end
 

@@ -92,7 +92,7 @@ package ce_pkg;
 
   // Gain engine steps, counted from its start
   parameter int RECIPROCAL_CYCLES = 16;
-  parameter int GAIN_POST_DELAY = 3;
+  parameter int GAIN_POST_DELAY = 4;
   parameter int GAIN_H_FIRST = 4;
   parameter int GAIN_H_LAST = GAIN_H_FIRST + 63;
   parameter int GAIN_H_SATURATE = GAIN_H_LAST + GAIN_POST_DELAY + 1;

@@ -182,11 +182,23 @@ module ce_readout
     basis_index <= buffer_head ? buffer_index_one : buffer_index_zero;
   end
 
-  // Check the queue and the ready spacing
+  // Check the queue and the ready spacing once a reset has acted
+  // Before the first reset every register may hold anything, those that bring the reset here too, so the
+  // checks wait for eight cycles of reset in a row, half the reset's minimum length. The count and flag are
+  // two-state, so they start at 0 in simulation, and only the checks read them.
+  bit [2:0] reset_run;
+  bit       checking;
+
   always_ff @(posedge clk) begin
-    if (!reset && push)
-      assert (queue_count != 6'd32);
     if (!reset)
+      reset_run <= 3'd0;
+    else if (reset_run != 3'd7)
+      reset_run <= reset_run + 3'd1;
+    if (reset_run == 3'd7)
+      checking <= 1'b1;
+    if (checking && !reset && push)
+      assert (queue_count != 6'd32);
+    if (checking && !reset)
       assert (!(ready_seen && basis_ready));
   end
 
