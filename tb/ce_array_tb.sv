@@ -9,7 +9,7 @@ module ce_array_tb;
   real clk_high_ns = 0.471;
   real clk_low_ns = 0.470;
   real hclk_phase_ns = 0.3137;
-  real watchdog_us = 150.0;
+  real watchdog_us = 400.0;
 
   ce_array_if bus ();
   ce_array_bench bench;

@@ -325,6 +325,106 @@ package ce_bench;
       end
     endfunction
 
+    // Queue one subband's beats
+    function void queue_pilots(int s, bit sof, const ref int x_re[ANTENNAS], const ref int x_im[ANTENNAS]);
+      for (int b = 0; b < BEATS_PER_SUBBAND; b++) begin
+        beat_t beat;
+        beat.data = channel.beat(b, x_re, x_im);
+        beat.sof = sof && (b == 0);
+        beats.push_back(beat);
+      end
+    endfunction
+
+    // Sum one lane's products of word k (part 0 real, 1 imaginary)
+    function longint lane_sum(int s, int node, int lane, int k, int part, const ref int x_re[ANTENNAS],
+                              const ref int x_im[ANTENNAS]);
+      longint sum = 0;
+      for (int i = 8 * lane; i < 8 * lane + 8; i++) begin
+        int a = ANTENNAS_PER_NODE * node + i;
+        longint wr = model.w_re[s][a][k];
+        longint wi = model.w_im[s][a][k];
+        if (part == 0)
+          sum += wr * x_re[a] + wi * x_im[a];
+        else
+          sum += wr * x_im[a] - wi * x_re[a];
+      end
+      return sum;
+    endfunction
+
+    // Draw pilots of subband s that put node's sum of word k just below a carry into the partial's kept bits,
+    // with the low bits of lane 0's sum clear and y20 at 3 modulo 4, so one wrong low bit moves y16
+    function bit boundary_pilots(int s, int node, int k, int part, int low_bits, output int x_re[ANTENNAS],
+                                 output int x_im[ANTENNAS]);
+      longint other;
+      longint rest;
+      longint need;
+      longint target;
+      int tries;
+      channel.pilots(s, x_re, x_im);
+
+      // Clear lane 0's low bits
+      for (tries = 0; tries < 200 && (lane_sum(s, node, 0, k, part, x_re, x_im) & 3) != 0; tries++) begin
+        for (int i = 0; i < 8; i++) begin
+          x_re[ANTENNAS_PER_NODE * node + i] = int'(channel.rng.below(8192)) - 4096;
+          x_im[ANTENNAS_PER_NODE * node + i] = int'(channel.rng.below(8192)) - 4096;
+        end
+      end
+      if (tries == 200)
+        return 1'b0;
+
+      // Find the other nodes' share of y20
+      other = 0;
+      for (int m = 0; m < NODES; m++) begin
+        if (m != node)
+          other += wrap(asr(lane_sum(s, m, 0, k, part, x_re, x_im) + lane_sum(s, m, 1, k, part, x_re, x_im), 15), 20);
+      end
+      target = (((3 - other) & 3) <<< 15) + 32768 - 2 + low_bits;
+
+      // Solve one lane 1 antenna
+      for (int i = 8; i < 16; i++) begin
+        int a = ANTENNAS_PER_NODE * node + i;
+        longint wr = model.w_re[s][a][k];
+        longint wi = model.w_im[s][a][k];
+        longint coefficient;
+        longint inverse;
+        bit solve_re;
+        if ((wr & 1) == 1)
+          solve_re = (part == 0);
+        else if ((wi & 1) == 1)
+          solve_re = (part == 1);
+        else
+          continue;
+        coefficient = (part == 0) ? (solve_re ? wr : wi) : (solve_re ? -wi : wr);
+        inverse = coefficient;
+        for (int step = 0; step < 6; step++)
+          inverse = (inverse * (2 - coefficient * inverse)) & 17'h1FFFF;
+        for (tries = 0; tries < 64; tries++) begin
+          longint value;
+          if (solve_re)
+            x_re[a] = 0;
+          else
+            x_im[a] = 0;
+          rest = lane_sum(s, node, 0, k, part, x_re, x_im) + lane_sum(s, node, 1, k, part, x_re, x_im);
+          need = (target - rest) & 17'h1FFFF;
+          value = (need * inverse) & 17'h1FFFF;
+          if (value >= 65536)
+            value -= 131072;
+          if (value >= -32768 && value < 32768) begin
+            if (solve_re)
+              x_re[a] = int'(value);
+            else
+              x_im[a] = int'(value);
+            return 1'b1;
+          end
+          if (solve_re)
+            x_im[a] = x_im[a] + 1;
+          else
+            x_re[a] = x_re[a] + 1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
     task wait_cycles(int count);
       repeat (count) @(posedge vif.clk);
     endtask
@@ -706,6 +806,78 @@ package ce_bench;
         note("write in the first cycle after hresetn taken and read back");
     endtask
 
+    // Pulse rst_n alone
+    task pulse_core_reset(int low_cycles, real release_ns = 0.19);
+      vif.rst_n = 1'b0;
+      core_in_reset = 1'b1;
+      cancel_all();
+      framer_running = 1'b0;
+      framer.reset();
+      init_pending = 1'b1;
+      uncertain = 1'b0;
+      max_processed_uncertain = -1;
+      repeat (low_cycles) @(posedge vif.clk);
+      #(release_ns);
+      vif.rst_n = 1'b1;
+      core_in_reset = 1'b0;
+      release_cycle = cycle;
+    endtask
+
+    // Pulse hresetn alone from a falling edge
+    task pulse_fabric_reset(int low_cycles);
+      vif.hresetn = 1'b0;
+      registers.set_defaults();
+      enabled = 1'b0;
+      repeat (low_cycles) @(posedge vif.hclk);
+      @(negedge vif.hclk);
+      vif.hresetn = 1'b1;
+    endtask
+
+    // Write CTRL from this falling hclk edge, so enable changes at the rising edge 3 ns later
+    task write_ctrl_now(logic [31:0] data, int expect_resp, output ahb_result_t result);
+      ahb_request_t requests[$];
+      ahb_result_t results[$];
+      requests.push_back(request(1'b1, ADDR_CTRL, data, expect_resp));
+      ahb_run(requests, results, 1'b1);
+      result = results[0];
+      if (!result.aborted && !result.resp)
+        note_write(ADDR_CTRL, data);
+    endtask
+
+    // Read STATUS once
+    task poll_status(output logic [31:0] status, output bit valid);
+      ahb_request_t requests[$];
+      ahb_result_t results[$];
+      requests.push_back(request(1'b0, ADDR_STATUS, '0, -1));
+      ahb_run(requests, results);
+      status = results[0].rdata;
+      valid = !results[0].aborted && !results[0].resp;
+    endtask
+
+    // Write one of two configurations, so a stale copy shows in the basis
+    task configure_point(int point, bit default_p_init = 1'b0);
+      logic [31:0] p_init;
+      if (point % 2 == 0) begin
+        p_init = default_p_init ? P_INIT_DEFAULT : 32'h0080_0000;
+        configure(BETA_90, INV_BETA_90, p_init, 32'h0000_4000);
+      end
+      else begin
+        p_init = default_p_init ? P_INIT_DEFAULT : 32'h00C0_0000;
+        configure(BETA_80, INV_BETA_80, p_init, 32'h0000_2000);
+      end
+    endtask
+
+    // Wait for subband 0's first row
+    task wait_first_row();
+      int waited = 0;
+      while ((pending[0].size() == 0 || pending[0][0].seen_count == 0) && waited < 20000) begin
+        @(posedge vif.clk);
+        waited++;
+      end
+      if (waited >= 20000)
+        fail("no row of subband 0 left");
+    endtask
+
     task power_on(int reset_cycles = 24, int hreset_cycles = 6);
       vif.rst_n = 1'b0;
       vif.hresetn = 1'b0;
@@ -966,6 +1138,8 @@ package ce_bench;
     // Sweep each reset over the cycles of the init command handshake
     task test_handshake();
       logic [31:0] status;
+      ahb_request_t requests[$];
+      ahb_result_t results[$];
       int points;
       real step_ns;
       power_on();
@@ -979,8 +1153,6 @@ package ce_bench;
         step_ns = (kind == 0) ? 1.0 : 2.0;
         for (int point = 0; point < points; point++) begin
           real offset_ns;
-          ahb_request_t requests[$];
-          ahb_result_t results[$];
           realtime write_start;
           realtime write_end;
           realtime reset_start;
@@ -1060,6 +1232,74 @@ package ce_bench;
       init_pending = 1'b1;
       wait_status(CMD_BUSY | INIT_PENDING, INIT_PENDING, "command taken after the sweep", 5000.0, status);
       enable_array();
+      queue_frame(2);
+      wait_all_done();
+
+      // Command during the stop
+      note("init command while the array stops after a disable");
+      queue_frame(4);
+      wait_updates(1);
+      hold_sof = 1'b1;
+      wait_cycles(3);
+      start_uncertain();
+      requests = {};
+      requests.push_back(request(1'b1, ADDR_CTRL, 32'h0, 0));
+      requests.push_back(request(1'b1, ADDR_CMD, 32'h1, 0));
+      ahb_run(requests, results);
+      enabled = 1'b0;
+      wait_status(RUNNING | CMD_BUSY, 32'h0, "stopped with the command acknowledged", 20000.0, status);
+      wait_drained();
+      resolve_uncertain();
+      framer_running = 1'b0;
+      beats.delete();
+      expect_status(INIT_PENDING | INITIALIZING, INIT_PENDING, "init left pending by the stop");
+      init_pending = 1'b1;
+      enable_array();
+      queue_frame(2);
+      wait_all_done();
+
+      // Leave rows waiting behind basis_ready, so the init after the next start waits for them
+      note("init command while an init waits for rows to leave");
+      ready_hold_low = 1'b1;
+      queue_frame(2);
+      while (beats.size() > 0)
+        @(posedge vif.clk);
+      wait_cycles(1500);
+      hold_sof = 1'b1;
+      write_register(ADDR_CTRL, 32'h0);
+      wait_status(RUNNING, 32'h0, "stopped with rows waiting", 20000.0, status);
+      framer_running = 1'b0;
+      write_register(ADDR_CMD, 32'h1);
+      wait_status(CMD_BUSY | INIT_PENDING, INIT_PENDING, "init pending while stopped", 5000.0, status);
+      write_register(ADDR_CTRL, 32'h1);
+      model.copy_config(registers);
+      wait_status(INITIALIZING, INITIALIZING, "init waiting for rows", 5000.0, status);
+      write_register(ADDR_CMD, 32'h1);
+      expect_status(CMD_BUSY | INITIALIZING, CMD_BUSY | INITIALIZING, "second command while the init waits");
+      ready_hold_low = 1'b0;
+      model.init();
+      framer.framing_error = 1'b0;
+      init_pending = 1'b0;
+      settle_running();
+      wait_status(CMD_BUSY, 32'h0, "second command acknowledged by the same init", 5000.0, status);
+      queue_frame(2);
+      wait_all_done();
+
+      // Command during an init slot
+      note("init command during an init slot");
+      disable_array();
+      write_register(ADDR_CMD, 32'h1);
+      wait_status(CMD_BUSY | INIT_PENDING, INIT_PENDING, "init pending while stopped", 5000.0, status);
+      write_register(ADDR_CTRL, 32'h1);
+      model.copy_config(registers);
+      wait_status(INITIALIZING | INIT_PENDING, INITIALIZING, "init slot running", 5000.0, status);
+      write_register(ADDR_CMD, 32'h1);
+      wait_status(INIT_PENDING | INITIALIZING, INIT_PENDING | INITIALIZING, "second init owed", 2000.0, status);
+      model.init();
+      framer.framing_error = 1'b0;
+      init_pending = 1'b0;
+      settle_running();
+      wait_status(CMD_BUSY, 32'h0, "command during the init slot acknowledged", 5000.0, status);
       queue_frame(2);
       wait_all_done();
       finish_test();
@@ -1144,22 +1384,70 @@ package ce_bench;
       core_in_reset = 1'b0;
       wait_status(CORE_RESET | CMD_BUSY, 32'h0, "core out of reset", 2000.0, status);
       expect_status(CORE_RESET_SEEN | INIT_PENDING, CORE_RESET_SEEN | INIT_PENDING, "after the refused command");
+
+      // Keep core_reset_seen through other writes
+      write_register(ADDR_THRESHOLD, THRESHOLD_DEFAULT | 32'h8);
+      write_register(ADDR_STATUS, ~CORE_RESET_SEEN);
+      expect_status(CORE_RESET_SEEN, CORE_RESET_SEEN, "core_reset_seen after other writes of bit 3");
       write_register(ADDR_STATUS, CORE_RESET_SEEN);
       expect_status(CORE_RESET_SEEN, 32'h0, "core_reset_seen cleared");
 
-      note("config and CTRL writes refused while enabled or while running differs from enable");
+      note("CTRL writes while enable and running are both 0");
+      write_register(ADDR_CTRL, 32'h0);
+      expect_status(RUNNING, 32'h0, "after a CTRL write of 0 while disabled");
+
+      // Hold the core in reset, so running stays 0 while enable is 1
+      note("CTRL writes refused, whatever their data, while enable is 1 and running is 0");
+      vif.rst_n = 1'b0;
+      core_in_reset = 1'b1;
+      framer.reset();
+      wait_status(CORE_RESET, CORE_RESET, "core reset seen", 2000.0, status);
       write_register(ADDR_CTRL, 32'h1);
       write_register(ADDR_CTRL, 32'h0, 1);
+      write_register(ADDR_CTRL, 32'h1, 1);
+      write_register(ADDR_CTRL, 32'hFFFF_FFFE, 1);
+      write_register(ADDR_BETA, 32'h4000, 1);
+      expect_register(ADDR_CTRL, 32'h1, "CTRL after refused writes in core reset");
+      vif.rst_n = 1'b1;
+      core_in_reset = 1'b0;
       model.copy_config(registers);
       model.init();
       init_pending = 1'b0;
       settle_running();
+      write_register(ADDR_STATUS, CORE_RESET_SEEN);
+
+      // Refuse in the first cycles of a start
+      note("CTRL writes refused in the first cycles of a start");
+      disable_array();
+      requests = {};
+      requests.push_back(request(1'b1, ADDR_CTRL, 32'h1, 0));
+      requests.push_back(request(1'b1, ADDR_CTRL, 32'h1, 1));
+      ahb_run(requests, results);
+      enabled = 1'b1;
+      model.copy_config(registers);
+      settle_running();
+      disable_array();
+      requests = {};
+      requests.push_back(request(1'b1, ADDR_CTRL, 32'h1, 0));
+      requests.push_back(request(1'b1, ADDR_CTRL, 32'h0, 1));
+      ahb_run(requests, results);
+      enabled = 1'b1;
+      model.copy_config(registers);
+      settle_running();
+
+      note("config writes refused and CTRL writes that keep enable taken while running");
       write_register(ADDR_BETA, 32'h4000, 1);
       write_register(ADDR_INV_BETA, 32'h8000, 1);
       write_register(ADDR_P_INIT, 32'h0, 1);
       write_register(ADDR_THRESHOLD, 32'h0, 1);
-      write_register(ADDR_CTRL, 32'h1, 1);
       expect_register(ADDR_BETA, {16'h0, BETA_90}, "BETA after refused write");
+      queue_frame(4);
+      wait_updates(1);
+      write_register(ADDR_CTRL, 32'h1);
+      write_register(ADDR_CTRL, 32'hFFFF_FFFF);
+      expect_register(ADDR_CTRL, 32'h1, "CTRL after writes that keep enable");
+      expect_status(RUNNING | INITIALIZING | INIT_PENDING | CMD_BUSY, RUNNING, "still running after writes that keep enable");
+      wait_all_done();
 
       note("disable, beta and enable in consecutive transfers in mid-frame");
       queue_frame(SUBBANDS);
@@ -1171,6 +1459,7 @@ package ce_bench;
       requests.push_back(request(1'b1, ADDR_CTRL, 32'h0, 0));
       requests.push_back(request(1'b1, ADDR_BETA, {16'h0, BETA_80}, 1));
       requests.push_back(request(1'b1, ADDR_CTRL, 32'h1, 1));
+      requests.push_back(request(1'b1, ADDR_CTRL, 32'h0, 1));
       ahb_run(requests, results);
       enabled = 1'b0;
       wait_status(RUNNING, 32'h0, "stopped", 20000.0, status);
@@ -1333,6 +1622,34 @@ package ce_bench;
       if (model.g_saturated_count == 0)
         fail("no update saturated g");
       note($sformatf("chain overflowed in %0d updates", model.chain_overflow_count));
+
+      // Node sums at the partial's rounding step
+      note("node sums one LSB below a carry into the partial, for every node, word and part");
+      disable_array();
+      beats.delete();
+      configure(BETA_90, INV_BETA_90, 32'h0100_0000, 32'h0000_4000);
+      write_register(ADDR_CMD, 32'h1);
+      init_pending = 1'b1;
+      channel.rms = 0.25;
+      channel.noise_rms = 0.0025;
+      for (int s = 0; s < SUBBANDS; s++)
+        channel.set_random(s, 4);
+      enable_array();
+      queue_frame(SUBBANDS);
+      wait_all_done();
+      for (int f = 0; f < 4; f++) begin
+        int crafted = 0;
+        for (int s = 0; s < SUBBANDS; s++) begin
+          int x_re[ANTENNAS];
+          int x_im[ANTENNAS];
+          if (boundary_pilots(s, s % NODES, (s / NODES) % RANK, f % 2, f / 2, x_re, x_im))
+            crafted++;
+          queue_pilots(s, s == 0, x_re, x_im);
+        end
+        if (crafted < SUBBANDS - 2)
+          fail($sformatf("only %0d of 32 subbands could be put at the boundary", crafted));
+        wait_all_done();
+      end
       finish_test();
     endtask
 
@@ -1341,7 +1658,7 @@ package ce_bench;
       power_on();
       enable_array();
       ready_percent = 70;
-      note("four frames at full rate, basis_ready low for 7500 cycles from the first rows");
+      note("four frames at full rate, basis_ready low for 7500 cycles from the first rows, then high in one cycle of ten");
       for (int f = 0; f < 4; f++)
         queue_frame(SUBBANDS);
       while (rows_checked == 0)
@@ -1355,6 +1672,24 @@ package ce_bench;
       // The stalled schedule must hold the pilots back rather than drop rows
       if (beats.size() == 0)
         fail("the pilots were all taken while basis_ready was low");
+
+      // Drain the first frame slower than the slots run, so the hold stops the next update of every subband in turn
+      ready_percent = 10;
+      ready_hold_low = 1'b0;
+      while (updates_done < SUBBANDS && errors == 0)
+        @(posedge vif.clk);
+      ready_percent = 100;
+      wait_all_done();
+
+      // Hold rows of short frames
+      note("frames of two subbands with basis_ready low for 3000 cycles, then high in one cycle of ten");
+      ready_hold_low = 1'b1;
+      for (int f = 0; f < 3; f++)
+        queue_frame(2);
+      wait_cycles(3000);
+      if (outstanding() < 4)
+        fail($sformatf("only %0d updates waited behind basis_ready", outstanding()));
+      ready_percent = 10;
       ready_hold_low = 1'b0;
       wait_all_done();
       ready_percent = 100;
@@ -1375,6 +1710,19 @@ package ce_bench;
         fail("the model did not flag the early start of frame");
       expect_status(FRAMING_ERROR, FRAMING_ERROR, "framing_error after an early pilot_sof");
 
+      note("two early starts in a row, the second while the first frame is still being processed");
+      queue_frame(6, 3);
+      queue_frame(2, 5);
+      queue_frame(3);
+      wait_all_done();
+      wait_drained(200);
+
+      note("early pilot_sof within the first subband");
+      queue_frame(0, 3);
+      queue_frame(2);
+      wait_all_done();
+      wait_drained(200);
+
       note("init clears framing_error");
       init_while_running();
       expect_status(FRAMING_ERROR | RUNNING, RUNNING, "framing_error after init");
@@ -1386,6 +1734,477 @@ package ce_bench;
       wait_all_done();
       wait_drained(200);
       expect_status(FRAMING_ERROR, FRAMING_ERROR, "framing_error after a late pilot_sof");
+      finish_test();
+    endtask
+
+    // rst_n alone at each clk cycle across the enable rise
+    task sweep_rise_core_reset();
+      for (int point = 0; point < 20; point++) begin
+        real offset_ns;
+        ahb_result_t result;
+        offset_ns = 3.0 + 0.941 * (point - 3) + 0.13;
+        configure_point(point);
+        @(negedge vif.hclk);
+        fork
+          write_ctrl_now(32'h1, 0, result);
+          begin
+            #(offset_ns);
+            pulse_core_reset(RESET_MIN_CYCLES);
+          end
+        join
+        note($sformatf("rst_n %0.2f ns after the enable write's edge", offset_ns - 3.0));
+
+        // Restart with the init after the reset
+        model.copy_config(registers);
+        model.init();
+        init_pending = 1'b0;
+        settle_running();
+        expect_status(CORE_RESET_SEEN, CORE_RESET_SEEN, "core_reset_seen after rst_n at the enable rise");
+        write_register(ADDR_STATUS, CORE_RESET_SEEN);
+        queue_frame(1);
+        wait_all_done();
+        disable_array();
+      end
+    endtask
+
+    // hresetn alone at each hclk cycle across the enable rise, with an init pending
+    task sweep_rise_fabric_reset();
+      logic [31:0] status;
+      for (int point = 0; point < 9; point++) begin
+        ahb_result_t result;
+        bit pending_now;
+
+        // Keep P_INIT at its reset value, since a start cut short may copy either
+        configure_point(point, 1'b1);
+        write_register(ADDR_CMD, 32'h1);
+        wait_status(CMD_BUSY | INIT_PENDING, INIT_PENDING, "init pending before the start", 5000.0, status);
+        init_pending = 1'b1;
+        @(negedge vif.hclk);
+        fork
+          write_ctrl_now(32'h1, -1, result);
+          begin
+            repeat (point) @(negedge vif.hclk);
+            pulse_fabric_reset(HRESET_MIN_CYCLES);
+          end
+        join
+        wait_status(RUNNING | INITIALIZING | CMD_BUSY | CORE_RESET, 32'h0, "stopped after hresetn at the start", 20000.0, status);
+        pending_now = status[5];
+        note($sformatf("hresetn from hclk edge %0d of the enable write (1 is its address phase): write %s, init pending %0d",
+          point + 1, outcome_name(result), pending_now));
+        if (point < 2 && !pending_now)
+          fail("hresetn before the enable was written still ran the init");
+        init_pending = pending_now;
+        if (!pending_now) begin
+          model.copy_config(registers);
+          model.init();
+        end
+        expect_register(ADDR_CTRL, 32'h0, "CTRL after hresetn");
+
+        // Show a missing init in subband 0
+        configure_point(point);
+        enable_array();
+        queue_frame(1);
+        wait_all_done();
+        disable_array();
+      end
+    endtask
+
+    // rst_n alone at each clk cycle across the enable fall, with subbands in flight
+    task sweep_fall_core_reset();
+      logic [31:0] status;
+      configure_point(0);
+      enable_array();
+      for (int point = 0; point < 20; point++) begin
+        real offset_ns;
+        ahb_result_t result;
+        offset_ns = 3.0 + 0.941 * (point - 3) + 0.13;
+        queue_frame(3);
+        wait_updates(1);
+        hold_sof = 1'b1;
+        @(negedge vif.hclk);
+        fork
+          write_ctrl_now(32'h0, 0, result);
+          begin
+            #(offset_ns);
+            pulse_core_reset(RESET_MIN_CYCLES);
+          end
+        join
+        beats.delete();
+        note($sformatf("rst_n %0.2f ns after the disable write's edge", offset_ns - 3.0));
+        wait_status(RUNNING | CORE_RESET | INIT_PENDING | INITIALIZING, INIT_PENDING, "idle with init pending after rst_n at the stop",
+          5000.0, status);
+        write_register(ADDR_STATUS, CORE_RESET_SEEN);
+        configure_point(point + 1);
+        enable_array();
+      end
+      queue_frame(2);
+      wait_all_done();
+      disable_array();
+    endtask
+
+    // hresetn alone at each hclk cycle across the enable fall, with subbands in flight
+    task sweep_fall_fabric_reset();
+      logic [31:0] status;
+      configure_point(1);
+      enable_array();
+      for (int point = 0; point < 9; point++) begin
+        ahb_result_t result;
+        queue_frame(3);
+        wait_updates(1);
+        hold_sof = 1'b1;
+        wait_cycles(3);
+        start_uncertain();
+        @(negedge vif.hclk);
+        fork
+          write_ctrl_now(32'h0, -1, result);
+          begin
+            repeat (point) @(negedge vif.hclk);
+            pulse_fabric_reset(HRESET_MIN_CYCLES);
+          end
+        join
+        note($sformatf("hresetn from hclk edge %0d of the disable write (1 is its address phase): write %s",
+          point + 1, outcome_name(result)));
+        wait_status(RUNNING, 32'h0, "stopped after hresetn at the stop", 20000.0, status);
+        wait_drained();
+        resolve_uncertain();
+        framer_running = 1'b0;
+        beats.delete();
+        expect_status(INIT_PENDING | INITIALIZING | CMD_BUSY, 32'h0, "no init after hresetn at the stop");
+        configure_point(point);
+        enable_array();
+      end
+      queue_frame(2);
+      wait_all_done();
+      disable_array();
+    endtask
+
+    function string outcome_name(ahb_result_t result);
+      if (result.aborted)
+        return "aborted";
+      return response_name(result.resp);
+    endfunction
+
+    function string taken_name(bit taken);
+      if (taken)
+        return "taken";
+      return "discarded";
+    endfunction
+
+    // Offer one subband from a given time
+    task offer_start(real release_ns, output bit taken);
+      int done_before;
+      int waited;
+      hold_sof = 1'b1;
+      queue_frame(1);
+      framer.resync();
+      framer_running = 1'b1;
+      start_uncertain();
+      done_before = updates_done;
+      #(release_ns);
+      hold_sof = 1'b0;
+      waited = 0;
+      while ((beats.size() > 0 || outstanding() > 0) && waited < 2000) begin
+        @(posedge vif.clk);
+        waited++;
+      end
+      wait_drained(100);
+      taken = updates_done > done_before;
+      resolve_uncertain();
+      hold_sof = 1'b1;
+    endtask
+
+    // Start of frame across the start of running
+    task sweep_sof_at_start();
+      logic [31:0] status;
+      bit outcome;
+      int low;
+      int high;
+      int first_taken;
+      first_taken = -1;
+      for (int point = 0; point < 14; point++) begin
+        ahb_result_t result;
+        model.copy_config(registers);
+        @(negedge vif.hclk);
+        fork
+          write_ctrl_now(32'h1, 0, result);
+          offer_start(3.0 + 0.941 * (point - 3) + 0.05, outcome);
+        join
+        note($sformatf("pilot_sof offered from %0d clk cycles after the enable write's edge: %s", point - 3, taken_name(outcome)));
+        if (outcome && first_taken < 0)
+          first_taken = point;
+        if (!outcome && first_taken >= 0)
+          fail("a start of frame was discarded after an earlier one had been taken");
+        expect_status(FRAMING_ERROR | INIT_PENDING, 32'h0, "after a start of frame at the start");
+        disable_array();
+      end
+      if (first_taken <= 0)
+        fail("the sweep did not span the start of running");
+
+      // Bisect the end of an init
+      configure_point(0);
+      enable_array();
+      low = 0;
+      high = 1200;
+      for (int trial = 0; trial < 16 && high - low > 1; trial++) begin
+        int point;
+        ahb_request_t requests[$];
+        ahb_result_t results[$];
+        if (trial == 0)
+          point = low;
+        else if (trial == 1)
+          point = high;
+        else
+          point = (low + high) / 2;
+        requests.push_back(request(1'b1, ADDR_CMD, 32'h1, 0));
+        start_uncertain();
+        @(negedge vif.hclk);
+        fork
+          ahb_run(requests, results, 1'b1);
+          begin
+            model.init();
+            framer.framing_error = 1'b0;
+            offer_start(1.05 + 0.941 * point, outcome);
+          end
+        join
+        note($sformatf("pilot_sof offered from %0d clk cycles after the init command: %s", point, taken_name(outcome)));
+        wait_status(RUNNING | CMD_BUSY | INITIALIZING | INIT_PENDING, RUNNING, "running after the init", 20000.0, status);
+        if (trial == 0 && outcome)
+          fail("a start of frame in the cycle of the init command was taken");
+        else if (trial == 1 && !outcome)
+          fail("a start of frame long after the init was discarded");
+        else if (outcome)
+          high = point;
+        else
+          low = point;
+
+        // End the frame
+        disable_array();
+        enable_array();
+      end
+      if (high - low != 1)
+        fail($sformatf("the bisection ended between %0d and %0d", low, high));
+      else
+        note($sformatf("the frame after an init is taken from cycle %0d", high));
+      disable_array();
+    endtask
+
+    // Each reset across the enable crossing, and a start of frame as the array starts
+    task test_reset_cdc();
+      power_on();
+      configure_point(0);
+      enable_array();
+      queue_frame(2);
+      wait_all_done();
+      disable_array();
+      sweep_rise_core_reset();
+      sweep_rise_fabric_reset();
+      sweep_fall_core_reset();
+      sweep_fall_fabric_reset();
+      sweep_sof_at_start();
+      configure_point(1);
+      enable_array();
+      queue_frame(SUBBANDS);
+      wait_all_done();
+      finish_test();
+    endtask
+
+    // Init while running with rst_n (kind 0), hresetn (kind 1) or no reset (kind 2) at a step from the command
+    task init_running_point(int kind, int step, output real init_start_ns, output real init_end_ns, output real idle_ns,
+                            output bit init_ran);
+      ahb_request_t requests[$];
+      ahb_result_t results[$];
+      logic [31:0] status;
+      logic [31:0] final_status;
+      bit valid;
+      bit reset_done;
+      bit saw_init;
+      int agreeing;
+      int polls;
+      realtime write_start;
+      string outcome;
+      init_start_ns = -1.0;
+      init_end_ns = -1.0;
+      idle_ns = -1.0;
+      init_ran = 1'b1;
+      queue_frame(2);
+      wait_first_row();
+      hold_sof = 1'b1;
+      start_uncertain();
+      requests.push_back(request(1'b1, ADDR_CMD, 32'h1, -1));
+      reset_done = (kind == 2);
+      saw_init = 1'b0;
+      agreeing = 0;
+      polls = 0;
+      @(negedge vif.hclk);
+      write_start = $realtime;
+      fork
+        begin
+          ahb_run(requests, results, 1'b1);
+
+          // Watch STATUS until settled
+          while (agreeing < 2) begin
+            while (!vif.hresetn)
+              @(negedge vif.hclk);
+            poll_status(status, valid);
+            polls++;
+            if (polls > 3000) begin
+              fail($sformatf("STATUS 0x%02h never settled after the init command", status));
+              break;
+            end
+            if (!valid)
+              continue;
+            if (status & INITIALIZING) begin
+              if (!saw_init)
+                init_start_ns = $realtime - write_start;
+              saw_init = 1'b1;
+            end
+            else if (saw_init && init_end_ns < 0.0)
+              init_end_ns = $realtime - write_start;
+            if (!reset_done)
+              agreeing = 0;
+            else if (kind == 1 && (status & (RUNNING | INITIALIZING | CMD_BUSY | CORE_RESET)) == 0)
+              agreeing++;
+            else if (kind != 1 && (status & (RUNNING | INITIALIZING | INIT_PENDING | CMD_BUSY | CORE_RESET)) == RUNNING)
+              agreeing++;
+            else
+              agreeing = 0;
+            final_status = status;
+          end
+          idle_ns = $realtime - write_start;
+        end
+        begin
+          if (kind == 0) begin
+            #(1.0 + 0.941 * step + 0.13);
+            pulse_core_reset(RESET_MIN_CYCLES);
+          end
+          else if (kind == 1) begin
+            repeat (step) @(negedge vif.hclk);
+            pulse_fabric_reset(HRESET_MIN_CYCLES);
+          end
+          reset_done = 1'b1;
+        end
+      join
+
+      // Follow what STATUS showed
+      if (kind == 0) begin
+        model.copy_config(registers);
+        model.init();
+        init_pending = 1'b0;
+        settle_running();
+        write_register(ADDR_STATUS, CORE_RESET_SEEN);
+        outcome = "one init after the reset";
+      end
+      else if (kind == 1) begin
+        wait_drained();
+        resolve_uncertain();
+        framer_running = 1'b0;
+        if (final_status & INIT_PENDING) begin
+          init_pending = 1'b1;
+          init_ran = 1'b0;
+          outcome = "init left pending";
+        end
+        else if (saw_init) begin
+          model.init();
+          framer.framing_error = 1'b0;
+          init_pending = 1'b0;
+          outcome = "init ran";
+        end
+        else begin
+          init_pending = 1'b0;
+          init_ran = 1'b0;
+          outcome = "command dropped";
+        end
+        configure_point(step);
+        enable_array();
+      end
+      else begin
+        wait_drained();
+        resolve_uncertain();
+        model.init();
+        framer.framing_error = 1'b0;
+        framer.resync();
+        hold_sof = 1'b0;
+        outcome = "init ran";
+      end
+      if (kind == 0)
+        note($sformatf("rst_n %0.2f ns after the init command's address phase: %s (initializing seen at %0.1f ns)", 0.13 + 0.941 * step, outcome, init_start_ns));
+      else if (kind == 1)
+        note($sformatf("hresetn %0.2f ns after the init command's address phase: %s (initializing seen at %0.1f ns)", 2.0 * step - 1.0, outcome, init_start_ns));
+    endtask
+
+    // Init while running, each reset swept over the command's handshake, stop and init slot
+    task test_init_running();
+      real init_start_ns;
+      real init_end_ns;
+      real idle_ns;
+      real ignore_start;
+      real ignore_end;
+      real ignore_idle;
+      bit init_ran;
+      int low;
+      int high;
+      int steps[$];
+      power_on();
+      configure_point(0);
+      enable_array();
+      queue_frame(2);
+      wait_all_done();
+
+      // Time the handshake once without a reset
+      init_running_point(2, 0, init_start_ns, init_end_ns, idle_ns, init_ran);
+      note($sformatf("init while running: initializing seen from %0.1f to %0.1f ns, handshake idle at %0.1f ns",
+        init_start_ns, init_end_ns, idle_ns));
+      if (init_start_ns < 0.0 || init_end_ns < 0.0)
+        fail("STATUS never showed the init");
+
+      // hresetn at every hclk cycle through the request
+      for (int step = 0; step < 8; step++)
+        init_running_point(1, step, ignore_start, ignore_end, ignore_idle, init_ran);
+
+      // Bisect for the last hclk cycle at which hresetn leaves the init pending
+      low = 8;
+      high = int'(init_start_ns / 2.0) + 4;
+      for (int trial = 0; trial < 12 && high - low > 1; trial++) begin
+        int step;
+        step = (trial == 0) ? low : (trial == 1) ? high : (low + high) / 2;
+        init_running_point(1, step, ignore_start, ignore_end, ignore_idle, init_ran);
+        if (trial == 0 && init_ran)
+          fail("hresetn early in the stop still let the init run");
+        else if (trial == 1 && !init_ran)
+          fail("hresetn after initializing was seen left the init pending");
+        else if (init_ran)
+          high = step;
+        else
+          low = step;
+      end
+      note($sformatf("hresetn from %0.1f ns after the command lets the init run", 2.0 * high));
+
+      // hresetn around that point and the acknowledge
+      steps = {};
+      for (int step = high - 5; step < high + 5; step++)
+        steps.push_back(step);
+      for (int part = 1; part < 4; part++)
+        steps.push_back(int'((init_start_ns + (init_end_ns - init_start_ns) * part / 4.0) / 2.0));
+      for (int step = int'((init_end_ns - 16.0) / 2.0); step < int'((idle_ns + 4.0) / 2.0); step++)
+        steps.push_back(step);
+      foreach (steps[i])
+        init_running_point(1, steps[i], ignore_start, ignore_end, ignore_idle, init_ran);
+
+      // rst_n at every clk cycle of the same spans
+      steps = {};
+      for (int step = 0; step < 16; step++)
+        steps.push_back(step);
+      for (int step = int'((2.0 * high - 8.0) / 0.941); step < int'((2.0 * high + 8.0) / 0.941); step++)
+        steps.push_back(step);
+      for (int part = 1; part < 4; part++)
+        steps.push_back(int'((init_start_ns + (init_end_ns - init_start_ns) * part / 4.0) / 0.941));
+      for (int step = int'((init_end_ns - 16.0) / 0.941); step < int'((idle_ns + 4.0) / 0.941); step++)
+        steps.push_back(step);
+      foreach (steps[i])
+        init_running_point(0, steps[i], ignore_start, ignore_end, ignore_idle, init_ran);
+
+      queue_frame(SUBBANDS);
+      wait_all_done();
       finish_test();
     endtask
 
@@ -1501,6 +2320,8 @@ package ce_bench;
         "case_a": test_case_a();
         "backpressure": test_backpressure();
         "framing": test_framing();
+        "reset_cdc": test_reset_cdc();
+        "init_running": test_init_running();
         default: begin
           $display("BENCH FAIL: unknown test %s", test_name);
           $fatal(1, "unknown test");
