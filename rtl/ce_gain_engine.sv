@@ -468,12 +468,14 @@ module ce_gain_engine
   // Collect the updated row
   always_ff @(posedge gated_clk) begin
     if (mode_pipe[4] == MODE_D) begin
-      for (int p = 0; p < 2; p++) begin
-        write_row[32*{issue_pipe[4][1:0], 1'(p)} +: 32] <= saturate_32(64'(difference[p]));
+      for (int word = 0; word < 8; word++) begin
+        if (word / 2 == int'(issue_pipe[4][1:0]))
+          write_row[32*word +: 32] <= saturate_32(64'(difference[word % 2]));
       end
     end else if (mode_pipe[3] == MODE_B) begin
-      for (int m = 0; m < 4; m++) begin
-        write_row[32*{issue_pipe[3][0], 2'(m)} +: 32] <= saturate_32(64'(product[m] >>> 14));
+      for (int word = 0; word < 8; word++) begin
+        if (word / 4 == int'(issue_pipe[3][0]))
+          write_row[32*word +: 32] <= saturate_32(64'(product[word % 4] >>> 14));
       end
     end
   end

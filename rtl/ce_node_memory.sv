@@ -100,8 +100,10 @@ module ce_node_memory
     // Form the initial row, a unit weight on the diagonal of node 0
     always_comb begin
       init_row = '0;
-      if (bank == 0 && node_zero)
-        init_row[32*address[2:0] +: 16] = 16'h7FFF;
+      for (int word = 0; word < 8; word++) begin
+        if (bank == 0 && node_zero && address[2:0] == 3'(word))
+          init_row[32*word +: 16] = 16'h7FFF;
+      end
     end
 
     // Take the updated row from the writing lane
