@@ -23,6 +23,14 @@ define lint
 	  -o $(2) $(VERILOG_FILES) > $(3) 2>&1
 endef
 
+# Options of the layout tool's own, which the stage scripts pass on
+# Its tree builder spends skew on timing unless a limit bounds it.
+export CTS_TOOL_OPTIONS = -max_skew $(CTS_MAX_SKEW)
+
+# Settings of the layout tool's own, which a stage script sources where a
+# level names them and which the database then keeps
+export LAYOUT_TOOL_SETTINGS := tools/layout_settings.tcl
+
 # Layout: one stage script in a fresh session
 # $(call layout,SCRIPT,LOG)
 # A name in the constraints that matches nothing fails the stage.
@@ -69,4 +77,13 @@ space := $(empty) $(empty)
 # $(call simulate,FILE_LIST,TOP,SEED,LOG)
 define simulate
 	poppy sim -f $(1) --top $(2) --threads $(THREADS) +seed=$(3) > $(4) 2>&1
+endef
+
+# A check script in a fresh session of the layout tool
+# It passes only on its PASS line, and shows its FAIL lines otherwise.
+# $(call check_script,SCRIPT,LOG)
+define check_script
+	laypnr -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1; \
+	  status=$$?; grep -h -E '^(Flat timing: .*worst slack|Clock check: |FAIL|PASS)' $(2); \
+	  test $$status -eq 0 && grep -q '^PASS' $(2) && ! grep -q -E '^\[WARNING STA-[0-9]+\] .* not found\.' $(2)
 endef
