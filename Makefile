@@ -10,16 +10,19 @@ LEVELS := ce_node ce_array
 help:
 	@echo "Targets: ci-flow, LEVEL-STAGE for LEVEL in $(LEVELS)"
 	@echo "Stages: lint synth floorplan scan_swap pdn place scan_stitch spares detail_place"
-	@echo "        report picture check check_selftest equivalence abstract"
+	@echo "        cts cts_repair global_route detail_route eco final gds views"
+	@echo "        report picture picture_route check check_selftest equivalence abstract"
+	@echo "        clock_check clock_check_selftest slvt_check slvt_check_selftest"
+	@echo "        flat_timing flat_timing_selftest flat_clock_check flat_clock_check_selftest"
 
 # Run the node through global placement and prove its netlist
 ci-flow: ce_node-check ce_node-check_selftest ce_node-report ce_node-equivalence
 
 # Hand each level's targets to a run with its own settings
 # LEVEL-STAGE runs that level up to that stage, as ce_node-place does through
-# global placement. The array is built on the node's abstract and timing
+# global placement. The array is built on the routed node's abstract and timing
 # views, which the node's own run brings up to date first.
-ce_array_BELOW := ce_node-abstract
+ce_array_BELOW := ce_node-views
 define level_targets
 $(1)-%: $$($(1)_BELOW) FORCE
 	@$$(MAKE) --no-print-directory LEVEL=$(1) $$*
@@ -73,11 +76,12 @@ synth: $(R)/1_synth.v
 
 # Layout stages, each from the checkpoint before it
 # A level may name its own script for a stage, as the array does for its
-# floorplan and power grid.
-# $(call layout_stage,STAGE,SCRIPT,INPUT,OUTPUT)
+# floorplan, power grid and repair. Stages from the clock tree on also source the
+# two-corner set-up.
+# $(call layout_stage,STAGE,SCRIPT,INPUT,OUTPUT[,MORE_SCRIPTS])
 define layout_stage
-$(STAMPS)/$(1).stamp: $(3) $(2) flow/common.tcl $(SDC_FILE) FORCE
-	$$(call stamp,$$@,$(3) $(SDC_FILE),$(2) flow/common.tcl)
+$(STAMPS)/$(1).stamp: $(3) $(2) flow/common.tcl $(5) $(SDC_FILE) FORCE
+	$$(call stamp,$$@,$(3) $(SDC_FILE),$(2) flow/common.tcl $(5))
 $(4): $(STAMPS)/$(1).stamp
 	@echo "$(LEVEL): $(1)"
 	$$(call layout,$(2),$(LOGS)/$(1).log)
@@ -85,26 +89,53 @@ $(1): $(4)
 endef
 FLOORPLAN_TCL ?= flow/floorplan.tcl
 PDN_TCL ?= flow/pdn.tcl
+DETAIL_PLACE_TCL ?= flow/detail_place.tcl
+CTS_TCL ?= flow/cts.tcl
+FINAL_TCL ?= flow/final.tcl
+FINAL_INPUT ?= 5_2_route
 $(eval $(call layout_stage,floorplan,$(FLOORPLAN_TCL),$(R)/1_synth.v,$(R)/2_1_floorplan.odb))
 $(eval $(call layout_stage,scan_swap,flow/scan_swap.tcl,$(R)/2_1_floorplan.odb,$(R)/2_2_scan_swap.odb))
 $(eval $(call layout_stage,pdn,$(PDN_TCL),$(R)/2_2_scan_swap.odb,$(R)/2_3_pdn.odb))
 $(eval $(call layout_stage,place,flow/place.tcl,$(R)/2_3_pdn.odb,$(R)/3_1_place_gp.odb))
 $(eval $(call layout_stage,scan_stitch,flow/scan_stitch.tcl,$(R)/3_1_place_gp.odb,$(R)/3_2_scan_stitch.odb))
 $(eval $(call layout_stage,spares,flow/spares.tcl,$(R)/3_2_scan_stitch.odb,$(R)/3_3_spares.odb))
-$(eval $(call layout_stage,detail_place,flow/detail_place.tcl,$(R)/3_3_spares.odb,$(R)/3_4_place.odb))
+$(eval $(call layout_stage,detail_place,$(DETAIL_PLACE_TCL),$(R)/3_3_spares.odb,$(R)/3_4_place.odb))
 $(eval $(call layout_stage,place_report,flow/place_report.tcl,$(R)/3_4_place.odb,$(REPORTS_DIR)/place_wns.rpt))
 report: place_report
+$(eval $(call layout_stage,cts,$(CTS_TCL),$(R)/3_4_place.odb,$(R)/4_1_cts.odb,flow/corners.tcl $(CTS_MORE_SCRIPTS)))
+$(eval $(call layout_stage,cts_repair,flow/cts_repair.tcl,$(R)/4_1_cts.odb,$(R)/4_2_repair.odb,flow/corners.tcl))
+$(eval $(call layout_stage,global_route,flow/global_route.tcl,$(R)/4_2_repair.odb,$(R)/5_1_grt.odb,flow/corners.tcl))
+$(eval $(call layout_stage,detail_route,flow/detail_route.tcl,$(R)/5_1_grt.odb,$(R)/5_2_route.odb,flow/corners.tcl))
+ifneq ($(ECO_TCL),)
+$(eval $(call layout_stage,eco,$(ECO_TCL),$(R)/5_2_route.odb,$(R)/5_3_eco.odb,flow/corners.tcl))
+endif
+$(eval $(call layout_stage,final,$(FINAL_TCL),$(R)/$(FINAL_INPUT).odb,$(R)/6_final.odb,flow/corners.tcl))
 
-# Picture of the placed layout
-export PICTURE_DEF := $(R)/3_4_place.def
-export PICTURE_PNG := $(LEVEL_DIR)/$(LEVEL)_place.png
+# GDS of the final layout, merged with the cells' layouts
+export GDS_DEF := $(R)/6_final.def
+export GDS_FILE := $(R)/6_final.gds
+$(STAMPS)/gds.stamp: $(R)/6_final.odb flow/gds.py FORCE
+	$(call stamp,$@,$(GDS_DEF) $(GDS_CELL_FILES),flow/gds.py)
+$(GDS_FILE): $(STAMPS)/gds.stamp
+	@echo "$(LEVEL): GDS"
+	klayout -zz -r flow/gds.py > $(LOGS)/gds.log 2>&1 || { tail -5 $(LOGS)/gds.log; exit 1; }
+gds: $(GDS_FILE)
+
+# Pictures of the placed and the routed layout
+# $(call picture,NAME,CHECKPOINT)
 export PICTURE_RESOLUTION := 0.15
-$(STAMPS)/picture.stamp: $(R)/3_4_place.odb flow/picture.tcl FORCE
-	$(call stamp,$@,$(PICTURE_DEF),flow/picture.tcl)
-$(PICTURE_PNG): $(STAMPS)/picture.stamp
-	@echo "$(LEVEL): picture"
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
-picture: $(PICTURE_PNG)
+define picture
+$(STAMPS)/picture_$(1).stamp: $(R)/$(2).odb flow/picture.tcl FORCE
+	$$(call stamp,$$@,$(R)/$(2).def,flow/picture.tcl)
+$(LEVEL_DIR)/$(LEVEL)_$(1).png: $(STAMPS)/picture_$(1).stamp
+	@echo "$(LEVEL): picture of the $(1) layout"
+	PICTURE_DEF=$(R)/$(2).def PICTURE_PNG=$$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture_$(1).log 2>&1
+endef
+$(eval $(call picture,place,3_4_place))
+$(eval $(call picture,route,6_final))
+picture: $(LEVEL_DIR)/$(LEVEL)_place.png
+picture_route: $(LEVEL_DIR)/$(LEVEL)_route.png
 
 # Floorplan and scan targets on the placed layout
 CHECK_INPUTS := $(R)/3_4_place.def $(R)/3_2_scan_chains.txt
@@ -126,6 +157,120 @@ check_selftest: $(R)/3_4_place.odb
 	  then echo "$(LEVEL): the check passed a pin off its track"; exit 1; \
 	  else grep -m1 FAIL $(LOGS)/check_selftest.log; fi
 
+# Clock insertion and skew on the routed layout, at both corners
+CLOCK_CHECK_DIR := $(LEVEL_DIR)/clock_check
+CLOCK_CHECK_INPUTS := $(R)/6_final.def $(R)/6_final.spef $(CLOCK_CHECK_SDC)
+$(STAMPS)/clock_check.stamp: $(R)/6_final.odb scripts/check_clock_tree.tcl FORCE
+	$(call stamp,$@,$(CLOCK_CHECK_INPUTS),scripts/check_clock_tree.tcl)
+$(LOGS)/clock_check.log: $(STAMPS)/clock_check.stamp
+	@echo "$(LEVEL): clock insertion and skew"
+	@mkdir -p $(CLOCK_CHECK_DIR)
+	rm -f $@.part
+	for corner in slow fast; do \
+	  CLOCK_CHECK_CORNER=$$corner CLOCK_CHECK_DEF=$(R)/6_final.def CLOCK_CHECK_SPEF=$(R)/6_final.spef \
+	    CLOCK_CHECK_SDC=$(CLOCK_CHECK_SDC) CLOCK_CHECK_REPORT=$(CLOCK_CHECK_DIR)/$$corner.tsv \
+	    openroad -no_init -no_splash -exit scripts/check_clock_tree.tcl > $(CLOCK_CHECK_DIR)/$$corner.log 2>&1; \
+	  status=$$?; grep -E '^(Clock check|  |PASS|FAIL|Error)' $(CLOCK_CHECK_DIR)/$$corner.log | tee -a $@.part; \
+	  test $$status -eq 0 || exit 1; \
+	done
+	mv $@.part $@
+clock_check: $(LOGS)/clock_check.log
+
+# Show the clock check failing on a report with one sink made late
+clock_check_selftest: $(LOGS)/clock_check.log
+	@echo "$(LEVEL): clock check on a report with one sink 20 ps over the limit, which must fail"
+	awk -F'\t' -v OFS='\t' '!/^#/ && !done && $$3 == "flop" { $$5 = $(CLOCK_MAX_INSERTION_PS) + 20; done = 1 } 1' \
+	  $(CLOCK_CHECK_DIR)/slow.tsv > $(CLOCK_CHECK_DIR)/late_sink.tsv
+	if CLOCK_CHECK_MEASURE=0 CLOCK_CHECK_CORNER=slow CLOCK_CHECK_REPORT=$(CLOCK_CHECK_DIR)/late_sink.tsv \
+	    openroad -no_init -no_splash -exit scripts/check_clock_tree.tcl > $(LOGS)/clock_check_selftest.log 2>&1; \
+	  then echo "$(LEVEL): the clock check passed a late sink"; exit 1; \
+	  else grep -m1 FAIL $(LOGS)/clock_check_selftest.log; fi
+
+# SLVT share of the routed layout's cells, counted afresh on every call
+slvt_check: $(R)/6_final.odb FORCE
+	@echo "$(LEVEL): SLVT share"
+	python3 scripts/check_slvt.py $(R)/6_final.def --max-share $(SLVT_MAX_SHARE) 2>&1 | tee $(LOGS)/slvt_check.log.part; \
+	  test $${PIPESTATUS[0]} -eq 0
+	mv $(LOGS)/slvt_check.log.part $(LOGS)/slvt_check.log
+
+# Show the SLVT check failing on a layout with every RVT cell made SLVT
+SLVT_BAD_DEF := $(LEVEL_DIR)/slvt_check_selftest/all_slvt.def
+slvt_check_selftest: $(R)/6_final.odb
+	@echo "$(LEVEL): SLVT check on a layout with every RVT cell swapped to SLVT, which must fail"
+	@mkdir -p $(dir $(SLVT_BAD_DEF))
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(R)/6_final.def > $(SLVT_BAD_DEF)
+	if python3 scripts/check_slvt.py $(SLVT_BAD_DEF) --max-share $(SLVT_MAX_SHARE) > $(LOGS)/slvt_check_selftest.log 2>&1; \
+	  then echo "$(LEVEL): the SLVT check passed an SLVT-heavy layout"; exit 1; \
+	  else grep -m1 FAIL $(LOGS)/slvt_check_selftest.log; fi
+
+# Flat timing and clock tree over the top and the nodes inside it
+# A level that holds hardened blocks names their instances, and its final
+# netlist and SPEF are timed with each block's own, at both corners and in
+# every mode. The clock check measures the sinks of every level the same way.
+ifneq ($(FLAT_NODE_INSTANCES),)
+FLAT_DIR := $(LEVEL_DIR)/flat
+FLAT_INPUTS := $(R)/6_final.v $(R)/6_final.spef $(FLAT_NODE_NETLIST) $(FLAT_NODE_SPEF)
+# $(call flat_settings,CORNER,MODE,TOP_SPEF,NODE_SPEF)
+flat_settings = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SDC=constraints/$(DESIGN_NAME).$(2).sdc \
+  FLAT_LIBS="$(filter-out $(NODE_DIR)/%,$(if $(filter slow,$(1)),$(SLOW_LIB_FILES),$(FAST_LIB_FILES))) \
+    $(foreach macro,$(FLAT_MACROS),$(ASAP7_LIB_DIR)/$(macro).lib)" \
+  FLAT_TOP_NETLIST=$(R)/6_final.v FLAT_TOP_SPEF=$(3) FLAT_NODE_NETLIST=$(FLAT_NODE_NETLIST) FLAT_NODE_SPEF=$(4)
+
+# $(call flat_timing_run,MODE,CORNER)
+define flat_timing_run
+	@echo "$(LEVEL): flat timing in $(1) at $(2)"
+	{ $(call flat_settings,$(2),$(1),$(R)/6_final.spef,$(FLAT_NODE_SPEF)) \
+	  $(call check_script,scripts/flat_timing.tcl,$(FLAT_DIR)/timing_$(1)_$(2).log); } || echo $(1) $(2) >> $(FLAT_DIR)/failed
+
+endef
+flat_timing: $(R)/6_final.odb FORCE
+	@mkdir -p $(FLAT_DIR)
+	rm -f $(FLAT_DIR)/failed
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,slow fast,$(call flat_timing_run,$(mode),$(corner))))
+	if test -e $(FLAT_DIR)/failed; then echo "$(LEVEL): flat timing failed in" `cat $(FLAT_DIR)/failed`; exit 1; fi
+
+# Show flat timing failing on a cut node SPEF and on a cut period
+FLAT_BAD_DIR := $(FLAT_DIR)/selftest
+flat_timing_selftest: $(R)/6_final.odb
+	@echo "$(LEVEL): flat timing on a node SPEF cut short, which must fail"
+	@mkdir -p $(FLAT_BAD_DIR)
+	head -c 2000000 $(FLAT_NODE_SPEF) > $(FLAT_BAD_DIR)/cut.spef
+	if $(call flat_settings,slow,func,$(R)/6_final.spef,$(FLAT_BAD_DIR)/cut.spef) \
+	    $(call check_script,scripts/flat_timing.tcl,$(FLAT_BAD_DIR)/cut_spef.log); \
+	  then echo "$(LEVEL): flat timing passed a cut SPEF"; exit 1; fi
+	@echo "$(LEVEL): flat timing at a core period of 700 ps, which must fail"
+	sed -e 's/^set clk_period 941$$/set clk_period 700/' \
+	  -e 's|\[file join \[file dirname \[info script\]\] \(.*\)\]$$|constraints/\1|' \
+	  constraints/$(DESIGN_NAME).func.sdc > $(FLAT_BAD_DIR)/short_period.sdc
+	grep -q '^set clk_period 700$$' $(FLAT_BAD_DIR)/short_period.sdc
+	if $(call flat_settings,slow,func,$(R)/6_final.spef,$(FLAT_NODE_SPEF)) FLAT_SDC=$(FLAT_BAD_DIR)/short_period.sdc \
+	    $(call check_script,scripts/flat_timing.tcl,$(FLAT_BAD_DIR)/short_period.log); \
+	  then echo "$(LEVEL): flat timing passed a 700 ps period"; exit 1; fi
+
+# $(call flat_clock_run,CORNER)
+define flat_clock_run
+	@echo "$(LEVEL): flat clock insertion and skew at $(1)"
+	$(call flat_settings,$(1),func,$(R)/6_final.spef,$(FLAT_NODE_SPEF)) \
+	  CLOCK_CHECK_REPORT=$(FLAT_DIR)/clock_$(1).tsv \
+	  $(call check_script,scripts/flat_clock_tree.tcl,$(FLAT_DIR)/clock_$(1).log)
+
+endef
+flat_clock_check: $(R)/6_final.odb FORCE
+	@mkdir -p $(FLAT_DIR)
+	$(foreach corner,slow fast,$(call flat_clock_run,$(corner)))
+
+# Show the flat clock check failing on a report with one node sink made late
+flat_clock_check_selftest: FORCE
+	@echo "$(LEVEL): flat clock check with one node flop $(CLOCK_MAX_INSERTION_PS) + 20 ps late, which must fail"
+	test -s $(FLAT_DIR)/clock_slow.tsv
+	awk -F'\t' -v OFS='\t' '!/^#/ && !done && $$3 == "flop" && $$2 ~ /^u_node_/ { $$5 = $(CLOCK_MAX_INSERTION_PS) + 20; done = 1 } 1' \
+	  $(FLAT_DIR)/clock_slow.tsv > $(FLAT_DIR)/late_sink.tsv
+	if CLOCK_CHECK_MEASURE=0 CLOCK_CHECK_CORNER=slow CLOCK_CHECK_REPORT=$(FLAT_DIR)/late_sink.tsv \
+	    openroad -no_init -no_splash -exit scripts/check_clock_tree.tcl > $(FLAT_DIR)/late_sink.log 2>&1; \
+	  then echo "$(LEVEL): the flat clock check passed a late sink"; exit 1; \
+	  else grep -m1 FAIL $(FLAT_DIR)/late_sink.log; fi
+endif
+
 # Equivalence of the placed netlist with the RTL
 EQUIV_DIR := $(LEVEL_DIR)/equivalence
 $(STAMPS)/equivalence.stamp: $(R)/1_synth.v $(R)/3_4_place.odb FORCE
@@ -136,15 +281,26 @@ $(LOGS)/equivalence.log: $(STAMPS)/equivalence.stamp
 equivalence: $(LOGS)/equivalence.log
 
 # Abstract and timing views, one session a corner
+# The placed node's views let the array start early. The routed node's views,
+# timed on its tree and extracted wires, are the ones handed over.
+# $(call views,NAME,CHECKPOINT,PARASITICS,FOLDER)
 ifneq ($(ABSTRACT_SDC_FILE),)
-$(STAMPS)/abstract.stamp: $(R)/3_4_place.odb flow/abstract.tcl $(ABSTRACT_SDC_FILE) FORCE
-	$(call stamp,$@,$(R)/3_4_place.odb $(ABSTRACT_SDC_FILE),flow/abstract.tcl flow/common.tcl)
-$(R)/$(LEVEL).lef: $(STAMPS)/abstract.stamp
-	@echo "$(LEVEL): abstract and timing views"
-	ABSTRACT_CORNER=slow $(call layout,flow/abstract.tcl,$(LOGS)/abstract_slow.log)
-	ABSTRACT_CORNER=typical $(call layout,flow/abstract.tcl,$(LOGS)/abstract_typical.log)
-	ABSTRACT_CORNER=fast $(call layout,flow/abstract.tcl,$(LOGS)/abstract_fast.log)
-abstract: $(R)/$(LEVEL).lef
+define views
+$(STAMPS)/$(1).stamp: $(R)/$(2).odb flow/abstract.tcl $(ABSTRACT_SDC_FILE) FORCE
+	$$(call stamp,$$@,$(R)/$(2).odb $(filter-out none,$(3)) $(ABSTRACT_SDC_FILE),flow/abstract.tcl flow/common.tcl)
+$(4)/$(LEVEL).lef: $(STAMPS)/$(1).stamp
+	@echo "$(LEVEL): $(1) views from $(2)"
+	@mkdir -p $(4)
+	ABSTRACT_CORNER=slow ABSTRACT_CHECKPOINT=$(2) ABSTRACT_PARASITICS=$(3) ABSTRACT_DIR=$(4) \
+	  $$(call layout,flow/abstract.tcl,$(LOGS)/$(1)_slow.log)
+	ABSTRACT_CORNER=typical ABSTRACT_CHECKPOINT=$(2) ABSTRACT_PARASITICS=$(3) ABSTRACT_DIR=$(4) \
+	  $$(call layout,flow/abstract.tcl,$(LOGS)/$(1)_typical.log)
+	ABSTRACT_CORNER=fast ABSTRACT_CHECKPOINT=$(2) ABSTRACT_PARASITICS=$(3) ABSTRACT_DIR=$(4) \
+	  $$(call layout,flow/abstract.tcl,$(LOGS)/$(1)_fast.log)
+$(1): $(4)/$(LEVEL).lef
+endef
+$(eval $(call views,abstract,3_4_place,none,$(R)))
+$(eval $(call views,views,6_final,$(R)/6_final.spef,$(R)/views))
 endif
 
 endif

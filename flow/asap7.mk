@@ -33,4 +33,11 @@ export DONT_USE_CELLS := DFFHQx4_ASAP7* DFFLQ* DFFASRHQN* DHLx* DLLx* SDF* *x1p*
 export TAP_CELL_NAME := TAPCELL_ASAP7_75t_L
 export TIEHI_CELL_AND_PORT := TIEHIx1_ASAP7_75t_L H
 export TIELO_CELL_AND_PORT := TIELOx1_ASAP7_75t_L L
-export FILL_CELLS := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+export FILL_CELLS := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+# Cell layouts for the GDS merge
+# The SRAMs have no layout and stay empty cells, which the checks take as
+# black boxes with their LEF pins.
+export KLAYOUT_TECH_FILE := $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_CELL_FILES := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export GDS_EMPTY_CELLS := fakeram.*

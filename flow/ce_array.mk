@@ -1,24 +1,31 @@
 # Array settings by stage
 
 export DESIGN_NAME := ce_array
-NODE_DIR := $(FLOW_BUILD)/ce_node/results
+NODE_RESULTS := $(FLOW_BUILD)/ce_node/results
+NODE_DIR := $(NODE_RESULTS)/views
 
 # Synthesis
-# The nodes come in as their placed abstract and timing views, so the node's
-# own RTL stays out of the file list.
+# The nodes come in as the routed node's abstract and timing views, so the
+# node's own RTL stays out of the file list. Each corner reads the node's view
+# of that corner, so the node's Liberty goes with the cells' of its corner.
 SPINE_MODULES := ce_array ce_spine ce_ahb_regs ce_core_ctrl ce_pilot_in ce_scheduler ce_gain_engine \
-  ce_multiplier ce_reciprocal ce_basis_merge ce_row_buffer ce_clock_gate ce_sync ce_reset_sync \
+  ce_multiplier ce_reciprocal ce_basis_merge ce_clock_gate ce_sync ce_reset_sync \
   ce_sram_256x256
 export VERILOG_FILES := rtl/ce_pkg.sv $(foreach module,$(SPINE_MODULES),rtl/$(module).sv)
 export SDC_FILE := constraints/ce_array.flow.sdc
 export SDC_DIRS := /opt/signoff
 export SYNTH_DERATE_MARGIN := 0.05
 export SYNTH_EFFORT := high
-NODE_VIEWS := $(NODE_DIR)/ce_node.lef $(NODE_DIR)/ce_node_slow.lib
+NODE_VIEWS := $(NODE_DIR)/ce_node.lef $(foreach corner,slow fast typical,$(NODE_DIR)/ce_node_$(corner).lib)
 export ADDITIONAL_LEFS := $(ASAP7_LEF_DIR)/fakeram7_256x256.lef $(NODE_DIR)/ce_node.lef
-export ADDITIONAL_LIBS := $(ASAP7_LIB_DIR)/fakeram7_256x256.lib $(NODE_DIR)/ce_node_slow.lib
-# The reset synchronizer needs a flop with an asynchronous clear.
-export DONT_USE_CELLS := $(filter-out DFFASRHQN*,$(DONT_USE_CELLS))
+export ADDITIONAL_LIBS := $(ASAP7_LIB_DIR)/fakeram7_256x256.lib
+export SLOW_LIB_FILES := $(SLOW_LIB_FILES) $(NODE_DIR)/ce_node_slow.lib
+export FAST_LIB_FILES := $(FAST_LIB_FILES) $(NODE_DIR)/ce_node_fast.lib
+export TYPICAL_LIB_FILES := $(TYPICAL_LIB_FILES) $(NODE_DIR)/ce_node_typical.lib
+# The reset synchronizer needs a flop with an asynchronous clear. Only
+# synthesis may use it, where nothing else has an asynchronous reset, and the
+# layout steps keep the platform's bar so that no repair brings it elsewhere.
+$(FLOW_BUILD)/ce_array/results/1_synth.v: export DONT_USE_CELLS := $(filter-out DFFASRHQN*,$(DONT_USE_CELLS))
 
 # Floorplan
 # Node origins lie on a 2.16 um grid, a common multiple of the 0.27 um rows
@@ -34,7 +41,6 @@ export SPINE_WIDTH := 64.0
 export CORE_MARGIN_ROWS := 8
 export CORE_MARGIN_X := 1.08
 export P_MACRO := fakeram7_256x256
-export P_MACRO_HEIGHT_SHARE := 0.17
 export MACRO_HALO := 1.0
 export TAPCELL_DISTANCE := 25
 export MIN_ROUTING_LAYER := M2
@@ -85,5 +91,67 @@ export SPARE_CELLS := NAND2x1_ASAP7_75t_R
 export TIELO_CELL_AND_PORT := TIELOx1_ASAP7_75t_L L
 
 # Repair and legalization
+# The top repairs setup at placement as well, on its own script.
+export DETAIL_PLACE_TCL := flow/top_detail_place.tcl
 export SLEW_MARGIN := 20
 export CAP_MARGIN := 20
+export SETUP_MARGIN := 0
+export SCAN_ENABLE_LAYERS := M6-M7
+
+# Clock tree
+# A trunk of LVT buffers runs from the clock pin at the southwest corner to
+# the spine's centre, where equal branches reach the four node clock pins and
+# the root of the spine's own tree. The spine's branch is delayed until its
+# registers meet the nodes' mean register arrival, which is the node pin's
+# arrival plus the node's internal insertion from its Liberty view.
+export CTS_TCL := flow/top_cts.tcl
+CTS_MORE_SCRIPTS = $(LAYOUT_TOOL_SETTINGS)
+export CTS_WIRE_LAYER := M5
+export CTS_BUFFERS := BUFx12_ASAP7_75t_L
+export CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE := 30
+export CTS_CLUSTER_DIAMETER := 40
+export CTS_MAX_SKEW := 30
+export CTS_TRUNK_BUFFER := BUFx16f_ASAP7_75t_L
+export CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_L
+export CTS_TRUNK_LAYERS := M6-M7
+export CTS_BALANCE_TOLERANCE := 12
+export SRAM_CLOCK_PIN := clk
+
+# Repair after the clock tree
+export HOLD_MARGIN := 5
+
+# Global route
+export CLOCK_MIN_ROUTING_LAYER := M4
+export ROUTING_ADJUSTMENT := 0.1
+
+# Detailed route
+export DETAIL_ROUTE_ITERATIONS := 64
+
+# Targets held by the project's own checks
+# Insertion and skew are measured flat over the spine and all four nodes.
+export CLOCK_CHECK_SDC := constraints/ce_array.func.sdc
+export CLOCK_MAX_INSERTION_PS := 595
+export CLOCK_MAX_SKEW_PS := 100
+export SLVT_MAX_SHARE := 28
+
+# Flat timing and the flat clock check
+# Both read the top's final netlist and SPEF with the routed node's netlist
+# and SPEF for each copy, and the SRAMs of both levels by their Liberty.
+export FLAT_NODE_INSTANCES := u_node_nw u_node_ne u_node_se u_node_sw
+export FLAT_NODE_SRAMS := fakeram_256x128 fakeram_256x64
+FLAT_NODE_NETLIST := $(NODE_RESULTS)/6_final.v
+FLAT_NODE_SPEF := $(NODE_RESULTS)/6_final.spef
+FLAT_MACROS := fakeram7_256x256 $(FLAT_NODE_SRAMS)
+FLAT_MODES := func shift
+
+# Timing ECO on the routed wires, before fill
+export ECO_TCL := flow/top_eco.tcl
+export ECO_SETUP_MARGIN := 15
+export ECO_TEST_CONTROLS := scan_en test_mode
+export FINAL_TCL := flow/top_final.tcl
+export FINAL_INPUT := 5_3_eco
+
+# GDS merge
+# The routed node's GDS brings the node's cell and the cells inside it.
+export GDS_CELL_FILES := $(GDS_CELL_FILES) $(NODE_RESULTS)/6_final.gds

@@ -27,6 +27,7 @@ export CORE_MARGIN_X := 1.08
 export BASIS_MACRO := fakeram_256x128
 export PILOT_MACRO := fakeram_256x64
 export MACRO_HALO := 1.0
+export MACRO_STACK_GAP := 0.48
 # Each lane selects its row from both banks, so the placer pulls both lanes
 # east of column 1. A gap of 12% of the logic width between the columns gave
 # 19 ps more slack and less crowding than 32%, and still leaves room for
@@ -77,3 +78,35 @@ export SPARE_CELLS := NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx2_ASAP7_75t_R A
 # Repair and legalization
 export SLEW_MARGIN := 20
 export CAP_MARGIN := 20
+
+# Clock tree
+# LVT buffers of the BUFx12 class with clock wires priced on M5 keep the
+# insertion within the node's share of the clock budget.
+export SRAM_CLOCK_PIN := clk
+export CTS_WIRE_LAYER := M5
+export CTS_BUFFERS := BUFx12_ASAP7_75t_L
+export CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE := 30
+export CTS_CLUSTER_DIAMETER := 40
+export CTS_MAX_SKEW := 30
+
+# Repair after the clock tree
+# Hold keeps a margin for the flat timing of the array, which read hold
+# inside a block a few picoseconds worse than the block alone.
+export SETUP_MARGIN := 10
+export HOLD_MARGIN := 10
+
+# Global route
+export CLOCK_MIN_ROUTING_LAYER := M4
+export ROUTING_ADJUSTMENT := 0.25
+
+# Detailed route
+export DETAIL_ROUTE_ITERATIONS := 64
+
+# Targets held by the project's own checks
+# The node's share of the clock insertion is 290 ps with the late derate, and
+# skew is held to the specification's 100 ps across both levels.
+export CLOCK_CHECK_SDC := constraints/ce_node.func.sdc
+export CLOCK_MAX_INSERTION_PS := 290
+export CLOCK_MAX_SKEW_PS := 100
+export SLVT_MAX_SHARE := 28

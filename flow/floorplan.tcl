@@ -125,6 +125,9 @@ if {[llength $banks] != 2 || [llength [lindex $banks 0]] != 2 || [llength $pilot
 # between the columns serves column 0's pins, and the logic fills the space
 # east of column 1. MY turns the macros' west-edge pins to the east. Macro
 # corners sit on the 0.048 um grid of M4, so their pins lie on tracks.
+# Stacked macros keep a small gap, because a pin at a macro's lower edge is
+# too close to the M4 obstruction of the macro below for the wide-metal
+# spacing rule.
 proc snap {value grid} {
   expr {round($value / $grid) * $grid}
 }
@@ -143,7 +146,7 @@ for {set column 0} {$column < 2} {incr column} {
     $inst setPlacementStatus FIRM
     puts [format "Floorplan: %-24s column %d at (%.3f, %.3f) MY" [$inst getName] $column $x $y]
     lappend placed_macros $inst
-    set top $y
+    set top [expr {$y - $::env(MACRO_STACK_GAP)}]
   }
 }
 

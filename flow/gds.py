@@ -1,0 +1,79 @@
+# GDS merge
+
+import os
+import re
+import sys
+
+import pya
+
+
+def setting(name):
+    value = os.environ.get(name, "")
+    if not value:
+        sys.exit(f"GDS: {name} is not set")
+    return value
+
+
+# Read the cells' own layouts
+libraries = []
+for path in setting("GDS_CELL_FILES").split():
+    library = pya.Layout()
+    library.read(path)
+    libraries.append(library)
+    print(f"GDS: {library.cells()} cells from {path}")
+
+# Read the routed DEF with the platform's layer map
+# The LEF files are named in full, because the technology file names them
+# relative to the DEF's folder, and a missed LEF drops the vias silently.
+# Cells come from the libraries above, and a cell that none of them holds is
+# left empty.
+technology = pya.Technology()
+technology.load(setting("KLAYOUT_TECH_FILE"))
+options = technology.load_layout_options
+config = options.lefdef_config
+config.paths_relative_to_cwd = True
+config.read_lef_with_def = False
+config.lef_files = [setting("TECH_LEF")] + setting("SC_LEF").split() + setting("ADDITIONAL_LEFS").split()
+config.macro_layouts = libraries
+config.macro_resolution_mode = 2
+layout = pya.Layout()
+layout.read(setting("GDS_DEF"), options)
+top = layout.top_cell()
+print(f"GDS: top cell {top.name}, {layout.cells()} cells")
+
+# Point every cell that a block's layout brought again at the kit's copy
+# A hardened block's GDS holds its own copies of the kit's cells, which the
+# reader keeps under new names with a $ suffix.
+for name in [cell.name for cell in layout.each_cell()]:
+    base, dollar, number = name.rpartition("$")
+    if not dollar or not number.isdigit() or not layout.has_cell(base):
+        continue
+    cell = layout.cell(name)
+    original = layout.cell(base)
+    if cell.bbox() != original.bbox():
+        sys.exit(f"GDS: {cell.name} differs from {base}")
+    instances = [parent.inst() for parent in cell.each_parent_inst()]
+    for instance in instances:
+        instance.cell_index = original.cell_index()
+    layout.delete_cell(cell.cell_index())
+    print(f"GDS: {len(instances)} instances of {name} now use {base}")
+
+# Allow only the SRAMs to stay empty
+empty_allowed = re.compile(setting("GDS_EMPTY_CELLS"))
+missing = []
+for index in top.called_cells():
+    cell = layout.cell(index)
+    if cell.is_ghost_cell() or cell.is_empty():
+        if empty_allowed.fullmatch(cell.name):
+            cell.ghost_cell = False
+            print(f"GDS: {cell.name} has no layout and stays empty")
+        else:
+            missing.append(cell.name)
+if missing:
+    sys.exit(f"GDS: no layout for {len(missing)} cells: {' '.join(sorted(missing)[:10])}")
+
+# Write the merged layout, without time stamps so that a rerun gives the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(setting("GDS_FILE"), save_options)
+print(f"GDS: wrote {setting('GDS_FILE')}")

@@ -1,0 +1,309 @@
+# Array clock tree
+
+source flow/common.tcl
+source flow/corners.tcl
+load_corners 3_4_place
+read_sdc $::env(SDC_FILE)
+
+# Take the layout tool's own settings, which the database keeps for later stages
+if {[info exists ::env(LAYOUT_TOOL_SETTINGS)] && $::env(LAYOUT_TOOL_SETTINGS) ne ""} {
+  source $::env(LAYOUT_TOOL_SETTINGS)
+}
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set clock_port [$block findBTerm clk]
+
+# Price clock wires on M5
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+# Find the spine between the node columns and the nodes' clock pins
+set node_pins {}
+set spine_west -1e9
+set spine_east 1e9
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(NODE_MACRO)} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] in {R0 MX}} {
+    set spine_west [expr {max($spine_west, [$box xMax])}]
+  } else {
+    set spine_east [expr {min($spine_east, [$box xMin])}]
+  }
+  lappend node_pins [$inst findITerm clk]
+}
+if {[llength $node_pins] != 4} {
+  error "Clock tree: [llength $node_pins] node clock pins, not 4"
+}
+set centre_x [expr {($spine_west + $spine_east) / 2.0 / $dbu}]
+set centre_y [expr {[[$block getDieArea] yMax] / 2.0 / $dbu}]
+puts [format "Clock tree: spine centre at (%.2f, %.2f)" $centre_x $centre_y]
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+# Take the nodes and the P memory off the clock net
+# The nodes get equal branches of the trunk. The P memory joins a leaf of
+# the register tree afterwards, because the builder would give it a macro
+# tree of its own that is clocked well ahead of the registers.
+set clock_net [$clock_port getNet]
+foreach iterm $node_pins {
+  $iterm disconnect
+}
+set memory_pin NULL
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(P_MACRO)} {
+    set memory_pin [$inst findITerm $::env(SRAM_CLOCK_PIN)]
+    $memory_pin disconnect
+  }
+}
+
+# Gather the spine's sinks under one buffer at the spine's centre
+insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net clk \
+  -location [list $centre_x $centre_y] -buffer_name clk_spine_root -net_name clk_spine
+set spine_root [[lindex [$clock_net getITerms] 0] getInst]
+set_dont_touch [get_cells [$spine_root getName]]
+puts "Clock tree: [llength [[[$spine_root findITerm Y] getNet] getITerms]] spine clock pins under [$spine_root getName]"
+
+# Build the spine's tree and the fabric clock's tree
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  {*}$::env(CTS_TOOL_OPTIONS)
+unset_dont_touch [get_cells [$spine_root getName]]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Clear the way from the clock pin to the spine's root
+# The builder buffers the long wire from the pin, and the trunk below
+# replaces those buffers.
+set net [[$spine_root findITerm A] getNet]
+[$spine_root findITerm A] disconnect
+while {[llength [$net getBTerms]] == 0} {
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    error "Clock tree: [$net getName] has no driver"
+  }
+  set upstream [[$driver findITerm A] getNet]
+  puts "Clock tree: removed [$driver getName] ([[$driver getMaster] getName]) between the clock pin and the spine"
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  set net $upstream
+}
+if {[llength [$clock_net getITerms]] != 0} {
+  error "Clock tree: the clock pin still drives [llength [$clock_net getITerms]] pins"
+}
+
+# Add one buffer of the trunk or a branch, with its output net
+proc add_clock_buffer {name master x y input} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $::block ${name}_out]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  lappend ::trunk_nets [$output getName]
+  return $output
+}
+set trunk_nets [list [$clock_net getName]]
+
+# Run the trunk up the spine's centre line
+# It enters the spine at its southwest corner and turns north on the centre
+# line, with a repeater halfway to the centre.
+set port_box [$clock_port getBBox]
+set spine_entry_x [expr {$spine_west / double($dbu) + 2.0}]
+set core_south [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set entry [add_clock_buffer clk_trunk_entry $::env(CTS_TRUNK_BUFFER) $spine_entry_x [expr {$core_south + 1.0}] $clock_net]
+set middle [add_clock_buffer clk_trunk_middle $::env(CTS_TRUNK_BUFFER) $centre_x [expr {$centre_y / 2.0}] $entry]
+set centre [add_clock_buffer clk_trunk_centre $::env(CTS_TRUNK_BUFFER) $centre_x $centre_y $middle]
+
+# Branch north and south to the node pairs
+# Each branch buffer stands on the centre line level with its pair of node
+# clock pins, so all four branches have the same length.
+set ends_by_height [lsort -real -index 2 [lmap pin $node_pins {list $pin {*}[pin_centre $pin]}]]
+set branches {}
+foreach {side ends} [list south [lrange $ends_by_height 0 1] north [lrange $ends_by_height 2 3]] {
+  set pin_y [lindex $ends 0 2]
+  set branch [add_clock_buffer clk_branch_$side $::env(CTS_TRUNK_BUFFER) $centre_x $pin_y $centre]
+  lappend branches [$block findInst clk_branch_$side]
+  foreach end $ends {
+    [lindex $end 0] connect $branch
+    puts [format "Clock tree: %s on the %s branch, pin at (%.2f, %.2f)" \
+      [[[lindex $end 0] getInst] getName] $side [lindex $end 1] [lindex $end 2]]
+  }
+}
+[$spine_root findITerm A] connect $centre
+
+# Route the trunk and the branches on the upper layers
+set_net_routing -layers $::env(CTS_TRUNK_LAYERS) [get_nets $trunk_nets]
+puts "Clock tree: [llength $trunk_nets] trunk and branch nets on $::env(CTS_TRUNK_LAYERS)"
+
+# Hang the P memory on the nearest ungated leaf of the register tree
+proc gated {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    if {$driver eq $::spine_root} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+if {$memory_pin ne "NULL"} {
+  lassign [pin_centre $memory_pin] memory_x memory_y
+  set best NULL
+  set best_distance 1e9
+  foreach pin [all_registers -clock_pins -clock clk] {
+    set clock_pin [sta::sta_to_db_pin $pin]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"
+        || [string match ICG* [[[$clock_pin getInst] getMaster] getName]]} {
+      continue
+    }
+    set leaf [$clock_pin getNet]
+    set driver [driver_of $leaf]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x / double($dbu) - $memory_x) + abs($y / double($dbu) - $memory_y)}]
+    if {$distance < $best_distance && ![gated $leaf]} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "Clock tree: no ungated leaf for the P memory"
+  }
+  $memory_pin connect $best
+  puts [format "Clock tree: P memory on %s, its driver %.1f um away" [$best getName] $best_distance]
+}
+
+# Read the node's internal insertion from its view
+# The view gives the latest and earliest register arrival behind the clock
+# pin as tables over the pin's slew. Their mean, at the pin's slew, is the
+# nodes' mean register arrival behind the pin.
+proc node_internal_insertion {corner slew} {
+  set view [lsearch -inline [split $::env([string toupper $corner]_LIB_FILES)] *$::env(NODE_MACRO)_$corner.lib]
+  set text [read [open $view]]
+  set sum 0.0
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    if {![regexp "timing_type : $kind;\\s*cell_rise\\((\\w+)\\) \{\\s*values\\(\"(\[^\"\]+)\"\\)" $text -> template values]} {
+      error "Clock tree: no $kind in $view"
+    }
+    regexp "lu_table_template\\($template\\) \{\[^\}\]*index_1\\(\"(\[^\"\]+)\"\\)" $text -> index
+    set index [split $index ,]
+    set values [split $values ,]
+    set value [lindex $values end]
+    for {set i 1} {$i < [llength $index]} {incr i} {
+      if {$slew <= [lindex $index $i]} {
+        set x0 [lindex $index [expr {$i - 1}]]
+        set x1 [lindex $index $i]
+        set y0 [lindex $values [expr {$i - 1}]]
+        set y1 [lindex $values $i]
+        set value [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+        break
+      }
+    }
+    set sum [expr {$sum + $value}]
+  }
+  expr {$sum / 2.0}
+}
+
+# Measure the mean late arrival of the spine's registers and the nodes'
+proc late_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  if {$path eq "NULL"} {
+    error "Clock tree: no clock arrival at [get_full_name $pin]"
+  }
+  sta::time_sta_ui [$path arrival]
+}
+proc arrivals {} {
+  set spine_sum 0.0
+  set spine_count 0
+  set node_sum 0.0
+  foreach iterm $::node_pins {
+    set pin [get_pins [[$iterm getInst] getName]/clk]
+    set slew [get_property $pin slew_max]
+    set node_sum [expr {$node_sum + [late_arrival $pin] + [node_internal_insertion slow $slew]}]
+  }
+  foreach pin [all_registers -clock_pins -clock clk] {
+    set ref [get_property [$pin instance] ref_name]
+    if {[string match ICG* $ref] || $ref eq $::env(NODE_MACRO)} {
+      continue
+    }
+    set spine_sum [expr {$spine_sum + [late_arrival $pin]}]
+    incr spine_count
+  }
+  list [expr {$spine_sum / $spine_count}] [expr {$node_sum / 4.0}]
+}
+
+# Balance the spine's registers with the nodes' mean register arrival
+# Delay buffers go in at the centre, before the spine's root when the spine
+# is early, and before both branch buffers alike when the nodes are, so that
+# the four node branches stay equal.
+estimate_parasitics -placement
+read_tree_constraints
+set delay_count 0
+while {1} {
+  lassign [arrivals] spine_mean node_mean
+  puts [format "Clock tree: mean late arrival at slow, spine %.1f ps, nodes %.1f ps, %d delay stages" \
+    $spine_mean $node_mean $delay_count]
+  if {abs($spine_mean - $node_mean) <= $::env(CTS_BALANCE_TOLERANCE) || $delay_count >= 12} {
+    break
+  }
+  if {$spine_mean < $node_mean} {
+    set late_pins [list [$spine_root getName]/A]
+  } else {
+    set late_pins [lmap branch $branches {string cat [$branch getName] /A}]
+  }
+  foreach pin $late_pins {
+    insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -load_pins [list $pin] \
+      -location [list $centre_x [expr {$centre_y - 2.0}]] -buffer_name clk_delay -net_name clk_delay
+  }
+  incr delay_count
+  estimate_parasitics -placement
+}
+foreach name [concat clk_trunk_centre [lmap branch $branches {$branch getName}] [$spine_root getName]] {
+  puts [format "Clock tree: late arrival %.1f ps at %s/A" [late_arrival [get_pins $name/A]] $name]
+}
+foreach iterm $node_pins {
+  set pin [get_pins [[$iterm getInst] getName]/clk]
+  puts [format "Clock tree: late arrival %.1f ps at %s, slew %.1f ps" [late_arrival $pin] \
+    [get_full_name $pin] [get_property $pin slew_max]]
+}
+
+# Report the tree
+report_clock_latency
+report_clock_latency -include_internal_latency
+report_clock_skew -setup
+report_clock_skew -hold
+
+# Legalize, report and save
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+save_checkpoint 4_1_cts

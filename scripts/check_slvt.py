@@ -1,0 +1,68 @@
+#!/usr/bin/env python3
+"""SLVT share of a layout's cells."""
+
+import argparse
+import re
+import sys
+
+# ASAP7 masters end in their threshold voltage: _L (LVT), _R (RVT), _SL (SLVT)
+MASTER = re.compile(r"_ASAP7_75t_(L|R|SL)$")
+PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+
+
+def read_masters(path):
+    """Master of every component in a DEF file."""
+    masters = []
+    inside = False
+    with open(path) as source:
+        for line in source:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "COMPONENTS":
+                inside = True
+            elif words[0] == "END" and len(words) > 1 and words[1] == "COMPONENTS":
+                inside = False
+            elif inside and words[0] == "-":
+                if len(words) < 3:
+                    sys.exit(f"FAIL: component line not understood: {line.strip()}")
+                masters.append(words[2])
+    return masters
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    parser.add_argument("--max-share", type=float, required=True, help="largest SLVT share, percent of cells")
+    parser.add_argument("--macros", default="fakeram*", help="pattern of macro masters, which have no threshold")
+    args = parser.parse_args()
+
+    # Count logic cells by threshold, leaving out fill, taps and macros
+    print(f"SLVT check: reading {args.def_file}")
+    macro = re.compile(args.macros.replace("*", ".*") + "$")
+    counts = {"L": 0, "R": 0, "SL": 0}
+    unknown = set()
+    for master in read_masters(args.def_file):
+        if PHYSICAL.match(master) or macro.match(master):
+            continue
+        match = MASTER.search(master)
+        if match:
+            counts[match.group(1)] += 1
+        else:
+            unknown.add(master)
+    total = sum(counts.values())
+    if unknown:
+        sys.exit(f"FAIL: masters of no known threshold: {' '.join(sorted(unknown)[:10])}")
+    if total == 0:
+        sys.exit("FAIL: no logic cells found")
+
+    share = 100.0 * counts["SL"] / total
+    print(f"SLVT check: {total} cells, LVT {counts['L']}, RVT {counts['R']}, SLVT {counts['SL']}")
+    print(f"SLVT check: SLVT share {share:.2f}% (limit {args.max_share:.2f}%)")
+    if share > args.max_share:
+        sys.exit(f"FAIL: SLVT share {share:.2f}% is over {args.max_share:.2f}%")
+    print("PASS: SLVT share")
+
+
+if __name__ == "__main__":
+    main()
