@@ -1,0 +1,8 @@
+# Node scan shift mode
+
+set clock_period 10000
+
+# Hold the scan enable high, as the shift mode defines it
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] ce_node.common.sdc]
