@@ -313,8 +313,9 @@ nothing.
    * - E4
      - A write to ``ID``.
    * - E5
-     - A write to ``CTRL``, unless ``CTRL.enable`` and ``STATUS.running`` are both 0, or both are 1 and the write
-       clears enable.
+     - A write to ``CTRL`` while ``CTRL.enable`` and ``STATUS.running`` differ, that is while the array is still
+       starting or stopping. The write data arrives only in the data phase, after the first ERROR cycle, so the
+       response cannot depend on it: a write that leaves enable unchanged gets OKAY and does nothing.
    * - E6
      - A write to ``BETA``, ``INV_BETA``, ``P_INIT`` or ``THRESHOLD`` while ``CTRL.enable`` or ``STATUS.running`` is 1.
    * - E7
