@@ -31,6 +31,8 @@ $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
 
 FORCE:
 
+include ci.mk
+
 ifneq ($(LEVEL),)
 
 include flow/asap7.mk
@@ -44,6 +46,10 @@ export NUM_CORES := $(THREADS)
 LOGS := $(LEVEL_DIR)/logs
 STAMPS := $(LEVEL_DIR)/stamps
 R := $(RESULTS_DIR)
+
+# Constraints that a stage reads: the flow SDC and the level's common file it sources
+SDC_COMMON := $(wildcard constraints/$(LEVEL).common.sdc)
+SDC_INPUTS := $(SDC_FILE) $(SDC_COMMON)
 
 # Settings that a script reads, found by their names in it
 script_settings = $(sort $(patsubst env(%),%,$(shell grep -oh 'env([A-Z0-9_]*)' $(1))))
@@ -67,8 +73,8 @@ lint: FORCE
 	$(call lint,$(DESIGN_NAME),$(LOGS)/elaborated.v,$(LOGS)/lint.log)
 
 # Synthesis
-$(STAMPS)/synth.stamp: $(VERILOG_FILES) $(SDC_FILE) $(NODE_VIEWS) tools/synth.tcl FORCE
-	$(call stamp,$@,$(VERILOG_FILES) $(SDC_FILE) $(NODE_VIEWS),tools/synth.tcl)
+$(STAMPS)/synth.stamp: $(VERILOG_FILES) $(SDC_INPUTS) $(NODE_VIEWS) tools/synth.tcl FORCE
+	$(call stamp,$@,$(VERILOG_FILES) $(SDC_INPUTS) $(NODE_VIEWS),tools/synth.tcl)
 $(R)/1_synth.v: $(STAMPS)/synth.stamp
 	@echo "$(LEVEL): synthesis"
 	$(call synthesize,$(R),$(REPORTS_DIR),$(LOGS))
@@ -80,8 +86,8 @@ synth: $(R)/1_synth.v
 # two-corner set-up.
 # $(call layout_stage,STAGE,SCRIPT,INPUT,OUTPUT[,MORE_SCRIPTS])
 define layout_stage
-$(STAMPS)/$(1).stamp: $(3) $(2) flow/common.tcl $(5) $(SDC_FILE) FORCE
-	$$(call stamp,$$@,$(3) $(SDC_FILE),$(2) flow/common.tcl $(5))
+$(STAMPS)/$(1).stamp: $(3) $(2) flow/common.tcl $(5) $(SDC_INPUTS) FORCE
+	$$(call stamp,$$@,$(3) $(SDC_INPUTS),$(2) flow/common.tcl $(5))
 $(4): $(STAMPS)/$(1).stamp
 	@echo "$(LEVEL): $(1)"
 	$$(call layout,$(2),$(LOGS)/$(1).log)
@@ -286,8 +292,8 @@ equivalence: $(LOGS)/equivalence.log
 # $(call views,NAME,CHECKPOINT,PARASITICS,FOLDER)
 ifneq ($(ABSTRACT_SDC_FILE),)
 define views
-$(STAMPS)/$(1).stamp: $(R)/$(2).odb flow/abstract.tcl $(ABSTRACT_SDC_FILE) FORCE
-	$$(call stamp,$$@,$(R)/$(2).odb $(filter-out none,$(3)) $(ABSTRACT_SDC_FILE),flow/abstract.tcl flow/common.tcl)
+$(STAMPS)/$(1).stamp: $(R)/$(2).odb flow/abstract.tcl $(ABSTRACT_SDC_FILE) $(SDC_COMMON) FORCE
+	$$(call stamp,$$@,$(R)/$(2).odb $(filter-out none,$(3)) $(ABSTRACT_SDC_FILE) $(SDC_COMMON),flow/abstract.tcl flow/common.tcl)
 $(4)/$(LEVEL).lef: $(STAMPS)/$(1).stamp
 	@echo "$(LEVEL): $(1) views from $(2)"
 	@mkdir -p $(4)
