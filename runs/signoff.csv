@@ -1,0 +1,16 @@
+name,figure,value
+ce_node,bench_steady_from_ns,7089
+ce_node,bench_steady_to_ns,13353
+ce_node,bench_subband_cycles,208
+ce_node,cell_area_um2,5232.95
+ce_node,core_area_um2,22399
+ce_node,die_area_um2,23093
+ce_node,excepted_endpoints,0
+ce_node,exceptions,2
+ce_node,hold_slack_ns,0.00575
+ce_node,period_ns,0.941
+ce_node,power_mw,48.2429
+ce_node,setup_slack_ns,0.030827
+ce_node,synth_cells,23872
+ce_node,timed_endpoints,31574
+ce_node,wire_length_um,262344
