@@ -4,8 +4,8 @@ Design review
 
 The plan of the channel-estimation array was reviewed by working concrete cases through it, and each fault was fixed
 before design work. R1 to R13 are the findings against the architecture plan, S1 to S5 those of a second review of the
-specification and constraints. The tests are the testbench's runs, named by their plusarg, and the project's own
-checks.
+specification and constraints, and T1 and T2 were found by the testbench's runs and are still open. The tests are the
+testbench's runs, named by their plusarg, the sign-off command's checks, and the project's own checks.
 
 .. list-table::
    :header-rows: 1
@@ -24,14 +24,14 @@ checks.
      - high
      - Pilot buffers are tracked per subband, and a closing slot updates the last projected subband when the next one
        is not held. Disable and init act after it.
-     - framing (gaps, one frame then stop), workload (array's own rate)
+     - gaps (gaps between frames, then one frame and stop), workload (the array's own rate)
    * - R2
      - First bus access after the bus reset is lost
      - A write in the first cycle after ``hresetn`` meets a slave still held by a reset synchronizer and is dropped
        with OKAY.
      - high
      - ``hresetn`` is used directly as the register file's synchronous reset.
-     - ahb, resets
+     - resets (an access in the first cycle after each reset), ahb
    * - R3
      - A reset of one domain breaks the crossings
      - Toggle commands give a phantom init, a bus reset changes beta in use, and a command written during a core
@@ -40,13 +40,13 @@ checks.
      - Configuration is writable only while disabled and is copied into ``clk`` registers at the enable rise.
        Commands use request and acknowledge, each side idles while the other is in reset, and a command during a
        core reset gets ERROR.
-     - resets, reset_cdc
+     - resets, handshake, reset_cdc, init_running
    * - R4
      - Gated flops miss the synchronous reset
      - Enable flops reset to 0 close their gates, so the flops behind them see no edge during ``rst_n``.
      - high
      - Every clock gate is held open while its local reset is asserted.
-     - reset_cdc (random start state), four-state simulation after reset
+     - random_start, and the sign-off's gate-level runs from random start states, four-state simulation after reset
    * - R5
      - P in 16 bits overflows and grows
      - With an eigenvalue spread of 1000, strong entries keep 5 bits, and a silent subband at beta = 0.95 wraps after
@@ -54,7 +54,7 @@ checks.
      - high
      - P keeps its upper triangle in 32 bits and saturates. The division by beta is skipped below the energy
        threshold, and the reciprocal is defined down to its minimum input.
-     - silent
+     - silent, case_a
    * - R6
      - A node cannot stall on row backpressure
      - A stalled node adds a stale partial to the chain, which corrupts P for good.
@@ -66,7 +66,7 @@ checks.
      - 300 + 260 ps with the 5% derate is 588 ps, and the port driver takes it over 595 ps.
      - high
      - Top 230 ps and node 290 ps give 571 ps with derate and driver. The clock tree is LVT.
-     - insertion and skew script on every routed layout, SLVT count
+     - clock check on every routed layout (node: 219.4 ps of its 290 ps), SLVT count (node: 0%). Not yet run at the top.
    * - R8
      - Residual and update overrun the slot
      - The update of an antenna waits for its residual to leave the pipeline, so the plain order takes 210 to 218
@@ -79,25 +79,26 @@ checks.
      - One lane takes about 400 cycles a subband.
      - medium
      - LANES is 2 or 3, whichever is nearer 25,000 cells, and the slot follows it.
-     - first synthesis at both values, workload
+     - first synthesis at both values (23,878 cells at 2, 32,477 at 3), workload
    * - R10
      - Spine centre band is congested
      - With the 256x256 at the centre, the buses need 73 to 84% of the vertical tracks before the macro's pins.
      - medium
-     - The macro and gain engine move to the south third, the pilot bus is shared and the south basis streams merge.
-     - global-route overflow and congestion of the first top placement
+     - The macro and gain engine move to the south third, the south basis streams merge at the south end, and the
+       pilot and basis buses to the north end pass hop registers.
+     - top placement runs 0 to 4, no global-route overflow in the final run
    * - R11
      - Mirrored pins miss the tracks
      - In an MX copy M4 and M6 pins cannot both land on tracks.
      - medium
      - Every node signal pin is on M4, and height, channel and origins put every pin of all four copies on a track.
-     - floorplan check (pin layers and tracks)
+     - floorplan check (pin layers and tracks) on the placed top, 6,836 node pins on track
    * - R12
      - Utilization is set before the scan swap
      - Muxed flops add 11 to 13% of cell area, so a core sized to 53% reads about 55.5% once placed.
      - medium
      - 53% is measured on the placed netlist with scan flops, taps and macros.
-     - floorplan check in CI
+     - floorplan check in CI (52.98% on the placed node)
    * - R13
      - Shift hold behind clock gates is not timed
      - With the test enable held at 1 by case analysis, a gate passes no edge in the timer, so shift hold behind it
@@ -105,7 +106,7 @@ checks.
      - medium
      - The flow reads constraints with ``scan_en`` and ``test_mode`` free, and the case analysis stands only in the
        sign-off constraints.
-     - shift-mode hold at the fast corner in sign-off
+     - shift-mode hold at the fast corner in the node's sign-off run. Not yet run at the top.
    * - S1
      - Re-enable during the closing slot changes beta
      - Enable low for about four ``clk`` cycles while the old run finishes lets the copy of beta change in the middle
@@ -113,31 +114,48 @@ checks.
      - high
      - ``STATUS.running`` acknowledges enable, and writes to ``CTRL`` and the configuration get ERROR while it
        differs. Fixed in the specification.
-     - ahb, reset_cdc
+     - ahb, reset_cdc, init_running
    * - S2
      - Port delays ignore the neighbours' clock insertion
      - A 700 ps pilot path signs off clean.
      - high
      - Port delays are referred to the mean clock arrival at the port registers at each corner. Fixed in the
        constraints.
-     - sign-off port budgets and port-register skew
+     - sign-off port budgets and port-register skew (node run). Flat timing of the top is not yet run.
    * - S3
      - A core reset in mid-frame misaligns pilots
      - After ``rst_n`` alone in mid-frame, pilots stay misaligned or the array hangs.
      - high
      - Pilots are discarded until ``pilot_sof`` after any core reset, and an early ``pilot_sof`` ends the frame.
        Fixed.
-     - framing, resets
+     - framing, resets, reset_cdc (start of frame as the array starts)
    * - S4
      - P saturates on a line-of-sight channel
      - On a low-rank channel the unexcited directions of P grow until they saturate, and s turns negative.
      - high
      - Case A restores P when q is negative, and the no_div rule skips the division for the whole matrix before an
        entry leaves half range. Fixed.
-     - los_channel
+     - case_a
    * - S5
      - A core reset resumes on a half-written P
      - After ``rst_n`` alone, tracking continues from a P matrix that the reset cut off mid-update.
      - high
      - An init follows every ``rst_n`` before the first slot, and ``STATUS.init_pending`` shows it. Fixed.
      - resets
+   * - T1
+     - A bus reset cuts the configuration copy
+     - ``hresetn`` in the few ``clk`` cycles after an enable rise resets the configuration registers while the ``clk``
+       domain copies them. In silicon a multi-bit value can then be copied half old and half new. RTL simulation cannot
+       show it, and the testbench holds ``P_INIT`` at its reset value in that sweep.
+     - medium
+     - Open. Keep the configuration registers out of ``hresetn``'s reset, or qualify the copy with a handshake that
+       ``hresetn`` cannot cut.
+     - none yet
+   * - T2
+     - A faded subband recovers slowly at small beta
+     - At beta = 0.5, a faded subband whose P has reached the half-range bound recovers only to 0.50 of the captured
+       power after 10 updates once strong pilots return, because h saturates and case A keeps resetting P. A silent
+       subband recovers fully.
+     - low
+     - Open. An init restores the subband, at the cost of restarting every subband.
+     - silent (faded subband)

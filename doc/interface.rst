@@ -549,13 +549,17 @@ drives every output from a register, except the chain, which passes from ``chain
    * - ``pilot_valid``
      - in
      - 1
-     - one beat for this node, which the node must take. The spine sends a beat only while it sees ``pilot_ready``
-       high, and not in the two cycles after its previous beat to the node.
+     - one beat for this node, which the node must take. The node must not get a beat while it still writes the
+       previous one. The spine sends a beat only while it sees ``pilot_ready`` high, and not in the 4 cycles after its
+       previous beat to a south node, or the 6 cycles after one to a north node, whose beat and ready pass a hop
+       register.
    * - ``pilot_sof``
      - in
      - 1
-     - frame start, sent to all four nodes with beat 0. The node switches pilot buffers and counts its beats from
-       subband 0.
+     - frame start, sent to each node with its own first beat of the frame (beat 2n of subband 0). The node switches
+       pilot buffers on it, with or without ``pilot_valid``, and counts its beats from it. After an early start of
+       frame the spine sends a start-of-frame beat to every node that had no beat of the ended frame, so the four
+       nodes keep the same buffer parity.
    * - ``pilot_ready``
      - out
      - 1
@@ -572,7 +576,8 @@ drives every output from a register, except the chain, which passes from ``chain
    * - ``bcast_subband``
      - in
      - 5
-     - subband of the broadcast
+     - subband of the broadcast, not used by the node. The spine sends one broadcast for every projected subband, in
+       projection order, and the node fills its two broadcast sets in the order they arrive.
    * - ``bcast_data``
      - in
      - 512

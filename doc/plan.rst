@@ -325,7 +325,7 @@ the previous projecting slot, or both.
      - 0
      - 0
      - 1
-     - 256 cycles of bank writes in each node, while the spine writes the initial P into all 256 rows
+     - bank writes of every row in each node, while the spine writes the initial P into all 256 rows
 
 With the slot the spine sends ``slot_subband`` and ``slot_parity``, which name the subband to project and its pilot
 buffer. For the update the node uses the subband and parity that it latched at that subband's projection.
@@ -340,16 +340,43 @@ cycles of pipeline fill and drain. The slot length L is therefore::
 
 where t_chain is the slot cycle at which the chain sum reaches the spine, t_gain the gain engine's latency up to the
 broadcast, t_residual the slot cycle at which the residual starts, and margin the cycles that the broadcast takes to
-reach the node's broadcast register. The node part is 400 cycles at LANES = 1, 208
-at 2 and 160 at 3. The residual phase starts at the same slot cycle in every slot kind, so the gain engine has the
-same budget after a closing slot. An init slot is longer than L, and the spine starts no slot until it has ended.
+reach the node's broadcast register (3 cycles). The gain engine starts 5 cycles after ``chain_in_valid`` reaches NW,
+broadcasts at step 110 of its schedule and is busy for 182 cycles, which also bounds L. The residual phase starts at
+the same slot cycle in every slot kind, so the gain engine has the same budget after a closing slot.
 
-At LANES = 2 the projection reads one row per lane every 8 cycles and takes 64 cycles plus the fill. The chain starts
-at a fixed slot cycle once the partials are ready. From NW's output register to the spine's sum register it takes 5
-cycles (the output registers of NE, SE and SW, the spine's input register and its sum register). The spine may add
-hop registers up to 10 cycles in all. The sum of s reaches the spine at about cycle 70, and the gain of s has until
-the residual of s starts in the next slot, about 190 cycles later. Each node keeps two y and g sets, so the broadcast
-of s can arrive while s - 1 is in use.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - LANES
+     - Node part
+     - ``chain_in_valid`` at NW
+     - Residual start
+     - L
+   * - 1
+     - 400
+     - 137
+     - 132
+     - 400
+   * - 2
+     - 208
+     - 74
+     - 68
+     - 208
+   * - 3
+     - 160
+     - 59
+     - 52
+     - 182
+
+The init slot lasts 260 cycles at every value of LANES, and the spine starts no slot until it has ended.
+
+At LANES = 2 the projection reads one row per lane every 8 cycles and takes 64 cycles plus the fill. From NW's output
+register to the spine's sum register the chain takes 5 cycles (the output registers of NE, SE and SW, the spine's
+input register and its sum register), within the limit of 10. The gain of s broadcasts in cycle 189 of slot k, and
+the residual of s reads it from cycle 68 of slot k + 1. Each node keeps two y and g sets and fills them in the order
+that broadcasts arrive. The spine sends exactly one broadcast for every projected subband, in projection order, so
+the node needs no subband tag, and ``bcast_subband`` is left unused.
 
 The residual and update of a lane interleave two antennas, because the update of antenna i needs e_i, which leaves the
 pipeline after its last product. The order is R0 R1 U0 R2 U1 ... R7 U6 U7, 8 cycles each, 128 cycles in all. The
@@ -384,8 +411,27 @@ updates one subband every L cycles. At LANES = 2 this is 208 cycles, and a frame
 (6.26 us). The testbench's workload run reports ``subband_cycles``, the mean number of cycles between two completed
 subband updates of one node over a full frame in steady state. The goal is ``subband_cycles`` at most 208.
 
-``LANES`` is 2 by default, and the RTL supports 1 to 3. One lane misses the throughput goal by far. After the first
-synthesis at LANES = 2 and at LANES = 3, LANES is set to whichever of the two brings the node nearer 25,000 cells.
+``LANES`` is 2, and the RTL supports 1 to 3. One lane misses the throughput goal by far. The rule is to take
+whichever of 2 and 3 brings the node nearer 25,000 cells, and the first synthesis of the node, with the clock gating
+of the lanes, decided it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - LANES
+     - Cells
+     - Registers
+     - Cell area (um2)
+   * - 2
+     - 23,878
+     - 7,242
+     - 10,778
+   * - 3
+     - 32,477
+     - 9,312
+     - 12,144
+
 With one or three lanes, the lanes share the two banks by a fixed schedule in which no bank or pilot buffer gets two
 accesses in one cycle.
 
@@ -400,10 +446,18 @@ Pilots, regions and framing
 ===========================
 
 A frame is 256 beats, subband-major, 8 beats per subband, and the spine sends beats 2n and 2n+1 of each subband to
-node n over one shared bus. Each node writes a beat as four 64-bit words into the pilot buffer of the frame's parity.
-The first frame after ``rst_n`` goes into buffer 0, and every frame start, early ones included, switches buffers. The
-spine signals a frame start to all four nodes on ``pilot_sof`` in the cycle that it sends beat 0, so every node
-switches buffers with it.
+node n. The pilot bus starts at the south end of the spine, where the south nodes take it. The north nodes' beats,
+and their ``pilot_ready`` on the way back, pass a hop register halfway along the spine, so no pilot path crosses the
+die's height in one cycle. After a beat to a node the spine sends that node nothing for 4 cycles (6 for a north
+node, because of the hop) and then waits for its ``pilot_ready``, so the ready that it sees always includes the last
+beat. The top port takes at most one beat every 3 cycles, and a node about one every 9.
+
+Each node writes a beat as four 64-bit words into the pilot buffer of the frame's parity. The first frame after
+``rst_n`` goes into buffer 0, and every frame start, early ones included, switches buffers. Node n gets
+``pilot_sof`` with its own first beat of the frame (beat 2n), and switches buffers on it. When an early start of
+frame ends a frame before every node has had its first beat, the spine first sends a start-of-frame beat without
+data for use to each node that had none, so all four nodes keep the same buffer parity. The node switches buffers on
+``pilot_sof`` whether or not ``pilot_valid`` is high.
 
 The spine tracks each (parity, subband) region through three states:
 
@@ -422,9 +476,15 @@ Basis readout and merge
 =======================
 
 After the update of a subband, each node reads its 16 updated rows in cycles when the banks are idle and offers them
-to the spine. The datapath has priority on a bank. A node keeps a queue of up to 32 subbands awaiting readout and a
-small output buffer. The spine merges the four nodes round-robin onto the top port and counts the rows that leave for
-the backpressure hold. A row is next overwritten one frame later, so backpressure shorter than a frame stalls nothing.
+to the spine, antennas 0 to 15 in order, at most one row every two cycles. The datapath has priority on a bank. A
+node keeps a queue of up to 32 subbands awaiting readout and buffers two rows.
+
+The spine takes the SW and SE rows in turn at the south end and sends them north through a hop register into a
+two-entry queue. The south end sends only while it holds a credit for a free entry, and credits return through a hop
+register of their own, so no control path crosses the die in one cycle. At the north end NW, NE and the south queue
+take turns, so the two south nodes share a third of the port. The top port's registers are fed from the north end
+only. The spine counts the rows that leave for the backpressure hold. A row is next overwritten one frame later, so
+backpressure shorter than a frame stalls nothing.
 The port protocol is given in the section "Basis output" of *Interface*.
 
 Clocks and modes
@@ -604,12 +664,15 @@ Behaviour at the limits
 Clock gating and scan
 =====================
 
-``ce_clock_gate`` wraps the kit's ``ICGx1_ASAP7_75t_R`` cell, with its test enable tied to ``scan_en``. Each node gates
-each lane and its broadcast registers, and the spine gates the gain engine, whenever they are idle.
+``ce_clock_gate`` wraps the kit's ``ICGx1_ASAP7_75t_R`` cell, with its test enable tied to ``scan_en``. A node at
+LANES = 2 has 13 clock gates: one for each lane, one for each of its two row registers, one for each broadcast set,
+and one each for the partial projection, the pilot writer's entry register and the readout registers. The spine
+gates the gain engine. Every gate is held open while its local reset is asserted.
 
 Scan is full, with muxed flops swapped in after the floorplan and stitched by location after global placement. A
 node's chains end at its own ports, so no chain runs from one node into another. Chains are balanced within a clock,
-and none changes clock, so no lockup latch is needed. The project's own shift simulation runs every chain.
+and none changes clock, so no lockup latch is needed. The synchronizer flops stay off the chains. The project's own
+shift simulation runs every chain.
 
 .. list-table::
    :header-rows: 1
@@ -631,10 +694,10 @@ top ports.
 Floorplan
 =========
 
-The die is a rectangle of 268.32 x 446.04 um. A spine 64 um wide runs north to south in the middle over the full
-height, and two nodes are stacked on each side. NW is placed R0, SW MX, NE MY and SE R180, so the east column mirrors
-the west and the south row mirrors the north. Pilots enter on the south edge, basis rows leave on the north edge, and
-AHB-Lite enters on the west edge. The clock pin is on the south edge at the west corner.
+A spine runs north to south in the middle of a rectangular die over its full height, and two nodes are stacked on
+each side. NW is placed R0, SW MX, NE MY and SE R180, so the east column mirrors the west and the south row mirrors
+the north. Pilots enter on the south edge, basis rows leave on the north edge, and AHB-Lite enters on the west edge.
+The clock pin is on the south edge at the west corner.
 
 .. list-table::
    :header-rows: 1
@@ -643,76 +706,79 @@ AHB-Lite enters on the west edge. The clock pin is on the south edge at the west
    * - Object
      - x (um)
      - y (um)
-   * - NW, NE
-     - 2.16 and 166.16
-     - 226.80
-   * - SW, SE
-     - 2.16 and 166.16
-     - 3.24
+   * - die
+     - 0 to 278.964
+     - 0 to 446.040
+   * - NW, NE origin
+     - 1.080 and 171.504
+     - 226.800
+   * - SW, SE origin
+     - 1.080 and 171.504
+     - 2.160
    * - spine
-     - 102.16 to 166.16
-     - 0 to 446.04
+     - 107.460 to 171.504
+     - 0 to 446.040
+
+The spine is 64.044 um wide, a whole number of placement sites. The channel between the stacked nodes is 7.56 um,
+within the 10 um limit.
 
 Node outline
 ------------
 
-The node starts at 100 x 216 um and is sized after the first synthesis to 53% starting utilization, which counts
-cells, taps and macros over the core on the placed netlist with scan flops, before the clock tree and repair. Two
-macro columns stand against the outer edge. Each holds one basis bank (two 256x128 macros of 16.72 x 84 um, stacked)
-and one 256x64 macro (16.72 x 42 um), 210 um in all, which sets the node's height. The macros are flipped so that
-their pins face the spine. Lane 0 sits between the columns and lane 1 east of the second column. The pilot writer,
-broadcast registers, chain adder, readout and control sit along the spine-facing edge. When the node is resized, its
-width takes up the change.
+The node is 106.380 x 217.080 um (804 rows of 0.27 um), with a core of 104.220 x 214.920 um. Its width was set by
+the 53% starting utilization, which counts cells, taps and macros over the core on the placed netlist with scan
+flops, before the clock tree and repair. Two macro columns stand against the outer edge. Each holds one basis bank
+(two 256x128 macros of 16.72 x 84 um, stacked 0.48 um apart) and one 256x64 macro (16.72 x 42 um), which sets the
+node's height. The macros are flipped so that their pins face the spine.
 
-At 53%, the starting outline holds 11,450 um2 of cells and macros. The macros take 7,020 um2, which leaves about
-4,430 um2, or 0.18 um2 a cell for 25,000 cells (an estimate until the first synthesis).
+Each lane selects its row from both banks, so both lanes sit east of the second column, and the gap between the
+columns is kept to 12% of the logic width (about 8.5 um), enough for the first column's pins and their hold buffers.
+The pilot writer, broadcast registers, chain adder, readout and control sit along the spine-facing edge.
 
-All 1,709 node pins sit on the spine-facing edge, on M4. The chain pins (642) sit on every track (0.048 um) and take
-the 31 um at the end of the edge that faces the die's horizontal centre line, with ``chain_in`` and ``chain_out`` of
-each bit side by side. The other pins sit on every second track (0.096 um). The pilot and basis pins (526) take 51 um
-at the other end, and the broadcast and slot pins, with clock, reset, strap and scan (541 in all), take 52 um in
-between. The clock pin is at the middle of the edge.
+All 1,709 node signal pins sit on the spine-facing edge, on every second M4 track (0.096 um). The chain pins (642),
+with ``chain_in`` and ``chain_out`` of each bit side by side, take the first 62 um at the end of the edge that faces
+the die's horizontal centre line. The reset, strap, slot and scan pins follow them. The clock pin is at the middle of
+the edge (108.54 um), with the broadcast pins on both sides of it, and the pilot and basis pins take the other end.
 
-Every hop of the chain is short in all four copies. NW to NE and SE to SW cross the spine in a straight line (64 um).
-NE to SE crosses the channel, and because the two copies mirror each other about it, a bit that sits d from the end
-of the edge runs 2d plus the channel, at most 69 um. SW reaches the spine's chain input register at the centre. No
-hop runs a node's full height. The chain pins are packed on every track for this reason, since on every second track
-the NE to SE hop would reach 131 um.
+NW to NE and SE to SW cross the spine in a straight line (64 um). NE to SE crosses the channel, and because the two
+copies mirror each other about it, a bit that sits d from the end of the edge runs 2d plus the channel, at most
+about 131 um. SW reaches the spine's chain input register at the centre. No hop runs a node's full height.
 
 Pins on track
 -------------
 
-M4 runs horizontally, with tracks at y = 0.012 + 0.048k um from the origin, in the node and at the top alike. A pin
-at y = 0.012 + 0.048m inside a node lands on a top-level track when the node's origin y is a multiple of 0.048 um for
-an R0 or MY copy, and when it is 0.024 um more than a multiple of 0.048 um for an MX or R180 copy, provided the node's
-height is a multiple of 0.048 um. The height must also be an even number of 0.27 um rows, so that every copy keeps
-its rail order. Both together make it a multiple of 2.16 um, and 216 um is 100 such steps.
-
-With the node origins on the 0.27 um row grid, the north origins must be multiples of 2.16 um and the south origins
-1.08 um more than a multiple of 2.16 um. The channel between the nodes is then 1.08 + 2.16j um, and 7.56 um, within the
-10 um limit, is chosen to give the AHB-Lite bus room on its way to the spine. A margin of 3.24 um at the south and north edges gives the
-origins above. The pins lie on a vertical edge, so their x position needs no track.
+M4 runs horizontally, with tracks at y = 0.012 + 0.048k um from the origin, in the node and at the top alike. The
+node's height is 0.27N um with N = 804, which is 4 (mod 8), so the height is 0.024 (mod 0.048) and the tracks are
+symmetric about the node's centre line. A pin on a track therefore stays on a track in a mirrored copy, and every pin
+of all four copies lands on a top-level track when the origins lie on the 0.048 um grid. N is even, so every copy also
+keeps its rail order. The node origins lie on a 2.16 um grid, a common multiple of the rows and the M4 pitch. The pins
+lie on a vertical edge, so their x position needs no track.
 
 Spine layout
 ------------
 
-The pilot input registers and distribution sit at the south end, with one shared pilot bus north to the upper nodes.
-The SW and SE basis streams merge at the south end into one bus, and the basis merge and output registers sit at the
-north end. The 256x256 macro (33.25 x 84 um) and the gain engine sit in the south third, out of the centre band, which
-carries the chain crossings, the broadcast fan-out and the full-height buses. The chain input register and the
-broadcast registers sit at the centre. The register file sits at the west side of the centre and is fed through the
-channel between NW and SW. Its 95 pins sit on the west edge within the channel's span, on M4 and M6, which offer 137
-tracks there at every second track.
+The pilot input registers sit at the south end. The pilot bus splits there into a south bus for SW and SE and a
+north bus, behind its hop register, for NW and NE. The SW and SE basis streams merge at the south end and go north
+through their hop register and queue, and the basis merge and output registers sit at the north end. The 256x256
+macro (33.25 x 84 um) stands against the east nodes with its pins facing west and its top edge at 148.66 um, in the
+south third, with the gain engine beside it. The centre band carries the chain crossings, the broadcast fan-out and
+the full-height buses. The chain input register and the broadcast registers sit at the centre. The register file
+sits at the west side of the centre. Its 95 pins sit on the west edge on M4, between 163 and 283 um, and reach the
+spine through the channel between NW and SW.
 
 Nodes route on M1 to M6, with supply pins on M6. The top routes up to M7, which it can also run over the nodes.
+``scan_en`` reaches the node pins on M6 and M7.
 
 Clock tree
 ==========
 
 A top trunk on M6 and M7 runs from the clock pin to the spine's centre (about 357 um), and branches of equal length
 (about 144 um) reach the four node clock pins and the spine's own tree. The spine's registers are balanced to the
-nodes' mean arrival. SRAM clock pins join the register tree, and flops and clock buffers are LVT by default, so that
-SLVT (at most 28% of cells) is left for logic paths.
+nodes' mean arrival. Clock buffers are LVT, so that SLVT (at most 28% of cells) is left for logic paths. The flops
+are RVT scan flops from synthesis and the scan swap.
+
+Inside the node the tree is built from LVT BUFx12 buffers, priced on M5. The SRAM clock pins stay on the tree's
+balanced sinks, because hanging them on the register tree after the tree was built raised the insertion and the skew.
 
 The clock insertion to every flop and macro must stay within 595 ps to match the FFT and beamforming blocks, with the
 5% late derate and the clock port's driver included.
@@ -734,9 +800,9 @@ The clock insertion to every flop and macro must stay within 595 ps to match the
    * - insertion
      - 571 ps, 24 ps under the cap
 
-The node's figure is confirmed from its first clock tree before the top's tree is built. Skew must stay within 100 ps
-across both levels. The identical node trees and the equal branches to them keep hold small on the hops between
-nodes.
+The node's first routed tree confirms its share, as the section "Clock latency" of *Integration notes* gives. Skew
+must stay within 100 ps across both levels. The identical node trees and the equal branches to them keep hold small
+on the hops between nodes.
 
 Power
 =====

@@ -3,8 +3,9 @@ Slot schedule
 =============
 
 A slot is the time that one node spends on one subband. It begins in the cycle in which ``slot_start`` is high at the
-node's port, which is slot cycle 0, and the node finishes all of its work within L cycles, 208 at LANES = 2 and 160 at
-LANES = 3. The node registers ``slot_start`` at its port, so its control sees the slot in cycle 1 and starts the first
+node's port, which is slot cycle 0, and the node finishes all of its work within its own part of the slot, 208 cycles
+at LANES = 2 and 160 at LANES = 3. At LANES = 3 the gain engine lengthens the slot L to 182 cycles, as the
+specification's section on the slot length shows. The node registers ``slot_start`` at its port, so its control sees the slot in cycle 1 and starts the first
 macro access in cycle 3. The schedule depends only on LANES and on the phases that the slot runs, never on the data,
 the pilot writer or the readout, so all four nodes keep in lockstep.
 
@@ -175,10 +176,10 @@ Events of a slot
      - 205
      - 158
      - 24n + LANES + 11
-   * - next ``slot_start``, at the earliest
+   * - next ``slot_start``, at the earliest (node part of the slot)
      - 208
      - 160
-     - L
+     - 24n + 16
 
 The package functions ``chain_start_cycle`` and ``residual_start_cycle`` give the two cycles that the spine needs,
 and ``node_busy_cycles`` gives the cycle from which the node is idle. At LANES = 1 the same rules hold with n = 16,

@@ -1,0 +1,193 @@
+====
+Runs
+====
+
+The table holds every layout run that decided something, failed ones included. The node ran with the RTL of
+commit c99a53f, whose synthesized netlist is byte-identical to that of ababbf0, and the flow of efc657c unless the
+commit column says otherwise. The top's placement runs led to c99a53f, and run 4 is that commit. Setup and hold are
+the worst slacks at the slow corner (SS, 0.63 V, 100 C) up to global placement on ideal clocks, and at both corners
+from the clock tree on. Overflow is that of the global route, or of the placement's route estimate before the
+clock tree. A dash marks a figure that the run did not report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 7 13 8 8 8 10 7 9
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area, util.
+   * - node placement
+     - dfc9bdd
+     - node
+     - detailed placement
+     - +41.3
+     - 0
+     - -
+     - 0
+     - -
+     - 52.99%
+   * - node, lane 0 between columns
+     - dfc9bdd
+     - node
+     - global placement
+     - -233
+     - -
+     - -
+     - 46,594
+     - -
+     - 41% routing use
+   * - node clock tree
+     - efc657c
+     - node
+     - clock tree
+     - +26.0
+     - 0
+     - -21.8
+     - -
+     - -
+     - -
+   * - node repair
+     - efc657c
+     - node
+     - repair after the tree
+     - +2.1
+     - 0
+     - +9.95
+     - -
+     - -
+     - 3,865 hold buffers
+   * - node global route
+     - efc657c
+     - node
+     - global route
+     - +23.2
+     - 0
+     - +11.2
+     - 0
+     - -
+     - -
+   * - node detailed route
+     - efc657c
+     - node
+     - detailed route
+     - +25.6
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - -
+   * - node final
+     - efc657c
+     - node
+     - fill and extraction
+     - +25.6
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 12,371 um2, 55%
+   * - node sign-off
+     - efc657c, d35abd8
+     - node
+     - sign-off, OPEN
+     - +30.8
+     - 0
+     - +5.75 (FF)
+     - 0
+     - 0
+     - 55.2%
+   * - node, hold margin 15 ps
+     - efc657c
+     - node
+     - fill and extraction
+     - +5.0
+     - 0
+     - +11.7
+     - -
+     - -
+     - 12,483 um2, 56%
+   * - node, touching stacked macros
+     - efc657c
+     - node
+     - detailed route
+     - +23.9
+     - 0
+     - -
+     - 1 edge
+     - 4
+     - -
+   * - top, older RTL
+     - before 8ac4db1
+     - top
+     - detailed placement
+     - -272.4
+     - -136.8 ns
+     - -
+     - 1 edge (131%)
+     - -
+     - -
+   * - top run 0
+     - dfc9bdd
+     - top
+     - detailed placement
+     - -94.4
+     - -5.37 ns
+     - -
+     - 2 edges
+     - -
+     - -
+   * - top run 1
+     - before c99a53f
+     - top
+     - detailed placement
+     - -10.2
+     - -17.9 ps
+     - -
+     - 0
+     - -
+     - -
+   * - top run 2
+     - before c99a53f
+     - top
+     - detailed placement
+     - +25.3
+     - 0
+     - -
+     - 0 (122%)
+     - -
+     - 101,775 um2, 83%
+   * - top run 3
+     - before c99a53f
+     - top
+     - detailed placement
+     - +17.3
+     - 0
+     - -
+     - 1 edge
+     - -
+     - 102,000 um2, 83%
+   * - top run 4
+     - c99a53f
+     - top
+     - detailed placement
+     - +25.3
+     - 0
+     - -
+     - 0
+     - -
+     - 101,775 um2, 83%
+
+The top's area counts the node macros, and its utilization is over the whole core. The records below give the
+cause and fix behind each decision:
+
+- *Node placement*: the lane placement and the utilization sizing.
+- *Top placement*: runs 0 to 4.
+- *Node routing and sign-off*: the clock tree, the macro stack gap, the rejected hold margin and the sign-off verdict.
+
