@@ -27,6 +27,11 @@ endef
 # Its tree builder spends skew on timing unless a limit bounds it.
 export CTS_TOOL_OPTIONS = -max_skew $(CTS_MAX_SKEW)
 
+# Its repair on routed wires resizes every cell for slack and area unless
+# told to change only the cells of failing paths, and the reroute of that
+# many nets did not converge.
+export ECO_TOOL_OPTIONS := -few_cells
+
 # Settings of the layout tool's own, which a stage script sources where a
 # level names them and which the database then keeps
 export LAYOUT_TOOL_SETTINGS := tools/layout_settings.tcl
@@ -77,6 +82,13 @@ space := $(empty) $(empty)
 # $(call simulate,FILE_LIST,TOP,SEED,LOG)
 define simulate
 	poppy sim -f $(1) --top $(2) --threads $(THREADS) +seed=$(3) > $(4) 2>&1
+endef
+
+# Simulation of a testbench on a netlist from X, with the cell models read as
+# libraries and their specify blocks left out
+# $(call simulate_netlist,FILE_LIST,CELL_MODELS,TOP,PLUSARGS,LOG)
+define simulate_netlist
+	poppy sim -f $(1) $(addprefix -v ,$(2)) -nospecify --top $(3) --threads $(THREADS) $(4) > $(5) 2>&1
 endef
 
 # A check script in a fresh session of the layout tool
