@@ -14,6 +14,7 @@ help:
 	@echo "        report picture picture_route check check_selftest equivalence abstract"
 	@echo "        clock_check clock_check_selftest slvt_check slvt_check_selftest"
 	@echo "        flat_timing flat_timing_selftest flat_clock_check flat_clock_check_selftest"
+	@echo "Checks: xcheck xcheck_selftest xcheck_netlist scan_check scan_check_selftest"
 
 # Run the node through global placement and prove its netlist
 ci-flow: ce_node-check ce_node-check_selftest ce_node-report ce_node-equivalence
@@ -32,6 +33,110 @@ $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
 FORCE:
 
 include ci.mk
+
+# Reset and scan checks in simulation
+ifeq ($(LEVEL),)
+
+include tools/tools.mk
+
+CHECKS_BUILD ?= build/checks
+FLOW_HOME ?= /opt/orfs/flow
+NODE_RESULTS := $(FLOW_BUILD)/ce_node/results
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+MODEL_FILES := $(wildcard tb/models/*.v)
+
+# Cell models of the kit, with run-time copies for the LVT and SLVT cells
+# The kit's models cover RVT only. The other thresholds share its functions, so
+# copies with the names changed stand in for them, without the primitives that
+# the RVT files already define.
+CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODEL_NAMES := asap7sc7p5t_AO_RVT_TT_201020 asap7sc7p5t_INVBUF_RVT_TT_201020 asap7sc7p5t_OA_RVT_TT_201020 \
+  asap7sc7p5t_SEQ_RVT_TT_220101 asap7sc7p5t_SIMPLE_RVT_TT_201020 empty
+CELL_COPY_DIR := $(CHECKS_BUILD)/cells
+CELL_MODELS := $(foreach name,$(CELL_MODEL_NAMES),$(CELL_MODEL_DIR)/$(name).v \
+  $(CELL_COPY_DIR)/$(name)_L.v $(CELL_COPY_DIR)/$(name)_SL.v)
+$(CELL_COPY_DIR)/%_L.v $(CELL_COPY_DIR)/%_SL.v: $(CELL_MODEL_DIR)/%.v
+	@mkdir -p $(CELL_COPY_DIR)
+	awk '/^primitive/ {skip = 1} !skip {print} /^endprimitive/ {skip = 0}' $< | \
+	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' > $(CELL_COPY_DIR)/$*_L.v
+	awk '/^primitive/ {skip = 1} !skip {print} /^endprimitive/ {skip = 0}' $< | \
+	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' > $(CELL_COPY_DIR)/$*_SL.v
+
+# Show a simulation's progress and pass it only on its PASS line
+# $(call simulation_result,LOG)
+simulation_result = status=$$?; grep -E '^(X check|Scan shift|PASS|FAIL|FATAL)' $(1); \
+  test $$status -eq 0 && grep -q '^PASS' $(1)
+
+# Four-state reset check of the RTL
+XCHECK_DIR := $(CHECKS_BUILD)/xcheck
+xcheck: FORCE
+	@echo "xcheck: RTL from X through both resets at their minimum length"
+	@mkdir -p $(XCHECK_DIR)
+	printf '%s\n' $(RTL_FILES) $(MODEL_FILES) tb/ce_xcheck_tb.sv > $(XCHECK_DIR)/rtl.f
+	$(call simulate,$(XCHECK_DIR)/rtl.f,ce_xcheck_tb,1,$(XCHECK_DIR)/rtl.log); \
+	  $(call simulation_result,$(XCHECK_DIR)/rtl.log)
+
+# Show the reset check failing on a pilot input whose head_valid has no reset
+XCHECK_BAD_RTL := $(XCHECK_DIR)/selftest/ce_pilot_in.sv
+xcheck_selftest: FORCE
+	@echo "xcheck: RTL with the reset of the pilot input's head_valid taken out, which must fail"
+	@mkdir -p $(dir $(XCHECK_BAD_RTL))
+	sed "/^      head_valid <= 1'b0;$$/d" rtl/ce_pilot_in.sv > $(XCHECK_BAD_RTL)
+	! cmp -s rtl/ce_pilot_in.sv $(XCHECK_BAD_RTL)
+	printf '%s\n' $(subst rtl/ce_pilot_in.sv,$(XCHECK_BAD_RTL),$(RTL_FILES)) $(MODEL_FILES) tb/ce_xcheck_tb.sv \
+	  > $(XCHECK_DIR)/selftest/rtl.f
+	if $(call simulate,$(XCHECK_DIR)/selftest/rtl.f,ce_xcheck_tb,1,$(XCHECK_DIR)/selftest/rtl.log); \
+	  then echo "xcheck: the check passed a register without reset"; exit 1; fi
+	grep -m3 '^FAIL: clk cycle' $(XCHECK_DIR)/selftest/rtl.log
+	grep '^FATAL\|^FAIL: [0-9]' $(XCHECK_DIR)/selftest/rtl.log
+
+# The same check with the routed node in place of its RTL
+# The node's RTL modules are left out of the list, and the kit's ICG model
+# replaces the testbench's.
+NODE_ONLY_MODULES := ce_node ce_node_ctrl ce_node_memory ce_lane ce_complex_mult ce_residual_scale ce_bcast_regs \
+  ce_chain_adder ce_pilot_writer ce_readout ce_sram_256x128 ce_sram_256x64
+xcheck_netlist: $(NODE_RESULTS)/6_final.v $(CELL_MODELS) FORCE
+	@echo "xcheck: RTL top with the routed node from X through both resets"
+	@mkdir -p $(XCHECK_DIR)
+	printf '%s\n' $(filter-out $(foreach module,$(NODE_ONLY_MODULES),rtl/$(module).sv),$(RTL_FILES)) \
+	  tb/models/fakeram7_256x256.v $(NODE_RESULTS)/6_final.v tb/ce_xcheck_tb.sv > $(XCHECK_DIR)/netlist.f
+	$(call simulate_netlist,$(XCHECK_DIR)/netlist.f,$(CELL_MODELS) tb/models/fakeram_256x128.v \
+	  tb/models/fakeram_256x64.v,ce_xcheck_tb,,$(XCHECK_DIR)/netlist.log); \
+	  $(call simulation_result,$(XCHECK_DIR)/netlist.log)
+
+# Scan shift through every chain of the routed node
+# Each chain's length comes from the stitching record.
+SCAN_DIR := $(CHECKS_BUILD)/scan_check
+SCAN_CHAINS := $(NODE_RESULTS)/3_2_scan_chains.txt
+scan_lengths = $(shell awk '/^chain / {printf "+chain_length_%s=%s ", $$2, $$5}' $(SCAN_CHAINS))
+SCAN_MODELS := $(CELL_MODELS) tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
+scan_check: $(NODE_RESULTS)/6_final.v $(SCAN_CHAINS) $(CELL_MODELS) FORCE
+	@echo "scan_check: shift through the routed node's chains at 10 ns"
+	@mkdir -p $(SCAN_DIR)
+	printf '%s\n' $(NODE_RESULTS)/6_final.v tb/ce_node_scan_tb.sv > $(SCAN_DIR)/node.f
+	$(call simulate_netlist,$(SCAN_DIR)/node.f,$(SCAN_MODELS),ce_node_scan_tb,$(scan_lengths),$(SCAN_DIR)/node.log); \
+	  $(call simulation_result,$(SCAN_DIR)/node.log)
+
+# Show the scan check failing on a netlist with one flop's scan input cut
+SCAN_CUT_CHAIN := 2
+SCAN_CUT_FLOP := 900
+SCAN_BAD_NETLIST := $(SCAN_DIR)/selftest/cut_chain.v
+scan_check_selftest: $(NODE_RESULTS)/6_final.v $(SCAN_CHAINS) $(CELL_MODELS) FORCE
+	@echo "scan_check: netlist with flop $(SCAN_CUT_FLOP) of chain $(SCAN_CUT_CHAIN) cut from its scan input, which must fail"
+	@mkdir -p $(dir $(SCAN_BAD_NETLIST))
+	flop=$$(awk '/^chain $(SCAN_CUT_CHAIN) / {on = 1; next} /^chain / {on = 0} \
+	    on && ++count == $(SCAN_CUT_FLOP) {gsub(/\\/, ""); print $$1}' $(SCAN_CHAINS)); \
+	  echo "scan_check: cutting $$flop"; \
+	  awk -v name="$$flop" 'index($$0, " \\" name " ") {cut = 1} \
+	    cut && /\.SI\(/ {sub(/\.SI\([^)]*\)/, ".SI()"); cut = 0; done = 1} 1; END {exit !done}' \
+	    $(NODE_RESULTS)/6_final.v > $(SCAN_BAD_NETLIST)
+	printf '%s\n' $(SCAN_BAD_NETLIST) tb/ce_node_scan_tb.sv > $(SCAN_DIR)/selftest/node.f
+	if $(call simulate_netlist,$(SCAN_DIR)/selftest/node.f,$(SCAN_MODELS),ce_node_scan_tb,$(scan_lengths),$(SCAN_DIR)/selftest/node.log); \
+	  then echo "scan_check: the check passed a cut chain"; exit 1; fi
+	grep -m3 '^FAIL: chain $(SCAN_CUT_CHAIN) ' $(SCAN_DIR)/selftest/node.log
+	grep '^Scan shift: chain .* compared\|^FATAL' $(SCAN_DIR)/selftest/node.log
+
+endif
 
 ifneq ($(LEVEL),)
 

@@ -101,9 +101,9 @@ export SCAN_ENABLE_LAYERS := M6-M7
 # Clock tree
 # A trunk of LVT buffers runs from the clock pin at the southwest corner to
 # the spine's centre, where equal branches reach the four node clock pins and
-# the root of the spine's own tree. The spine's branch is delayed until its
-# registers meet the nodes' mean register arrival, which is the node pin's
-# arrival plus the node's internal insertion from its Liberty view.
+# the root of the spine's own tree. Delay buffers at the centre then bring the
+# spine's mean register arrival within the tolerance of the nodes', which is
+# the node pin's arrival plus the node's internal insertion from its view.
 export CTS_TCL := flow/top_cts.tcl
 CTS_MORE_SCRIPTS = $(LAYOUT_TOOL_SETTINGS)
 export CTS_WIRE_LAYER := M5
@@ -122,11 +122,25 @@ export SRAM_CLOCK_PIN := clk
 export HOLD_MARGIN := 5
 
 # Global route
+# Holding back a quarter of the tracks, as the node does, overflowed the
+# spine between the southwest node and the P memory. A tenth leaves a few
+# crowded gcell edges, which the detailed router clears.
 export CLOCK_MIN_ROUTING_LAYER := M4
 export ROUTING_ADJUSTMENT := 0.1
 
 # Detailed route
 export DETAIL_ROUTE_ITERATIONS := 64
+
+# Timing ECO on the routed wires, before fill
+export ECO_TCL := flow/top_eco.tcl
+export ECO_SETUP_MARGIN := 15
+export ECO_TEST_CONTROLS := scan_en test_mode
+export FINAL_TCL := flow/top_final.tcl
+export FINAL_INPUT := 5_3_eco
+
+# GDS merge
+# The routed node's GDS brings the node's cell and the cells inside it.
+export GDS_CELL_FILES := $(GDS_CELL_FILES) $(NODE_RESULTS)/6_final.gds
 
 # Targets held by the project's own checks
 # Insertion and skew are measured flat over the spine and all four nodes.
@@ -144,14 +158,3 @@ FLAT_NODE_NETLIST := $(NODE_RESULTS)/6_final.v
 FLAT_NODE_SPEF := $(NODE_RESULTS)/6_final.spef
 FLAT_MACROS := fakeram7_256x256 $(FLAT_NODE_SRAMS)
 FLAT_MODES := func shift
-
-# Timing ECO on the routed wires, before fill
-export ECO_TCL := flow/top_eco.tcl
-export ECO_SETUP_MARGIN := 15
-export ECO_TEST_CONTROLS := scan_en test_mode
-export FINAL_TCL := flow/top_final.tcl
-export FINAL_INPUT := 5_3_eco
-
-# GDS merge
-# The routed node's GDS brings the node's cell and the cells inside it.
-export GDS_CELL_FILES := $(GDS_CELL_FILES) $(NODE_RESULTS)/6_final.gds

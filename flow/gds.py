@@ -44,19 +44,25 @@ print(f"GDS: top cell {top.name}, {layout.cells()} cells")
 # Point every cell that a block's layout brought again at the kit's copy
 # A hardened block's GDS holds its own copies of the kit's cells, which the
 # reader keeps under new names with a $ suffix.
+copies = {}
 for name in [cell.name for cell in layout.each_cell()]:
     base, dollar, number = name.rpartition("$")
     if not dollar or not number.isdigit() or not layout.has_cell(base):
         continue
-    cell = layout.cell(name)
-    original = layout.cell(base)
-    if cell.bbox() != original.bbox():
-        sys.exit(f"GDS: {cell.name} differs from {base}")
-    instances = [parent.inst() for parent in cell.each_parent_inst()]
-    for instance in instances:
-        instance.cell_index = original.cell_index()
-    layout.delete_cell(cell.cell_index())
-    print(f"GDS: {len(instances)} instances of {name} now use {base}")
+    if layout.cell(name).bbox() != layout.cell(base).bbox():
+        sys.exit(f"GDS: {name} differs from {base}")
+    copies[layout.cell(name).cell_index()] = layout.cell(base).cell_index()
+moved = 0
+for parent in layout.each_cell():
+    for instance in parent.each_inst():
+        if instance.cell_index in copies:
+            instance.cell_index = copies[instance.cell_index]
+            moved += 1
+for index in copies:
+    if layout.cell(index).parent_cells() != 0:
+        sys.exit(f"GDS: {layout.cell(index).name} is still placed")
+    layout.delete_cell(index)
+print(f"GDS: {moved} instances of {len(copies)} repeated cells now use the kit's copies")
 
 # Allow only the SRAMs to stay empty
 empty_allowed = re.compile(setting("GDS_EMPTY_CELLS"))

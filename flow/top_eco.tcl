@@ -29,7 +29,7 @@ global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set test_controls [get_ports $::env(ECO_TEST_CONTROLS)]
 set_case_analysis 0 $test_controls
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(ECO_TOOL_OPTIONS)
 unset_case_analysis $test_controls
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
