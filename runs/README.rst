@@ -183,6 +183,46 @@ clock tree. A dash marks a figure that the run did not report.
      - 0
      - -
      - 101,775 um2, 83%
+   * - top run 5 global route, adjustment 0.25
+     - 3ee331c flow
+     - top
+     - global route failed
+     - -124
+     - -
+     - -37
+     - 2,949 edges
+     - -
+     - -
+   * - top run 5 global route, adjustment 0.1, crosstalk cures off
+     - 3ee331c flow
+     - top
+     - global route
+     - -130 (flow SDC)
+     - -18.8 ns
+     - +11
+     - 29 edges
+     - -
+     - -
+   * - top ECO resizing every cell
+     - 3ee331c flow
+     - top
+     - ECO failed
+     - -
+     - -
+     - -
+     - -
+     - 47 router
+     - -
+   * - top final (signed-off run)
+     - 3ee331c
+     - top
+     - GDS
+     - +22.9 (sign-off), +4.1 flat
+     - 0
+     - +10.3 (sign-off), +6.4 flat
+     - 20 edges, cleared
+     - 0 router
+     - 124,429 um2 die, 83.7%
 
 The top's area counts the node macros, and its utilization is over the whole core. The records below give the
 cause and fix behind each decision:
@@ -190,4 +230,6 @@ cause and fix behind each decision:
 - *Node placement*: the lane placement and the utilization sizing.
 - *Top placement*: runs 0 to 4.
 - *Node routing and sign-off*: the clock tree, the macro stack gap, the rejected hold margin and the sign-off verdict.
+- *Top routing and sign-off*: the top's clock trunk, the crosstalk buffers that blocked global routing, the ECO and
+  the first whole sign-off run.
 

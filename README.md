@@ -1,0 +1,94 @@
+# Channel-estimation array
+
+The channel-estimation array of a 64-antenna massive-MIMO radio unit tracks, for each of 32 subbands, the rank-8
+eigenbasis of the channel by projection approximation subspace tracking. Pilot estimates come in from the FFT block
+and updated basis rows go out to the beamforming-weight block. It is built in ASAP7 at 1.0625 GHz (941 ps) from one
+hardened node (`ce_node`: 16 antennas, two complex MAC lanes, six SRAMs) placed four times around a spine that is the
+top level's own logic (`ce_array`: gain engine, slot scheduler, pilot input, basis merge, AHB-Lite register file and
+the 256x256 SRAM for the inverse-correlation matrices).
+
+<img src="runs/images/ce_array_route.png" alt="routed top" height="300"> <img src="runs/images/ce_node_route.png" alt="routed node" height="300">
+
+The routed top (left) and node (right), from the runs of commit 3ee331c and efc657c.
+
+## Status
+
+The node is signed off: its whole sign-off run at commit 29b946b gave **SIGNOFF PASS** (27 checks passed), and its
+figures are in `runs/signoff.csv`. **The top is not signed off.** It is routed to GDS and passes timing, clocks,
+routing, equivalence and crossings, but its first whole run failed gate-level simulation, and DRC and LVS were judged
+on a broken GDS (see `signoff/pending` and the record *Top routing and sign-off* in `runs/`).
+
+Closed: specification, reference model, full RTL at `LANES` = 2, the testbench with coverage and mutants at both
+levels, constraints by mode, the flow from RTL to GDS at both levels, node sign-off, flat timing and flat clock
+insertion over both levels, the four-state reset check, the scan shift check of the node's chains.
+
+Open:
+
+- top sign-off: gate-level runs fail at the first register access although the netlist is proved equal to the RTL;
+  power and IR drop have no workload because of it; DRC and LVS must run again on the rebuilt GDS; the level check
+  and the record follow;
+- the RTL is not frozen yet;
+- the late change (saturating chain, rounded residual) as an ECO on the node database is not started;
+- two open findings in the design review: an hclk reset during the configuration copy, and slow recovery of a faded
+  subband at beta 0.5;
+- the top's share of the clock insertion (233 to 242 ps) is over its 230 ps budget, though the total is within the cap;
+- the scan shift check covers the node's four chains, not yet the spine's chains at the top.
+
+## Targets and results
+
+| Target | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C | 941 ps | node setup +30.8 ps; top setup +22.9 ps (sign-off, node by its Liberty), flat +4.1 ps | node sign-off; top sign-off; flat timing | 29b946b; 3ee331c |
+| Hold at FF | >= 0 | node +5.75 ps; top +10.3 ps, flat +6.4 ps | as above | as above |
+| Shift mode, 100 MHz | >= 0 | top flat setup +7.3 ns, hold +6.4 ps | flat timing | 3ee331c |
+| Uncertainty setup / hold | 28 (hclk 60) / 8 ps | in the SDCs, judged by the sdc check | sign-off | 29b946b |
+| Pilot / basis / AHB port budgets | 376 / 518 / 1000 ps | met, from the mean clock arrival | top sign-off sdc and slack | 3ee331c |
+| Clock insertion, flat | <= 595 ps | 459.4 ps at SS | flat clock check | 3ee331c |
+| Skew across both levels | <= 100 ps | 46.2 ps at SS | flat clock check | 3ee331c |
+| SLVT share | <= 28% | node 0.00% of 32,606 cells; top not measured (the check does not read the node's cells) | SLVT check | efc657c |
+| Node starting utilization | 53% | 52.99% | node placement | dfc9bdd |
+| Channel between nodes | <= 10 um | 7.56 um | top floorplan check | c99a53f |
+| Static IR drop | node 1.0%, top 2.0% | node 0.348%; top not judged | node sign-off | 29b946b |
+| Throughput (`subband_cycles`) | <= 208 | 208 | bench workload run | 3ee331c |
+| Node cells (estimate 25,000) | - | 23,878 at two lanes (32,477 at three) | first synthesis | 53a26f7 |
+| Spine cells (estimate 18,000) | - | about 30,300 at synthesis | spine synthesis | 8ac4db1 |
+| Coverage, lines and branches | 90% | top 99.85% / 99.83%, node 99.50% / 99.45% | coverage | ecb22f3 |
+| Mutants | 26 of 30, 14 of 20 | top 26 / 20, node 29 / 17 | mutants | ababbf0 |
+
+The spine is larger than its estimate, mostly in the gain engine's four pipelined multipliers; nothing was cut or
+padded to move the count.
+
+## Building and testing
+
+You need the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, OpenROAD, KLayout, Verilator, the team's
+tools listed in [tools/README.rst](tools/README.rst) (which tool runs each step, with versions), and the `signoff`
+command, which is the project's sign-off and judges every level. Make `build/` a link to a folder of its own (for
+example under /var/cache) so that a run begins empty; every stage is redone when the content of its inputs changes.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: sources, bench and mutants at both levels, the node through placement with its equivalence proof and floorplan check, and the early constraint runs (`.ci/run` calls it) |
+| `make ce_node-gds ce_node-views` | the node to GDS, and its LEF and Liberty views from the routed database |
+| `make ce_array-gds` | the top to GDS on the node's views |
+| `make ce_array-flat_timing ce_array-flat_clock_check` | flat timing and clock insertion over both levels |
+| `make xcheck scan_check` | the four-state reset check and the node's scan shift check |
+| `signoff run signoff/ce_node.toml` | the node's sign-off (then the same for `signoff/ce_array.toml`) |
+
+`make help` lists every stage. The hand-off views are under `build/flow/LEVEL/results/` (GDS, DEF, netlist, SPEF,
+and `views/` for the node's LEF and Liberty); the SDCs are the committed `constraints/LEVEL.func.sdc` and
+`constraints/LEVEL.shift.sdc`.
+
+## Where things are
+
+| Folder | Contents |
+|---|---|
+| `doc/` | the specification (`plan.rst`), interface, slot schedule, node port budgets, design review, integration notes |
+| `rtl/` | the SystemVerilog RTL, one module per file |
+| `model/` | the bit-exact reference model |
+| `tb/` | the testbench, the reset and scan checks, behavioural macro models |
+| `constraints/` | SDC by level and mode |
+| `flow/` | one Tcl script per layout stage, and the settings of each level |
+| `scripts/` | the project's own checks and the CI steps |
+| `signoff/` | sign-off configurations, the locked limits and the open items |
+| `tools/` | every call of the team's tools |
+| `runs/` | the table of runs, a record of each run that decided something, and the recorded figures |
