@@ -8,7 +8,7 @@ FLOW_BUILD ?= build/flow
 LEVELS := ce_node ce_array
 
 help:
-	@echo "Targets: ci-flow, LEVEL-STAGE for LEVEL in $(LEVELS)"
+	@echo "Targets: ci-flow, signoff, LEVEL-STAGE for LEVEL in $(LEVELS)"
 	@echo "Stages: lint synth floorplan scan_swap pdn place scan_stitch spares detail_place"
 	@echo "        cts cts_repair global_route detail_route eco final gds views"
 	@echo "        report picture picture_route check check_selftest equivalence abstract"
@@ -18,6 +18,15 @@ help:
 
 # Run the node through global placement and prove its netlist
 ci-flow: ce_node-check ce_node-check_selftest ce_node-report ce_node-equivalence
+
+# Build every level to GDS, then run the own checks and each level's sign-off
+# The node's sign-off comes first, because the top's level check reads its verdict.
+.PHONY: signoff
+signoff: ce_node-gds ce_node-views ce_array-gds
+	$(MAKE) --no-print-directory ce_node-clock_check ce_node-slvt_check xcheck scan_check
+	$(MAKE) --no-print-directory ce_array-flat_timing ce_array-flat_clock_check
+	signoff run signoff/ce_node.toml -j $(THREADS)
+	signoff run signoff/ce_array.toml -j $(THREADS)
 
 # Hand each level's targets to a run with its own settings
 # LEVEL-STAGE runs that level up to that stage, as ce_node-place does through
