@@ -16,29 +16,70 @@ module ce_array_tb;
 
   wire [19:0] scan_out;
 
+  // The design's inputs, copied from the bench package whenever its procedures change them
+  logic pin_rst_n;
+  logic pin_hresetn;
+  logic pin_pilot_valid;
+  logic pin_pilot_sof;
+  logic [255:0] pin_pilot_data;
+  logic pin_basis_ready;
+  logic pin_ahb_sel;
+  logic [11:0] pin_ahb_addr;
+  logic [1:0] pin_ahb_trans;
+  logic pin_ahb_write;
+  logic [2:0] pin_ahb_size;
+  logic [2:0] pin_ahb_burst;
+  logic [3:0] pin_ahb_prot;
+  logic [31:0] pin_ahb_wdata;
+
+  function automatic void copy_inputs();
+    pin_rst_n = drive_rst_n;
+    pin_hresetn = drive_hresetn;
+    pin_pilot_valid = drive_pilot_valid;
+    pin_pilot_sof = drive_pilot_sof;
+    pin_pilot_data = drive_pilot_data;
+    pin_basis_ready = drive_basis_ready;
+    pin_ahb_sel = drive_ahb_sel;
+    pin_ahb_addr = drive_ahb_addr;
+    pin_ahb_trans = drive_ahb_trans;
+    pin_ahb_write = drive_ahb_write;
+    pin_ahb_size = drive_ahb_size;
+    pin_ahb_burst = drive_ahb_burst;
+    pin_ahb_prot = drive_ahb_prot;
+    pin_ahb_wdata = drive_ahb_wdata;
+  endfunction
+
+  initial begin
+    copy_inputs();
+    forever begin
+      @(inputs_changed);
+      copy_inputs();
+    end
+  end
+
   ce_array dut (
     .clk (bus.clk),
-    .rst_n (bus.rst_n),
+    .rst_n (pin_rst_n),
     .hclk (bus.hclk),
-    .hresetn (bus.hresetn),
-    .pilot_valid (bus.pilot_valid),
+    .hresetn (pin_hresetn),
+    .pilot_valid (pin_pilot_valid),
     .pilot_ready (bus.pilot_ready),
-    .pilot_sof (bus.pilot_sof),
-    .pilot_data (bus.pilot_data),
+    .pilot_sof (pin_pilot_sof),
+    .pilot_data (pin_pilot_data),
     .basis_valid (bus.basis_valid),
-    .basis_ready (bus.basis_ready),
+    .basis_ready (pin_basis_ready),
     .basis_antenna (bus.basis_antenna),
     .basis_subband (bus.basis_subband),
     .basis_data (bus.basis_data),
-    .ahb_sel (bus.ahb_sel),
-    .ahb_addr (bus.ahb_addr),
-    .ahb_trans (bus.ahb_trans),
-    .ahb_write (bus.ahb_write),
-    .ahb_size (bus.ahb_size),
-    .ahb_burst (bus.ahb_burst),
-    .ahb_prot (bus.ahb_prot),
+    .ahb_sel (pin_ahb_sel),
+    .ahb_addr (pin_ahb_addr),
+    .ahb_trans (pin_ahb_trans),
+    .ahb_write (pin_ahb_write),
+    .ahb_size (pin_ahb_size),
+    .ahb_burst (pin_ahb_burst),
+    .ahb_prot (pin_ahb_prot),
     .ahb_ready (bus.ahb_readyout),
-    .ahb_wdata (bus.ahb_wdata),
+    .ahb_wdata (pin_ahb_wdata),
     .ahb_readyout (bus.ahb_readyout),
     .ahb_resp (bus.ahb_resp),
     .ahb_rdata (bus.ahb_rdata),

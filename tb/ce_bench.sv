@@ -35,6 +35,27 @@ package ce_bench;
   localparam int RESET_MIN_CYCLES = 16;
   localparam int HRESET_MIN_CYCLES = 4;
 
+  // Inputs of the design. The procedures below set these variables and then trigger inputs_changed, on
+  // which the bench's top copies them onto the design's pins from a process of its own. Writing the pins
+  // from class methods, directly or through the virtual interface, leaves logic in a gate-level netlist
+  // that depends on nothing but those pins unevaluated in the simulator that the sign-off uses (seen as
+  // an address that stayed 0 in the gate-level runs), so every write goes through this event.
+  event inputs_changed;
+  logic drive_rst_n = 1'b0;
+  logic drive_hresetn = 1'b0;
+  logic drive_pilot_valid = 1'b0;
+  logic drive_pilot_sof = 1'b0;
+  logic [255:0] drive_pilot_data = '0;
+  logic drive_basis_ready = 1'b0;
+  logic drive_ahb_sel = 1'b0;
+  logic [11:0] drive_ahb_addr = '0;
+  logic [1:0] drive_ahb_trans = 2'b00;
+  logic drive_ahb_write = 1'b0;
+  logic [2:0] drive_ahb_size = 3'b010;
+  logic [2:0] drive_ahb_burst = 3'b000;
+  logic [3:0] drive_ahb_prot = 4'b0011;
+  logic [31:0] drive_ahb_wdata = '0;
+
   // Beta pairs (BETA, INV_BETA)
   localparam logic [15:0] BETA_90 = 16'h7333;
   localparam logic [15:0] INV_BETA_90 = 16'h471C;
@@ -143,9 +164,9 @@ package ce_bench;
       ce_pilots pilots;
       bit flag;
       beats_accepted++;
-      if (first_accept_cycle < 0 && vif.rst_n)
+      if (first_accept_cycle < 0 && drive_rst_n)
         first_accept_cycle = cycle;
-      if (!vif.rst_n || core_in_reset)
+      if (!drive_rst_n || core_in_reset)
         return;
       if (!framer_running) begin
         beats_discarded++;
@@ -194,7 +215,7 @@ package ce_bench;
         fail($sformatf("row with unknown subband %b or antenna %b", subband, antenna));
         return;
       end
-      if (!vif.rst_n || core_in_reset) begin
+      if (!drive_rst_n || core_in_reset) begin
         rows_in_reset++;
         return;
       end
@@ -492,18 +513,20 @@ package ce_bench;
     endfunction
 
     task drive_address(ahb_request_t r);
-      vif.ahb_sel = r.sel;
-      vif.ahb_trans = r.trans;
-      vif.ahb_addr = r.addr;
-      vif.ahb_write = r.write;
-      vif.ahb_size = r.size;
-      vif.ahb_burst = (r.trans == TRANS_SEQ) ? 3'b001 : 3'b000;
+      drive_ahb_sel = r.sel;
+      drive_ahb_trans = r.trans;
+      drive_ahb_addr = r.addr;
+      drive_ahb_write = r.write;
+      drive_ahb_size = r.size;
+      drive_ahb_burst = (r.trans == TRANS_SEQ) ? 3'b001 : 3'b000;
+      -> inputs_changed;
     endtask
 
     task drive_idle();
-      vif.ahb_sel = 1'b0;
-      vif.ahb_trans = TRANS_IDLE;
-      vif.ahb_write = 1'b0;
+      drive_ahb_sel = 1'b0;
+      drive_ahb_trans = TRANS_IDLE;
+      drive_ahb_write = 1'b0;
+      -> inputs_changed;
     endtask
 
     function string response_name(bit resp);
@@ -561,14 +584,16 @@ package ce_bench;
       if (!start_now)
         @(negedge vif.hclk);
       forever begin
-        if (!vif.hresetn) begin
+        if (!drive_hresetn) begin
           drive_idle();
           return;
         end
 
         // Drive write data in the first cycle of a data phase
-        if (data_index >= 0 && data_cycles == 0)
-          vif.ahb_wdata = requests[data_index].data;
+        if (data_index >= 0 && data_cycles == 0) begin
+          drive_ahb_wdata = requests[data_index].data;
+          -> inputs_changed;
+        end
 
         // Account for the data phase that ends at the coming edge
         ready = (vif.ahb_readyout === 1'b1);
@@ -738,7 +763,8 @@ package ce_bench;
       hold_sof = 1'b1;
       wait_cycles(3);
       #(offset_ns);
-      vif.rst_n = 1'b0;
+      drive_rst_n = 1'b0;
+      -> inputs_changed;
       core_in_reset = 1'b1;
       queue_loose_beats(loose_beats);
       cancel_all();
@@ -749,7 +775,8 @@ package ce_bench;
       max_processed_uncertain = -1;
       repeat (low_cycles) @(posedge vif.clk);
       #(offset_ns * 0.7);
-      vif.rst_n = 1'b1;
+      drive_rst_n = 1'b1;
+      -> inputs_changed;
       core_in_reset = 1'b0;
       release_cycle = cycle;
       first_accept_cycle = -1;
@@ -775,12 +802,14 @@ package ce_bench;
         start_uncertain();
       end
       @(negedge vif.hclk);
-      vif.hresetn = 1'b0;
+      drive_hresetn = 1'b0;
+      -> inputs_changed;
       registers.set_defaults();
       enabled = 1'b0;
       repeat (low_cycles) @(posedge vif.hclk);
       @(negedge vif.hclk);
-      vif.hresetn = 1'b1;
+      drive_hresetn = 1'b1;
+      -> inputs_changed;
       if (first_access)
         first_access_after_fabric_reset();
       if (was_running) begin
@@ -808,7 +837,8 @@ package ce_bench;
 
     // Pulse rst_n alone
     task pulse_core_reset(int low_cycles, real release_ns = 0.19);
-      vif.rst_n = 1'b0;
+      drive_rst_n = 1'b0;
+      -> inputs_changed;
       core_in_reset = 1'b1;
       cancel_all();
       framer_running = 1'b0;
@@ -818,19 +848,22 @@ package ce_bench;
       max_processed_uncertain = -1;
       repeat (low_cycles) @(posedge vif.clk);
       #(release_ns);
-      vif.rst_n = 1'b1;
+      drive_rst_n = 1'b1;
+      -> inputs_changed;
       core_in_reset = 1'b0;
       release_cycle = cycle;
     endtask
 
     // Pulse hresetn alone from a falling edge
     task pulse_fabric_reset(int low_cycles);
-      vif.hresetn = 1'b0;
+      drive_hresetn = 1'b0;
+      -> inputs_changed;
       registers.set_defaults();
       enabled = 1'b0;
       repeat (low_cycles) @(posedge vif.hclk);
       @(negedge vif.hclk);
-      vif.hresetn = 1'b1;
+      drive_hresetn = 1'b1;
+      -> inputs_changed;
     endtask
 
     // Write CTRL from this falling hclk edge, so enable changes at the rising edge 3 ns later
@@ -879,19 +912,22 @@ package ce_bench;
     endtask
 
     task power_on(int reset_cycles = 24, int hreset_cycles = 6);
-      vif.rst_n = 1'b0;
-      vif.hresetn = 1'b0;
+      drive_rst_n = 1'b0;
+      drive_hresetn = 1'b0;
+      -> inputs_changed;
       core_in_reset = 1'b1;
       fork
         begin
           repeat (hreset_cycles) @(posedge vif.hclk);
           @(negedge vif.hclk);
-          vif.hresetn = 1'b1;
+          drive_hresetn = 1'b1;
+          -> inputs_changed;
         end
         begin
           repeat (reset_cycles) @(posedge vif.clk);
           #0.29;
-          vif.rst_n = 1'b1;
+          drive_rst_n = 1'b1;
+          -> inputs_changed;
         end
       join
       core_in_reset = 1'b0;
@@ -1105,14 +1141,17 @@ package ce_bench;
       fork
         begin
           @(negedge vif.hclk);
-          vif.hresetn = 1'b0;
+          drive_hresetn = 1'b0;
+          -> inputs_changed;
           repeat (HRESET_MIN_CYCLES) @(posedge vif.hclk);
           @(negedge vif.hclk);
-          vif.hresetn = 1'b1;
+          drive_hresetn = 1'b1;
+          -> inputs_changed;
         end
         begin
           #0.21;
-          vif.rst_n = 1'b0;
+          drive_rst_n = 1'b0;
+          -> inputs_changed;
           core_in_reset = 1'b1;
           cancel_all();
           framer_running = 1'b0;
@@ -1122,7 +1161,8 @@ package ce_bench;
           enabled = 1'b0;
           repeat (RESET_MIN_CYCLES) @(posedge vif.clk);
           #0.17;
-          vif.rst_n = 1'b1;
+          drive_rst_n = 1'b1;
+          -> inputs_changed;
           core_in_reset = 1'b0;
         end
       join
@@ -1175,23 +1215,27 @@ package ce_bench;
               #(offset_ns);
               reset_start = $realtime;
               if (kind == 0) begin
-                vif.rst_n = 1'b0;
+                drive_rst_n = 1'b0;
+                -> inputs_changed;
                 core_in_reset = 1'b1;
                 framer.reset();
                 init_pending = 1'b1;
                 repeat (RESET_MIN_CYCLES) @(posedge vif.clk);
                 #0.19;
-                vif.rst_n = 1'b1;
+                drive_rst_n = 1'b1;
+                -> inputs_changed;
                 core_in_reset = 1'b0;
               end
               else begin
                 reset_start = $realtime;
-                vif.hresetn = 1'b0;
+                drive_hresetn = 1'b0;
+                -> inputs_changed;
                 registers.set_defaults();
                 enabled = 1'b0;
                 repeat (HRESET_MIN_CYCLES) @(posedge vif.hclk);
                 @(negedge vif.hclk);
-                vif.hresetn = 1'b1;
+                drive_hresetn = 1'b1;
+                -> inputs_changed;
               end
             end
           join
@@ -1374,13 +1418,15 @@ package ce_bench;
       expect_status(CMD_BUSY, 32'h0, "CMD write of 0 does nothing");
 
       note("CMD refused while the core is in reset");
-      vif.rst_n = 1'b0;
+      drive_rst_n = 1'b0;
+      -> inputs_changed;
       core_in_reset = 1'b1;
       framer.reset();
       wait_status(CORE_RESET, CORE_RESET, "core reset seen", 2000.0, status);
       write_register(ADDR_CMD, 32'h1, 1);
       wait_cycles(RESET_MIN_CYCLES);
-      vif.rst_n = 1'b1;
+      drive_rst_n = 1'b1;
+      -> inputs_changed;
       core_in_reset = 1'b0;
       wait_status(CORE_RESET | CMD_BUSY, 32'h0, "core out of reset", 2000.0, status);
       expect_status(CORE_RESET_SEEN | INIT_PENDING, CORE_RESET_SEEN | INIT_PENDING, "after the refused command");
@@ -1398,7 +1444,8 @@ package ce_bench;
 
       // Hold the core in reset, so running stays 0 while enable is 1
       note("CTRL writes refused, whatever their data, while enable is 1 and running is 0");
-      vif.rst_n = 1'b0;
+      drive_rst_n = 1'b0;
+      -> inputs_changed;
       core_in_reset = 1'b1;
       framer.reset();
       wait_status(CORE_RESET, CORE_RESET, "core reset seen", 2000.0, status);
@@ -1408,7 +1455,8 @@ package ce_bench;
       write_register(ADDR_CTRL, 32'hFFFF_FFFE, 1);
       write_register(ADDR_BETA, 32'h4000, 1);
       expect_register(ADDR_CTRL, 32'h1, "CTRL after refused writes in core reset");
-      vif.rst_n = 1'b1;
+      drive_rst_n = 1'b1;
+      -> inputs_changed;
       core_in_reset = 1'b0;
       model.copy_config(registers);
       model.init();
@@ -2043,7 +2091,7 @@ package ce_bench;
 
           // Watch STATUS until settled
           while (agreeing < 2) begin
-            while (!vif.hresetn)
+            while (!drive_hresetn)
               @(negedge vif.hclk);
             poll_status(status, valid);
             polls++;
@@ -2223,18 +2271,21 @@ package ce_bench;
       bit offer;
       forever begin
         @(negedge vif.clk);
-        if (outputs_live && vif.rst_n && !core_in_reset && $isunknown(vif.pilot_ready))
+        if (outputs_live && drive_rst_n && !core_in_reset && $isunknown(vif.pilot_ready))
           fail("pilot_ready is unknown");
         offer = (beats.size() > 0) && (gap_left == 0) && !(beats[0].sof && hold_sof);
         if (gap_left > 0)
           gap_left--;
-        vif.pilot_valid = offer;
+        drive_pilot_valid = offer;
         if (offer) begin
-          vif.pilot_data = beats[0].data;
-          vif.pilot_sof = beats[0].sof;
+          drive_pilot_data = beats[0].data;
+          drive_pilot_sof = beats[0].sof;
+          -> inputs_changed;
         end
-        else
-          vif.pilot_sof = 1'b0;
+        else begin
+          drive_pilot_sof = 1'b0;
+          -> inputs_changed;
+        end
         if (offer && vif.pilot_ready === 1'b1) begin
           accept_beat(beats[0]);
           void'(beats.pop_front());
@@ -2249,8 +2300,9 @@ package ce_bench;
       forever begin
         @(negedge vif.clk);
         ready = !ready_hold_low && (ready_percent >= 100 || int'(sink_random.below(100)) < ready_percent);
-        vif.basis_ready = ready;
-        if (outputs_live && vif.rst_n && !core_in_reset && $isunknown(vif.basis_valid))
+        drive_basis_ready = ready;
+        -> inputs_changed;
+        if (outputs_live && drive_rst_n && !core_in_reset && $isunknown(vif.basis_valid))
           fail("basis_valid is unknown");
         if (vif.basis_valid === 1'b1 && ready)
           check_row(vif.basis_subband, vif.basis_antenna, vif.basis_data);
@@ -2261,7 +2313,7 @@ package ce_bench;
     task watch_core_reset();
       forever begin
         @(negedge vif.clk);
-        if (!vif.rst_n) begin
+        if (!drive_rst_n) begin
           reset_low_edges++;
           reset_release_edges = 0;
         end
@@ -2283,7 +2335,7 @@ package ce_bench;
     task watch_fabric_reset();
       forever begin
         @(negedge vif.hclk);
-        if (!vif.hresetn)
+        if (!drive_hresetn)
           hreset_low_edges++;
         else
           hreset_low_edges = 0;
