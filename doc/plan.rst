@@ -256,6 +256,14 @@ formulas then read::
 The node leaves at least 80 ps of setup slack on the chain path and carries spare cells (about 2% of its cells) near
 the chain adder and the residual logic for it.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ababbf0, the RTL of the routed node and top. A later change to ``rtl/`` must name the
+sign-off report, design-review finding or failing testbench run that calls for it, in its commit message and in the
+design review. The late change above is the one planned exception, made in the RTL and on the node's database together. Findings
+T1 and T2 of the design review are still open and are the known candidates for such a change.
+
 Packing
 =======
 

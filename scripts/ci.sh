@@ -27,9 +27,9 @@ step() {
   fi
 }
 
-# Check the sources, the testbench and its mutants at both levels
-step "node sources, testbench and mutants" signoff run signoff/ce_node.toml --only lock,design,bench,mutants -j "$jobs" --out "$out/node_rtl"
-step "top sources, testbench and mutants" signoff run signoff/ce_array.toml --only lock,design,bench,mutants -j "$jobs" --out "$out/top_rtl"
+# Check the sources, the testbench, its coverage and its mutants at both levels
+step "node sources, testbench, coverage and mutants" signoff run signoff/ce_node.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out "$out/node_rtl"
+step "top sources, testbench, coverage and mutants" signoff run signoff/ce_array.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out "$out/top_rtl"
 
 # Place the node, prove its netlist equal to the RTL and hold it to the floorplan and scan targets
 step "node flow through placement" make ce_node-detail_place
