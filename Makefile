@@ -15,6 +15,7 @@ help:
 	@echo "        clock_check clock_check_selftest slvt_check slvt_check_selftest"
 	@echo "        flat_timing flat_timing_selftest flat_clock_check flat_clock_check_selftest"
 	@echo "Checks: xcheck xcheck_selftest xcheck_netlist scan_check scan_check_selftest"
+	@echo "        scan_check_top scan_check_top_selftest"
 
 # Run the node through global placement and prove its netlist
 ci-flow: ce_node-check ce_node-check_selftest ce_node-report ce_node-equivalence
@@ -24,7 +25,7 @@ ci-flow: ce_node-check ce_node-check_selftest ce_node-report ce_node-equivalence
 .PHONY: signoff
 signoff: ce_node-gds ce_node-views ce_array-gds
 	$(MAKE) --no-print-directory ce_node-clock_check ce_node-slvt_check xcheck scan_check
-	$(MAKE) --no-print-directory ce_array-flat_timing ce_array-flat_clock_check
+	$(MAKE) --no-print-directory ce_array-flat_timing ce_array-flat_clock_check ce_array-slvt_check scan_check_top
 	signoff run signoff/ce_node.toml -j $(THREADS)
 	signoff run signoff/ce_array.toml -j $(THREADS)
 
@@ -144,6 +145,57 @@ scan_check_selftest: $(NODE_RESULTS)/6_final.v $(SCAN_CHAINS) $(CELL_MODELS) FOR
 	  then echo "scan_check: the check passed a cut chain"; exit 1; fi
 	grep -m3 '^FAIL: chain $(SCAN_CUT_CHAIN) ' $(SCAN_DIR)/selftest/node.log
 	grep '^Scan shift: chain .* compared\|^FATAL' $(SCAN_DIR)/selftest/node.log
+
+# Scan shift through every chain of the routed array
+# Top chain 4n + k runs through chain k of node n, so its length is that node
+# chain's plus any top flops that the array's record lists for it. The other
+# chains are the spine's own, and each chain keeps the clock of its record.
+SCAN_TOP_DIR := $(CHECKS_BUILD)/scan_check_top
+TOP_RESULTS := $(FLOW_BUILD)/ce_array/results
+SCAN_TOP_CHAINS := $(TOP_RESULTS)/3_2_scan_chains.txt
+SCAN_TOP_NODES := 4
+scan_top_chains = $(shell awk -v nodes=$(SCAN_TOP_NODES) 'FNR == 1 {file++} !/^chain / {next} \
+  file == 1 {node_length[$$2] = $$5; node_clock[$$2] = $$6; per_node++; next} \
+  {top_length[$$2] = $$5; top_clock[$$2] = $$6; if ($$2 + 1 > count) count = $$2 + 1} \
+  END {if (count < nodes * per_node) count = nodes * per_node; \
+    for (chain = 0; chain < count; chain++) { \
+      clock = top_clock[chain]; flops = top_length[chain]; \
+      if (chain < nodes * per_node) {flops += node_length[chain % per_node]; \
+        if (clock == "") clock = node_clock[chain % per_node]; \
+        else if (clock != node_clock[chain % per_node]) {print "chain " chain " changes clock" > "/dev/stderr"; exit 1}} \
+      line = line sprintf("+chain_length_%d=%d +chain_clock_%d=%s ", chain, flops, chain, clock)} \
+    print line}' \
+  $(SCAN_CHAINS) $(SCAN_TOP_CHAINS))
+SCAN_TOP_MODELS := $(SCAN_MODELS) tb/models/fakeram7_256x256.v
+scan_check_top: $(TOP_RESULTS)/6_final.v $(NODE_RESULTS)/6_final.v $(SCAN_CHAINS) $(SCAN_TOP_CHAINS) $(CELL_MODELS) FORCE
+	@echo "scan_check_top: shift through the routed array's chains at 10 ns, one clock at a time"
+	@mkdir -p $(SCAN_TOP_DIR)
+	printf '%s\n' $(TOP_RESULTS)/6_final.v $(NODE_RESULTS)/6_final.v tb/ce_array_scan_tb.sv > $(SCAN_TOP_DIR)/array.f
+	$(call simulate_netlist,$(SCAN_TOP_DIR)/array.f,$(SCAN_TOP_MODELS),ce_array_scan_tb,$(scan_top_chains),$(SCAN_TOP_DIR)/array.log); \
+	  $(call simulation_result,$(SCAN_TOP_DIR)/array.log)
+
+# Show the array scan check failing on a netlist with one spine flop's scan input cut
+# A cut inside the node netlist would break the same chain in all four
+# instances, and the node's own self-test covers it, so the cut is at the top.
+SCAN_TOP_CUT_CHAIN := 17
+SCAN_TOP_CUT_FLOP := 1000
+SCAN_TOP_BAD_NETLIST := $(SCAN_TOP_DIR)/selftest/cut_chain.v
+scan_check_top_selftest: $(TOP_RESULTS)/6_final.v $(NODE_RESULTS)/6_final.v $(SCAN_CHAINS) $(SCAN_TOP_CHAINS) \
+  $(CELL_MODELS) FORCE
+	@echo "scan_check_top: array netlist with flop $(SCAN_TOP_CUT_FLOP) of chain $(SCAN_TOP_CUT_CHAIN) cut from its scan input, which must fail"
+	@mkdir -p $(dir $(SCAN_TOP_BAD_NETLIST))
+	flop=$$(awk '/^chain $(SCAN_TOP_CUT_CHAIN) / {on = 1; next} /^chain / {on = 0} \
+	    on && ++count == $(SCAN_TOP_CUT_FLOP) {gsub(/\\/, ""); print $$1}' $(SCAN_TOP_CHAINS)); \
+	  echo "scan_check_top: cutting $$flop"; \
+	  awk -v name="$$flop" 'index($$0, " \\" name " ") {cut = 1} \
+	    cut && /\.SI\(/ {sub(/\.SI\([^)]*\)/, ".SI()"); cut = 0; done = 1} 1; END {exit !done}' \
+	    $(TOP_RESULTS)/6_final.v > $(SCAN_TOP_BAD_NETLIST)
+	printf '%s\n' $(SCAN_TOP_BAD_NETLIST) $(NODE_RESULTS)/6_final.v tb/ce_array_scan_tb.sv \
+	  > $(SCAN_TOP_DIR)/selftest/array.f
+	if $(call simulate_netlist,$(SCAN_TOP_DIR)/selftest/array.f,$(SCAN_TOP_MODELS),ce_array_scan_tb,$(scan_top_chains),$(SCAN_TOP_DIR)/selftest/array.log); \
+	  then echo "scan_check_top: the check passed a cut chain"; exit 1; fi
+	grep -m3 '^FAIL: chain $(SCAN_TOP_CUT_CHAIN) ' $(SCAN_TOP_DIR)/selftest/array.log
+	grep '^Scan shift: chain .* compared\|^FATAL' $(SCAN_TOP_DIR)/selftest/array.log
 
 endif
 
@@ -309,17 +361,27 @@ clock_check_selftest: $(LOGS)/clock_check.log
 # SLVT share of the routed layout's cells, counted afresh on every call
 slvt_check: $(R)/6_final.odb FORCE
 	@echo "$(LEVEL): SLVT share"
-	python3 scripts/check_slvt.py $(R)/6_final.def --max-share $(SLVT_MAX_SHARE) 2>&1 | tee $(LOGS)/slvt_check.log.part; \
+	python3 scripts/check_slvt.py $(R)/6_final.def --max-share $(SLVT_MAX_SHARE) \
+	  $(addprefix --block ,$(SLVT_BLOCKS)) 2>&1 | tee $(LOGS)/slvt_check.log.part; \
 	  test $${PIPESTATUS[0]} -eq 0
 	mv $(LOGS)/slvt_check.log.part $(LOGS)/slvt_check.log
 
 # Show the SLVT check failing on a layout with every RVT cell made SLVT
-SLVT_BAD_DEF := $(LEVEL_DIR)/slvt_check_selftest/all_slvt.def
+# Hardened blocks get the same swap, so the top's check is tested on all cells.
+SLVT_BAD_DIR := $(LEVEL_DIR)/slvt_check_selftest
+SLVT_BAD_DEF := $(SLVT_BAD_DIR)/all_slvt.def
 slvt_check_selftest: $(R)/6_final.odb
 	@echo "$(LEVEL): SLVT check on a layout with every RVT cell swapped to SLVT, which must fail"
-	@mkdir -p $(dir $(SLVT_BAD_DEF))
+	@mkdir -p $(SLVT_BAD_DIR)
 	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(R)/6_final.def > $(SLVT_BAD_DEF)
-	if python3 scripts/check_slvt.py $(SLVT_BAD_DEF) --max-share $(SLVT_MAX_SHARE) > $(LOGS)/slvt_check_selftest.log 2>&1; \
+	blocks=""; \
+	  for entry in $(SLVT_BLOCKS); do \
+	    name=$${entry%%=*}; \
+	    sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $${entry#*=} > $(SLVT_BAD_DIR)/$$name.def; \
+	    blocks="$$blocks --block $$name=$(SLVT_BAD_DIR)/$$name.def"; \
+	  done; \
+	  if python3 scripts/check_slvt.py $(SLVT_BAD_DEF) --max-share $(SLVT_MAX_SHARE) $$blocks \
+	    > $(LOGS)/slvt_check_selftest.log 2>&1; \
 	  then echo "$(LEVEL): the SLVT check passed an SLVT-heavy layout"; exit 1; \
 	  else grep -m1 FAIL $(LOGS)/slvt_check_selftest.log; fi
 

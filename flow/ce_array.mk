@@ -148,6 +148,7 @@ export CLOCK_CHECK_SDC := constraints/ce_array.func.sdc
 export CLOCK_MAX_INSERTION_PS := 595
 export CLOCK_MAX_SKEW_PS := 100
 export SLVT_MAX_SHARE := 28
+SLVT_BLOCKS := ce_node=$(NODE_RESULTS)/6_final.def
 
 # Flat timing and the flat clock check
 # Both read the top's final netlist and SPEF with the routed node's netlist

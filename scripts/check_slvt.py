@@ -35,15 +35,38 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--max-share", type=float, required=True, help="largest SLVT share, percent of cells")
     parser.add_argument("--macros", default="fakeram*", help="pattern of macro masters, which have no threshold")
+    parser.add_argument("--block", action="append", default=[], metavar="MASTER=DEF",
+                        help="hardened block whose instances count with the cells of its own DEF")
     args = parser.parse_args()
+
+    # Read each hardened block's own cells
+    blocks = {}
+    for entry in args.block:
+        name, _, path = entry.partition("=")
+        if not name or not path:
+            sys.exit(f"FAIL: block not understood: {entry}")
+        print(f"SLVT check: reading block {name} from {path}")
+        blocks[name] = read_masters(path)
+        if not blocks[name]:
+            sys.exit(f"FAIL: block {name} has no components")
 
     # Count logic cells by threshold, leaving out fill, taps and macros
     print(f"SLVT check: reading {args.def_file}")
     macro = re.compile(args.macros.replace("*", ".*") + "$")
     counts = {"L": 0, "R": 0, "SL": 0}
     unknown = set()
-    for master in read_masters(args.def_file):
-        if PHYSICAL.match(master) or macro.match(master):
+    placed_blocks = {name: 0 for name in blocks}
+    masters = read_masters(args.def_file)
+    for master in list(masters):
+        if master in blocks:
+            placed_blocks[master] += 1
+            masters.extend(blocks[master])
+    for name, count in placed_blocks.items():
+        if count == 0:
+            sys.exit(f"FAIL: block {name} is not placed in {args.def_file}")
+        print(f"SLVT check: {count} instances of {name}, {len(blocks[name])} components each")
+    for master in masters:
+        if PHYSICAL.match(master) or macro.match(master) or master in blocks:
             continue
         match = MASTER.search(master)
         if match:
