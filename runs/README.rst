@@ -223,6 +223,16 @@ clock tree. A dash marks a figure that the run did not report.
      - 20 edges, cleared
      - 0 router
      - 124,429 um2 die, 83.7%
+   * - top sign-off, rebuilt
+     - 32d7adf
+     - top
+     - sign-off, PASS
+     - +22.9
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 124,429 um2 die
 
 The top's area counts the node macros, and its utilization is over the whole core. The records below give the
 cause and fix behind each decision:
@@ -232,4 +242,5 @@ cause and fix behind each decision:
 - *Node routing and sign-off*: the clock tree, the macro stack gap, the rejected hold margin and the sign-off verdict.
 - *Top routing and sign-off*: the top's clock trunk, the crosstalk buffers that blocked global routing, the ECO and
   the first whole sign-off run.
+- *Top sign-off*: the gate-level fault in the testbench, the unread AHB bit and the passing whole run.
 

@@ -70,7 +70,8 @@ What failed or went unchecked
 =============================
 
 - Gate-level runs fail on the synthesized and the final netlist at the first register access, although rtl and equiv
-  prove the netlist equal to the RTL. Power and drop had no workload because of it. The cause is not found.
+  prove the netlist equal to the RTL. Power and drop had no workload because of it. The record *Top sign-off* gives
+  the cause, in the testbench, and the passing run.
 - The GDS merge had emptied the node's cell, so DRC and LVS judged a broken GDS. The merge is mended and the GDS
   rebuilt. A run of the two decks alone at commit 2f0e78c then passed both (LVS 7 of 8 items and DRC 3 of 4, the
   last item of each a stale open item): DRC ran on 252 of the die's 1,260 windows, and its 126,348 markers lie in 15

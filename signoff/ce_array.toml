@@ -115,6 +115,11 @@ what = "unread_input"
 names = ["ahb_burst", "ahb_prot"]
 reason = "the register file answers each beat of a burst as a single transfer and grants every protection type, as the interface states, so these AHB-Lite inputs are not read"
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_trans[0]"]
+reason = "NONSEQ (10) and SEQ (11) differ only in bit 0, and the register file answers both alike, as a single transfer; bit 1 alone tells them from IDLE and BUSY, so synthesis leaves bit 0 unread"
+
 # Feed points where the chip grid's vias land on the M7 straps
 [power]
 sources.VDD = [["M7", 2.816, 21.504], ["M7", 2.816, 64.512], ["M7", 2.816, 107.520], ["M7", 2.816, 150.528], ["M7", 2.816, 193.536], ["M7", 2.816, 236.544], ["M7", 2.816, 279.552], ["M7", 2.816, 322.560], ["M7", 2.816, 365.568], ["M7", 2.816, 408.576], ["M7", 13.568, 21.504], ["M7", 13.568, 64.512], ["M7", 13.568, 107.520], ["M7", 13.568, 150.528], ["M7", 13.568, 193.536], ["M7", 13.568, 236.544], ["M7", 13.568, 279.552], ["M7", 13.568, 322.560], ["M7", 13.568, 365.568], ["M7", 13.568, 408.576], ["M7", 24.320, 21.504], ["M7", 24.320, 64.512], ["M7", 24.320, 107.520], ["M7", 24.320, 150.528], ["M7", 24.320, 193.536], ["M7", 24.320, 236.544], ["M7", 24.320, 279.552], ["M7", 24.320, 322.560], ["M7", 24.320, 365.568], ["M7", 24.320, 408.576], ["M7", 35.072, 21.504], ["M7", 35.072, 64.512], ["M7", 35.072, 107.520], ["M7", 35.072, 150.528], ["M7", 35.072, 193.536], ["M7", 35.072, 236.544], ["M7", 35.072, 279.552], ["M7", 35.072, 322.560], ["M7", 35.072, 365.568], ["M7", 35.072, 408.576], ["M7", 45.824, 21.504], ["M7", 45.824, 64.512], ["M7", 45.824, 107.520], ["M7", 45.824, 150.528], ["M7", 45.824, 193.536], ["M7", 45.824, 236.544], ["M7", 45.824, 279.552], ["M7", 45.824, 322.560], ["M7", 45.824, 365.568], ["M7", 45.824, 408.576], ["M7", 56.576, 21.504], ["M7", 56.576, 64.512], ["M7", 56.576, 107.520], ["M7", 56.576, 150.528], ["M7", 56.576, 193.536], ["M7", 56.576, 236.544], ["M7", 56.576, 279.552], ["M7", 56.576, 322.560], ["M7", 56.576, 365.568], ["M7", 56.576, 408.576], ["M7", 67.328, 21.504], ["M7", 67.328, 64.512], ["M7", 67.328, 107.520], ["M7", 67.328, 150.528], ["M7", 67.328, 193.536], ["M7", 67.328, 236.544], ["M7", 67.328, 279.552], ["M7", 67.328, 322.560], ["M7", 67.328, 365.568], ["M7", 67.328, 408.576], ["M7", 78.080, 21.504], ["M7", 78.080, 64.512], ["M7", 78.080, 107.520], ["M7", 78.080, 150.528], ["M7", 78.080, 193.536], ["M7", 78.080, 236.544], ["M7", 78.080, 279.552], ["M7", 78.080, 322.560], ["M7", 78.080, 365.568], ["M7", 78.080, 408.576], ["M7", 88.832, 21.504], ["M7", 88.832, 64.512], ["M7", 88.832, 107.520], ["M7", 88.832, 150.528], ["M7", 88.832, 193.536], ["M7", 88.832, 236.544], ["M7", 88.832, 279.552], ["M7", 88.832, 322.560], ["M7", 88.832, 365.568], ["M7", 88.832, 408.576], ["M7", 99.584, 21.504], ["M7", 99.584, 64.512], ["M7", 99.584, 107.520], ["M7", 99.584, 150.528], ["M7", 99.584, 193.536], ["M7", 99.584, 236.544], ["M7", 99.584, 279.552], ["M7", 99.584, 322.560], ["M7", 99.584, 365.568], ["M7", 99.584, 408.576], ["M7", 110.336, 21.504], ["M7", 110.336, 64.512], ["M7", 110.336, 107.520], ["M7", 110.336, 150.528], ["M7", 110.336, 193.536], ["M7", 110.336, 236.544], ["M7", 110.336, 279.552], ["M7", 110.336, 322.560], ["M7", 110.336, 365.568], ["M7", 110.336, 408.576], ["M7", 121.088, 21.504], ["M7", 121.088, 64.512], ["M7", 121.088, 107.520], ["M7", 121.088, 150.528], ["M7", 121.088, 193.536], ["M7", 121.088, 236.544], ["M7", 121.088, 279.552], ["M7", 121.088, 322.560], ["M7", 121.088, 365.568], ["M7", 121.088, 408.576], ["M7", 131.840, 21.504], ["M7", 131.840, 64.512], ["M7", 131.840, 107.520], ["M7", 131.840, 150.528], ["M7", 131.840, 193.536], ["M7", 131.840, 236.544], ["M7", 131.840, 279.552], ["M7", 131.840, 322.560], ["M7", 131.840, 365.568], ["M7", 131.840, 408.576], ["M7", 142.592, 21.504], ["M7", 142.592, 64.512], ["M7", 142.592, 107.520], ["M7", 142.592, 150.528], ["M7", 142.592, 193.536], ["M7", 142.592, 236.544], ["M7", 142.592, 279.552], ["M7", 142.592, 322.560], ["M7", 142.592, 365.568], ["M7", 142.592, 408.576], ["M7", 153.344, 21.504], ["M7", 153.344, 64.512], ["M7", 153.344, 107.520], ["M7", 153.344, 150.528], ["M7", 153.344, 193.536], ["M7", 153.344, 236.544], ["M7", 153.344, 279.552], ["M7", 153.344, 322.560], ["M7", 153.344, 365.568], ["M7", 153.344, 408.576], ["M7", 164.096, 21.504], ["M7", 164.096, 64.512], ["M7", 164.096, 107.520], ["M7", 164.096, 150.528], ["M7", 164.096, 193.536], ["M7", 164.096, 236.544], ["M7", 164.096, 279.552], ["M7", 164.096, 322.560], ["M7", 164.096, 365.568], ["M7", 164.096, 408.576], ["M7", 174.848, 21.504], ["M7", 174.848, 64.512], ["M7", 174.848, 107.520], ["M7", 174.848, 150.528], ["M7", 174.848, 193.536], ["M7", 174.848, 236.544], ["M7", 174.848, 279.552], ["M7", 174.848, 322.560], ["M7", 174.848, 365.568], ["M7", 174.848, 408.576], ["M7", 185.600, 21.504], ["M7", 185.600, 64.512], ["M7", 185.600, 107.520], ["M7", 185.600, 150.528], ["M7", 185.600, 193.536], ["M7", 185.600, 236.544], ["M7", 185.600, 279.552], ["M7", 185.600, 322.560], ["M7", 185.600, 365.568], ["M7", 185.600, 408.576], ["M7", 196.352, 21.504], ["M7", 196.352, 64.512], ["M7", 196.352, 107.520], ["M7", 196.352, 150.528], ["M7", 196.352, 193.536], ["M7", 196.352, 236.544], ["M7", 196.352, 279.552], ["M7", 196.352, 322.560], ["M7", 196.352, 365.568], ["M7", 196.352, 408.576], ["M7", 207.104, 21.504], ["M7", 207.104, 64.512], ["M7", 207.104, 107.520], ["M7", 207.104, 150.528], ["M7", 207.104, 193.536], ["M7", 207.104, 236.544], ["M7", 207.104, 279.552], ["M7", 207.104, 322.560], ["M7", 207.104, 365.568], ["M7", 207.104, 408.576], ["M7", 217.856, 21.504], ["M7", 217.856, 64.512], ["M7", 217.856, 107.520], ["M7", 217.856, 150.528], ["M7", 217.856, 193.536], ["M7", 217.856, 236.544], ["M7", 217.856, 279.552], ["M7", 217.856, 322.560], ["M7", 217.856, 365.568], ["M7", 217.856, 408.576], ["M7", 228.608, 21.504], ["M7", 228.608, 64.512], ["M7", 228.608, 107.520], ["M7", 228.608, 150.528], ["M7", 228.608, 193.536], ["M7", 228.608, 236.544], ["M7", 228.608, 279.552], ["M7", 228.608, 322.560], ["M7", 228.608, 365.568], ["M7", 228.608, 408.576], ["M7", 239.360, 21.504], ["M7", 239.360, 64.512], ["M7", 239.360, 107.520], ["M7", 239.360, 150.528], ["M7", 239.360, 193.536], ["M7", 239.360, 236.544], ["M7", 239.360, 279.552], ["M7", 239.360, 322.560], ["M7", 239.360, 365.568], ["M7", 239.360, 408.576], ["M7", 250.112, 21.504], ["M7", 250.112, 64.512], ["M7", 250.112, 107.520], ["M7", 250.112, 150.528], ["M7", 250.112, 193.536], ["M7", 250.112, 236.544], ["M7", 250.112, 279.552], ["M7", 250.112, 322.560], ["M7", 250.112, 365.568], ["M7", 250.112, 408.576], ["M7", 260.864, 21.504], ["M7", 260.864, 64.512], ["M7", 260.864, 107.520], ["M7", 260.864, 150.528], ["M7", 260.864, 193.536], ["M7", 260.864, 236.544], ["M7", 260.864, 279.552], ["M7", 260.864, 322.560], ["M7", 260.864, 365.568], ["M7", 260.864, 408.576], ["M7", 271.616, 21.504], ["M7", 271.616, 64.512], ["M7", 271.616, 107.520], ["M7", 271.616, 150.528], ["M7", 271.616, 193.536], ["M7", 271.616, 236.544], ["M7", 271.616, 279.552], ["M7", 271.616, 322.560], ["M7", 271.616, 365.568], ["M7", 271.616, 408.576]]

@@ -9,52 +9,51 @@ the 256x256 SRAM for the inverse-correlation matrices).
 
 <img src="runs/images/ce_array_route.png" alt="routed top" height="300"> <img src="runs/images/ce_node_route.png" alt="routed node" height="300">
 
-The routed top (left) and node (right), from the runs of commit 3ee331c and efc657c.
+The routed top (left) and node (right), rebuilt from commit 32d7adf.
 
 ## Status
 
-The node is signed off: its whole sign-off run at commit 29b946b gave **SIGNOFF PASS** (27 checks passed), and its
-figures are in `runs/signoff.csv`. **The top is not signed off.** It is routed to GDS and passes timing, clocks,
-routing, equivalence and crossings, but its first whole run failed gate-level simulation, and DRC and LVS were judged
-on a GDS whose merge had emptied the node. On the rebuilt GDS, DRC and LVS pass (run `--only drc,lvs` at commit 2f0e78c;
-DRC sampled on 252 of 1,260 windows, as the command does); see `signoff/pending` and the record *Top routing and
-sign-off* in `runs/`.
+Both levels are signed off. The node's whole sign-off run gave **SIGNOFF PASS** (28 checks passed), and then the
+top's gave **SIGNOFF PASS** (29 checks passed), both on layouts rebuilt from commit 32d7adf; their figures are in
+`runs/signoff.csv`, and the record *Top sign-off* in `runs/` gives the top's run. The RTL is frozen at commit
+ababbf0 (see the section "RTL freeze" of the plan).
 
 Closed: specification, reference model, full RTL at `LANES` = 2, the testbench with coverage and mutants at both
-levels, constraints by mode, the flow from RTL to GDS at both levels, node sign-off, flat timing and flat clock
-insertion over both levels, the four-state reset check, the scan shift check of the node's chains.
+levels, constraints by mode, the flow from RTL to GDS at both levels, sign-off of both levels, flat timing and flat
+clock insertion over both levels, the four-state reset check, the scan shift checks of the node's chains and of all
+20 chains at the top, and the SLVT share over all cells of both levels.
 
 Open:
 
-- top sign-off: gate-level runs fail at the first register access although the netlist is proved equal to the RTL;
-  power and IR drop have no workload because of it; the level check and the record follow;
-- the RTL is not frozen yet;
+- four mutants survive at the top and four at the node, although the check passes; each needs a better test;
 - the late change (saturating chain, rounded residual) as an ECO on the node database is not started;
 - two open findings in the design review: an hclk reset during the configuration copy, and slow recovery of a faded
   subband at beta 0.5;
-- the top's share of the clock insertion (233 to 242 ps) is over its 230 ps budget, though the total is within the cap;
-- the scan shift check covers the node's four chains, not yet the spine's chains at the top.
+- the top's share of the clock insertion (233 to 242 ps with the derate) is over its 230 ps budget, though the total
+  is within the cap;
+- the flow SDC's scan_en budget fails by up to 84 ps after the tree; only the flow reads it.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 941 ps | node setup +30.8 ps; top setup +22.9 ps (sign-off, node by its Liberty), flat +4.1 ps | node sign-off; top sign-off; flat timing | 29b946b; 3ee331c |
-| Hold at FF | >= 0 | node +5.75 ps; top +10.3 ps, flat +6.4 ps | as above | as above |
-| Shift mode, 100 MHz | >= 0 | top flat setup +7.3 ns, hold +6.4 ps | flat timing | 3ee331c |
-| Uncertainty setup / hold | 28 (hclk 60) / 8 ps | in the SDCs, judged by the sdc check | sign-off | 29b946b |
-| Pilot / basis / AHB port budgets | 376 / 518 / 1000 ps | met, from the mean clock arrival | top sign-off sdc and slack | 3ee331c |
-| Clock insertion, flat | <= 595 ps | 459.4 ps at SS | flat clock check | 3ee331c |
-| Skew across both levels | <= 100 ps | 46.2 ps at SS | flat clock check | 3ee331c |
-| SLVT share | <= 28% | node 0.00% of 32,606 cells; top not measured (the check does not read the node's cells) | SLVT check | efc657c |
+| Core clock at SS, 0.63 V, 100 C | 941 ps | node setup +30.8 ps; top setup +22.9 ps (sign-off, node by its Liberty), flat +4.1 ps | node and top sign-off; flat timing | 32d7adf |
+| Hold at FF | >= 0 | node +5.75 ps; top +10.3 ps, flat +6.4 ps | as above | 32d7adf |
+| Shift mode, 100 MHz | >= 0 | top flat setup +7.3 ns, hold +6.4 ps | flat timing | 32d7adf |
+| Uncertainty setup / hold | 28 (hclk 60) / 8 ps | in the SDCs, judged by the sdc check | sign-off | 32d7adf |
+| Pilot / basis / AHB port budgets | 376 / 518 / 1000 ps | met, from the mean clock arrival | top sign-off sdc and slack | 32d7adf |
+| Clock insertion, flat | <= 595 ps | 459.4 ps at SS | flat clock check | 32d7adf |
+| Skew across both levels | <= 100 ps | 46.2 ps at SS | flat clock check | 32d7adf |
+| SLVT share | <= 28% | node 0.00% of 32,606 cells; top 0.00% of 180,006 cells, the nodes' included | SLVT check | 32d7adf |
 | Node starting utilization | 53% | 52.99% | node placement | dfc9bdd |
 | Channel between nodes | <= 10 um | 7.56 um | top floorplan check | c99a53f |
-| Static IR drop | node 1.0%, top 2.0% | node 0.348%; top not judged | node sign-off | 29b946b |
-| Throughput (`subband_cycles`) | <= 208 | 208 | bench workload run | 3ee331c |
+| Static IR drop | node 1.0%, top 2.0% | node 0.348%; top 1.59% (VDD), 1.49% (VSS) | node and top sign-off | 32d7adf |
+| Throughput (`subband_cycles`) | <= 208 | 208 | bench workload run in sign-off | 32d7adf |
 | Node cells (estimate 25,000) | - | 23,878 at two lanes (32,477 at three) | first synthesis | 53a26f7 |
 | Spine cells (estimate 18,000) | - | about 30,300 at synthesis | spine synthesis | 8ac4db1 |
-| Coverage, lines and branches | 90% | top 99.85% / 99.83%, node 99.50% / 99.45% | coverage | ecb22f3 |
-| Mutants | 26 of 30, 14 of 20 | top 26 / 20, node 29 / 17 | mutants | ababbf0 |
+| Coverage, lines and branches | 90% | top 99.85% / 99.83%, node 99.50% / 99.45% | coverage in sign-off | 32d7adf |
+| Mutants | 26 of 30, 14 of 20 | top 26 / 20, node 29 / 17 | mutants in sign-off | 32d7adf |
+| Power on the workload, TT | - | top 220 mW (nodes and P memory 202 mW), node 48.2 mW | power in sign-off | 32d7adf |
 
 The spine is larger than its estimate, mostly in the gain engine's four pipelined multipliers; nothing was cut or
 padded to move the count.
@@ -73,7 +72,7 @@ example under /var/cache) so that a run begins empty; every stage is redone when
 | `make ce_array-gds` | the top to GDS on the node's views |
 | `make ce_array-flat_timing ce_array-flat_clock_check` | flat timing and clock insertion over both levels |
 | `make xcheck scan_check` | the four-state reset check and the node's scan shift check |
-| `make signoff` | every level to GDS, the own checks, then the node's and the top's whole sign-off (not yet run end to end) |
+| `make signoff` | every level to GDS, the own checks, then the node's and the top's whole sign-off |
 | `signoff run signoff/ce_node.toml` | the node's sign-off (then the same for `signoff/ce_array.toml`) |
 
 `make help` lists every stage. The hand-off views are under `build/flow/LEVEL/results/` (GDS, DEF, netlist, SPEF,
