@@ -36,6 +36,10 @@ export ECO_TOOL_OPTIONS := -few_cells
 # level names them and which the database then keeps
 export LAYOUT_TOOL_SETTINGS := tools/layout_settings.tcl
 
+# Procedures that stage scripts call for steps that the layout tool does with
+# commands of its own
+export LAYOUT_TOOL_HOOKS := tools/layout_hooks.tcl
+
 # Layout: one stage script in a fresh session
 # $(call layout,SCRIPT,LOG)
 # A name in the constraints that matches nothing fails the stage.
