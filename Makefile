@@ -271,7 +271,7 @@ $(eval $(call layout_stage,pdn,$(PDN_TCL),$(R)/2_2_scan_swap.odb,$(R)/2_3_pdn.od
 $(eval $(call layout_stage,place,flow/place.tcl,$(R)/2_3_pdn.odb,$(R)/3_1_place_gp.odb))
 $(eval $(call layout_stage,scan_stitch,flow/scan_stitch.tcl,$(R)/3_1_place_gp.odb,$(R)/3_2_scan_stitch.odb))
 $(eval $(call layout_stage,spares,flow/spares.tcl,$(R)/3_2_scan_stitch.odb,$(R)/3_3_spares.odb))
-$(eval $(call layout_stage,detail_place,$(DETAIL_PLACE_TCL),$(R)/3_3_spares.odb,$(R)/3_4_place.odb))
+$(eval $(call layout_stage,detail_place,$(DETAIL_PLACE_TCL),$(R)/3_3_spares.odb,$(R)/3_4_place.odb,$(DETAIL_PLACE_MORE_SCRIPTS)))
 $(eval $(call layout_stage,place_report,flow/place_report.tcl,$(R)/3_4_place.odb,$(REPORTS_DIR)/place_wns.rpt))
 report: place_report
 $(eval $(call layout_stage,cts,$(CTS_TCL),$(R)/3_4_place.odb,$(R)/4_1_cts.odb,flow/corners.tcl $(CTS_MORE_SCRIPTS)))

@@ -105,7 +105,8 @@ export SCAN_ENABLE_LAYERS := M6-M7
 # spine's mean register arrival within the tolerance of the nodes', which is
 # the node pin's arrival plus the node's internal insertion from its view.
 export CTS_TCL := flow/top_cts.tcl
-CTS_MORE_SCRIPTS = $(LAYOUT_TOOL_SETTINGS)
+CTS_MORE_SCRIPTS = $(LAYOUT_TOOL_SETTINGS) $(LAYOUT_TOOL_HOOKS)
+DETAIL_PLACE_MORE_SCRIPTS = $(LAYOUT_TOOL_HOOKS)
 export CTS_WIRE_LAYER := M5
 export CTS_BUFFERS := BUFx12_ASAP7_75t_L
 export CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L

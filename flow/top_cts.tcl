@@ -147,7 +147,8 @@ foreach {side ends} [list south [lrange $ends_by_height 0 1] north [lrange $ends
 [$spine_root findITerm A] connect $centre
 
 # Route the trunk and the branches on the upper layers
-set_net_routing -layers $::env(CTS_TRUNK_LAYERS) [get_nets $trunk_nets]
+source $::env(LAYOUT_TOOL_HOOKS)
+keep_nets_on_layers $::env(CTS_TRUNK_LAYERS) [get_nets $trunk_nets]
 puts "Clock tree: [llength $trunk_nets] trunk and branch nets on $::env(CTS_TRUNK_LAYERS)"
 
 # Hang the P memory on the nearest ungated leaf of the register tree

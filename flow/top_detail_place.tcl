@@ -35,7 +35,8 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Repair: [llength $branches] nets of the scan enable's node branches on $::env(SCAN_ENABLE_LAYERS)"
-set_net_routing -layers $::env(SCAN_ENABLE_LAYERS) [get_nets $branches]
+source $::env(LAYOUT_TOOL_HOOKS)
+keep_nets_on_layers $::env(SCAN_ENABLE_LAYERS) [get_nets $branches]
 
 # Repair setup on the spine's long wires
 # Repair for slew alone leaves nets that run along the spine on chains of weak
