@@ -433,7 +433,7 @@ flat_timing_selftest: $(R)/6_final.odb
 define flat_clock_run
 	@echo "$(LEVEL): flat clock insertion and skew at $(1)"
 	$(call flat_settings,$(1),func,$(R)/6_final.spef,$(FLAT_NODE_SPEF)) \
-	  CLOCK_CHECK_REPORT=$(FLAT_DIR)/clock_$(1).tsv \
+	  CLOCK_CHECK_REPORT=$(FLAT_DIR)/clock_$(1).tsv CLOCK_SHARE_REPORT=$(FLAT_DIR)/clock_share_$(1).tsv \
 	  $(call check_script,scripts/flat_clock_tree.tcl,$(FLAT_DIR)/clock_$(1).log)
 
 endef
@@ -451,6 +451,14 @@ flat_clock_check_selftest: FORCE
 	    openroad -no_init -no_splash -exit scripts/check_clock_tree.tcl > $(FLAT_DIR)/late_sink.log 2>&1; \
 	  then echo "$(LEVEL): the flat clock check passed a late sink"; exit 1; \
 	  else grep -m1 FAIL $(FLAT_DIR)/late_sink.log; fi
+	@echo "$(LEVEL): top share check with one node clock pin $(CLOCK_TOP_SHARE_PS) + 20 ps late, which must fail"
+	test -s $(FLAT_DIR)/clock_share_slow.tsv
+	awk -F'\t' -v OFS='\t' '!/^#/ && !done { $$3 = $(CLOCK_TOP_SHARE_PS) + 20; done = 1 } 1' \
+	  $(FLAT_DIR)/clock_share_slow.tsv > $(FLAT_DIR)/late_node_pin.tsv
+	if CLOCK_CHECK_CORNER=slow CLOCK_SHARE_REPORT=$(FLAT_DIR)/late_node_pin.tsv \
+	    tclsh scripts/check_clock_share.tcl > $(FLAT_DIR)/late_node_pin.log 2>&1; \
+	  then echo "$(LEVEL): the top share check passed a late node clock pin"; exit 1; \
+	  else grep -m1 FAIL $(FLAT_DIR)/late_node_pin.log; fi
 endif
 
 # Equivalence of the placed netlist with the RTL

@@ -148,6 +148,8 @@ export GDS_CELL_FILES := $(GDS_CELL_FILES) $(NODE_RESULTS)/6_final.gds
 export CLOCK_CHECK_SDC := constraints/ce_array.func.sdc
 export CLOCK_MAX_INSERTION_PS := 595
 export CLOCK_MAX_SKEW_PS := 100
+# The top's share, clock pin to node clock pin, before derate (Clock tree)
+export CLOCK_TOP_SHARE_PS := 230
 export SLVT_MAX_SHARE := 28
 SLVT_BLOCKS := ce_node=$(NODE_RESULTS)/6_final.def
 

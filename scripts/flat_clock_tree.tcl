@@ -65,7 +65,42 @@ foreach level [concat spine $::env(FLAT_NODE_INSTANCES)] {
 }
 puts "Clock check: sinks at $corner written to $::env(CLOCK_CHECK_REPORT)"
 
-# Judge the report as the level's own clock check does
+# Measure the top's share, pin to each node's clock pin, without the late derate
+# The sinks are written first, since this takes the derate off the session.
+# Each node's share ends at the first clock pin inside it, behind its pin.
+if {![info exists ::env(CLOCK_SHARE_REPORT)] || $::env(CLOCK_SHARE_REPORT) eq ""} {
+  puts "FAIL: CLOCK_SHARE_REPORT is not set"
+  exit 1
+}
+set_timing_derate -late -cell_delay 1.0
+set_timing_derate -late -net_delay 1.0
+set out [open $::env(CLOCK_SHARE_REPORT) w]
+puts $out "# corner\tnode_pin\tshare_ps"
+foreach node $::env(FLAT_NODE_INSTANCES) {
+  set loads [lsearch -all -inline -not [lmap pin [get_pins -quiet -of_objects [get_nets -quiet $node/clk]] \
+    {expr {[$pin is_load] ? $pin : ""}}] ""]
+  set first ""
+  foreach load $loads {
+    if {![string match $node/* [get_full_name $load]]} {
+      continue
+    }
+    set late [arrival $load max]
+    if {$late ne "" && ($first eq "" || $late > $first)} {
+      set first $late
+      set first_pin [get_full_name $load]
+    }
+  }
+  if {$first eq ""} {
+    puts "FAIL: no clock arrival inside $node"
+    exit 1
+  }
+  puts $out [format "%s\t%s\t%.2f" $corner $first_pin $first]
+}
+close $out
+set ::env(CLOCK_CHECK_CORNER) $corner
+source scripts/check_clock_share.tcl
+
+# Judge the sinks as the level's own clock check does
 set ::env(CLOCK_CHECK_MEASURE) 0
 set ::env(CLOCK_CHECK_CORNER) $corner
 source scripts/check_clock_tree.tcl
