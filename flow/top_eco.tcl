@@ -7,7 +7,9 @@ set_routing_layers -clock $::env(CLOCK_MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAY
 set block [ord::get_db_block]
 
 # Time the extracted wires at both corners
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# The routing stage's extraction is read back: extraction alone leaves the
+# timer on placement estimates until its SPEF is read.
+read_spef $results/5_2_route.spef
 read_tree_constraints
 report_worst_slack -max
 report_worst_slack -min
@@ -69,6 +71,8 @@ save_checkpoint 5_3_eco
 
 # Time the extracted wires again
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/5_3_eco.spef
+read_spef $results/5_3_eco.spef
 report_design_area
 report_worst_slack -max
 report_worst_slack -min
