@@ -781,8 +781,11 @@ Clock tree
 ==========
 
 A top trunk on M6 and M7 runs from the clock pin to the spine's centre (about 357 um), and branches of equal length
-(about 144 um) reach the four node clock pins and the spine's own tree. The spine's registers are balanced to the
-nodes' mean arrival. Clock buffers are LVT, so that SLVT (at most 28% of cells) is left for logic paths. The flops
+(about 144 um) reach the four node clock pins and the spine's own tree. The trunk's three long runs, up to the centre
+and back out to the branch buffers, are 0.16 um wide with 0.072 um spacing, the next width that the M6 and M7 rules
+allow, which cuts their resistance fivefold. Its repeater stands at least 10 um off the node pins' rows, where the
+branches cross the spine among the buses between the nodes. The spine's registers are balanced to the nodes' mean
+arrival within 20 ps, since one delay stage moves it by 25 to 40 ps. Clock buffers are LVT, so that SLVT (at most 28% of cells) is left for logic paths. The flops
 are RVT scan flops from synthesis and the scan swap.
 
 Inside the node the tree is built from LVT BUFx12 buffers, priced on M5. The SRAM clock pins stay on the tree's

@@ -126,7 +126,18 @@ set port_box [$clock_port getBBox]
 set spine_entry_x [expr {$spine_west / double($dbu) + 2.0}]
 set core_south [expr {[[$block getCoreArea] yMin] / double($dbu)}]
 set entry [add_clock_buffer clk_trunk_entry $::env(CTS_TRUNK_BUFFER) $spine_entry_x [expr {$core_south + 1.0}] $clock_net]
-set middle [add_clock_buffer clk_trunk_middle $::env(CTS_TRUNK_BUFFER) $centre_x [expr {$centre_y / 2.0}] $entry]
+# The repeater keeps clear of the node pins' rows, where the branches run
+# across the spine: standing on the south pair's row, its pins' vias pushed
+# that branch round a 100 um detour.
+set middle_y [expr {$centre_y / 2.0}]
+foreach pin $node_pins {
+  set pin_y [lindex [pin_centre $pin] 1]
+  if {abs($middle_y - $pin_y) < $::env(CTS_TRUNK_CLEARANCE)} {
+    set middle_y [expr {$pin_y - $::env(CTS_TRUNK_CLEARANCE)}]
+  }
+}
+set middle [add_clock_buffer clk_trunk_middle $::env(CTS_TRUNK_BUFFER) $centre_x $middle_y $entry]
+puts [format "Clock tree: trunk repeater at (%.2f, %.2f)" $centre_x $middle_y]
 set centre [add_clock_buffer clk_trunk_centre $::env(CTS_TRUNK_BUFFER) $centre_x $centre_y $middle]
 
 # Branch north and south to the node pairs
@@ -150,6 +161,23 @@ foreach {side ends} [list south [lrange $ends_by_height 0 1] north [lrange $ends
 source $::env(LAYOUT_TOOL_HOOKS)
 keep_nets_on_layers $::env(CTS_TRUNK_LAYERS) [get_nets $trunk_nets]
 puts "Clock tree: [llength $trunk_nets] trunk and branch nets on $::env(CTS_TRUNK_LAYERS)"
+
+# Widen the trunk's long runs
+# Wire resistance is about a third of the trunk's delay at minimum width; the
+# wider rule cuts it on the three runs of some 110 um each up to the spine's
+# centre and back out to the branch buffers. The clock pin's own net stays at
+# minimum width, since the clock port's driver would else see the wider
+# wire's capacitance, and so do the branches across the spine, which are
+# short and share the node pins' rows with the buses between the nodes: wide,
+# the south branch found no room there and ran a 100 um detour.
+if {[info exists ::env(CTS_TRUNK_WIDTH)] && $::env(CTS_TRUNK_WIDTH) ne ""} {
+  create_ndr -name clk_trunk -width $::env(CTS_TRUNK_WIDTH) -spacing $::env(CTS_TRUNK_SPACING)
+  set wide_nets [lsearch -all -inline $trunk_nets clk_trunk_*_out]
+  foreach name $wide_nets {
+    assign_ndr -ndr clk_trunk -net $name
+  }
+  puts "Clock tree: [join $wide_nets {, }] at width $::env(CTS_TRUNK_WIDTH), spacing $::env(CTS_TRUNK_SPACING)"
+}
 
 # Hang the P memory on the nearest ungated leaf of the register tree
 proc gated {net} {
