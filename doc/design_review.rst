@@ -66,7 +66,7 @@ testbench's runs, named by their plusarg, the sign-off command's checks, and the
      - 300 + 260 ps with the 5% derate is 588 ps, and the port driver takes it over 595 ps.
      - high
      - Top 230 ps and node 290 ps give 571 ps with derate and driver. The clock tree is LVT.
-     - clock check on every routed layout (node: 219.4 ps of its 290 ps), SLVT count (node: 0%). Not yet run at the top.
+     - clock check on every routed layout (node: 219.4 ps of its 290 ps; top: 445.1 ps flat, share 211 ps of 230), SLVT count (0% of all cells).
    * - R8
      - Residual and update overrun the slot
      - The update of an antenna waits for its residual to leave the pipeline, so the plain order takes 210 to 218

@@ -110,8 +110,9 @@ node, at the cost of about 4,700 hold buffers at its inputs and SRAM inputs.
 
 The top's clock pin ``clk`` is on the south edge at the southwest corner, beside ``rst_n``. The clock insertion from
 that pin to every flop and macro of the top and the four nodes must stay within 595 ps, with the 5% late derate and
-the clock port's driver, and the skew within 100 ps across both levels. ``hclk`` enters on the west edge with the
-AHB-Lite pins.
+the clock port's driver, and the skew within 100 ps across both levels. The routed top has 445.1 ps of insertion and
+42.0 ps of skew at SS, flat over both levels, and its own share, from the pin to a node's clock pin before the derate,
+is 203 to 211 ps of its 230 ps. ``hclk`` enters on the west edge with the AHB-Lite pins.
 
 Scan
 ====

@@ -233,6 +233,76 @@ clock tree. A dash marks a figure that the run did not report.
      - 0
      - 0
      - 124,429 um2 die
+   * - top trunk of BUFx24
+     - before 147d150
+     - top
+     - clock tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - node pins 288 ps (estimate)
+   * - top trunk wide with the pin's net, balance 12 ps (share 256 to 271 ps)
+     - before 147d150
+     - top
+     - GDS
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+   * - top trunk and branches wide, balance 20 ps (share 209 to 222 ps)
+     - before 147d150
+     - top
+     - GDS
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+   * - top trunk repeater off the pin rows (share 203 to 214 ps)
+     - before 147d150
+     - top
+     - GDS
+     - -
+     - -
+     - -
+     - -
+     - 2, cleared by the ECO
+     - -
+   * - top branches at minimum width (share 203 to 211 ps)
+     - before 147d150
+     - top
+     - GDS
+     - -1.3 (flat)
+     - -
+     - +6.4 (flat, FF)
+     - -
+     - 0
+     - -
+   * - top wide trunk, ECO on the extraction
+     - 147d150
+     - top
+     - GDS
+     - +17.5 (flat)
+     - 0
+     - +6.4 (flat, FF)
+     - -
+     - 0
+     - 124,429 um2 die
+   * - top sign-off, wide trunk
+     - 147d150
+     - top
+     - sign-off, PASS
+     - +23.5
+     - 0
+     - +12.1 (FF)
+     - 0
+     - 0
+     - 124,429 um2 die
 
 The top's area counts the node macros, and its utilization is over the whole core. The records below give the
 cause and fix behind each decision:
@@ -243,4 +313,5 @@ cause and fix behind each decision:
 - *Top routing and sign-off*: the top's clock trunk, the crosstalk buffers that blocked global routing, the ECO and
   the first whole sign-off run.
 - *Top sign-off*: the gate-level fault in the testbench, the unread AHB bit and the passing whole run.
+- *Top clock trunk*: the wide trunk, the repeater's place, the balance tolerance and the ECO's timing.
 

@@ -9,51 +9,51 @@ the 256x256 SRAM for the inverse-correlation matrices).
 
 <img src="runs/images/ce_array_route.png" alt="routed top" height="300"> <img src="runs/images/ce_node_route.png" alt="routed node" height="300">
 
-The routed top (left) and node (right), rebuilt from commit 32d7adf.
+The routed top (left, commit 147d150) and node (right, commit 32d7adf).
 
 ## Status
 
-Both levels are signed off. The node's whole sign-off run gave **SIGNOFF PASS** (28 checks passed), and then the
-top's gave **SIGNOFF PASS** (29 checks passed), both on layouts rebuilt from commit 32d7adf; their figures are in
-`runs/signoff.csv`, and the record *Top sign-off* in `runs/` gives the top's run. The RTL is frozen at commit
-ababbf0 (see the section "RTL freeze" of the plan).
+Both levels are signed off. The node's whole sign-off run gave **SIGNOFF PASS** (28 checks passed) at commit
+32d7adf, and the top's gave **SIGNOFF PASS** (29 checks passed) at commit 147d150, with the wide clock trunk; their
+figures are in `runs/signoff.csv`, and the records *Top sign-off* and *Top clock trunk* in `runs/` give the top's
+runs. The RTL is frozen at commit ababbf0 (see the section "RTL freeze" of the plan).
 
 Closed: specification, reference model, full RTL at `LANES` = 2, the testbench with coverage and mutants at both
 levels, constraints by mode, the flow from RTL to GDS at both levels, sign-off of both levels, flat timing and flat
-clock insertion over both levels, the four-state reset check, the scan shift checks of the node's chains and of all
-20 chains at the top, and the SLVT share over all cells of both levels.
+clock insertion over both levels with the top's share of it, the four-state reset check, the scan shift checks of
+the node's chains and of all 20 chains at the top, and the SLVT share over all cells of both levels.
 
 Open:
 
-- four mutants survive at the top and four at the node, although the check passes; each needs a better test;
+- four mutants survive at the top and four at the node, although the check passes; *Verification* in `doc/` gives
+  why each survives;
 - the late change (saturating chain, rounded residual) as an ECO on the node database is not started;
 - two open findings in the design review: an hclk reset during the configuration copy, and slow recovery of a faded
   subband at beta 0.5;
-- the top's share of the clock insertion (233 to 242 ps with the derate) is over its 230 ps budget, though the total
-  is within the cap;
-- the flow SDC's scan_en budget fails by up to 84 ps after the tree; only the flow reads it.
+- the flow SDC's scan_en budget into the nodes fails by up to 49 ps after the tree; only the flow reads it.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 941 ps | node setup +30.8 ps; top setup +22.9 ps (sign-off, node by its Liberty), flat +4.1 ps | node and top sign-off; flat timing | 32d7adf |
-| Hold at FF | >= 0 | node +5.75 ps; top +10.3 ps, flat +6.4 ps | as above | 32d7adf |
-| Shift mode, 100 MHz | >= 0 | top flat setup +7.3 ns, hold +6.4 ps | flat timing | 32d7adf |
-| Uncertainty setup / hold | 28 (hclk 60) / 8 ps | in the SDCs, judged by the sdc check | sign-off | 32d7adf |
-| Pilot / basis / AHB port budgets | 376 / 518 / 1000 ps | met, from the mean clock arrival | top sign-off sdc and slack | 32d7adf |
-| Clock insertion, flat | <= 595 ps | 459.4 ps at SS | flat clock check | 32d7adf |
-| Skew across both levels | <= 100 ps | 46.2 ps at SS | flat clock check | 32d7adf |
-| SLVT share | <= 28% | node 0.00% of 32,606 cells; top 0.00% of 180,006 cells, the nodes' included | SLVT check | 32d7adf |
+| Core clock at SS, 0.63 V, 100 C | 941 ps | node setup +30.8 ps; top setup +23.5 ps (sign-off, node by its Liberty), flat +17.5 ps | node and top sign-off; flat timing | 32d7adf (node), 147d150 |
+| Hold at FF | >= 0 | node +5.75 ps; top +12.1 ps, flat +6.4 ps | as above | as above |
+| Shift mode, 100 MHz | >= 0 | top flat setup +7.3 ns, hold +6.4 ps | flat timing | 147d150 |
+| Uncertainty setup / hold | 28 (hclk 60) / 8 ps | in the SDCs, judged by the sdc check | sign-off | 147d150 |
+| Pilot / basis / AHB port budgets | 376 / 518 / 1000 ps | met, from the mean clock arrival | top sign-off sdc and slack | 147d150 |
+| Clock insertion, flat | <= 595 ps | 445.1 ps at SS | flat clock check | 147d150 |
+| Top's share, pin to node clock pin, before derate | 230 ps | 203.4 to 210.6 ps at SS, the port's driver included | flat clock check | 147d150 |
+| Skew across both levels | <= 100 ps | 42.0 ps at SS | flat clock check | 147d150 |
+| SLVT share | <= 28% | node 0.00% of 32,606 cells; top 0.00% of 179,829 cells, the nodes' included | SLVT check | 147d150 |
 | Node starting utilization | 53% | 52.99% | node placement | dfc9bdd |
 | Channel between nodes | <= 10 um | 7.56 um | top floorplan check | c99a53f |
-| Static IR drop | node 1.0%, top 2.0% | node 0.348%; top 1.59% (VDD), 1.49% (VSS) | node and top sign-off | 32d7adf |
-| Throughput (`subband_cycles`) | <= 208 | 208 | bench workload run in sign-off | 32d7adf |
+| Static IR drop | node 1.0%, top 2.0% | node 0.348%; top 1.57% (VDD), 1.47% (VSS) | node and top sign-off | 32d7adf (node), 147d150 |
+| Throughput (`subband_cycles`) | <= 208 | 208 | bench workload run in sign-off | 147d150 |
 | Node cells (estimate 25,000) | - | 23,878 at two lanes (32,477 at three) | first synthesis | 53a26f7 |
 | Spine cells (estimate 18,000) | - | about 30,300 at synthesis | spine synthesis | 8ac4db1 |
-| Coverage, lines and branches | 90% | top 99.85% / 99.83%, node 99.50% / 99.45% | coverage in sign-off | 32d7adf |
-| Mutants | 26 of 30, 14 of 20 | top 26 / 20, node 29 / 17 | mutants in sign-off | 32d7adf |
-| Power on the workload, TT | - | top 220 mW (nodes and P memory 202 mW), node 48.2 mW | power in sign-off | 32d7adf |
+| Coverage, lines and branches | 90% | top 99.85% / 99.83%, node 99.50% / 99.45% | coverage in sign-off | 32d7adf (node), 147d150 |
+| Mutants | 26 of 30, 14 of 20 | top 26 / 20, node 29 / 17 | mutants in sign-off | 32d7adf (node), 147d150 |
+| Power on the workload, TT | - | top 219.7 mW (nodes and P memory 202 mW), node 48.2 mW | power in sign-off | 32d7adf (node), 147d150 |
 
 The spine is larger than its estimate, mostly in the gain engine's four pipelined multipliers; nothing was cut or
 padded to move the count.
@@ -83,7 +83,7 @@ and `views/` for the node's LEF and Liberty); the SDCs are the committed `constr
 
 | Folder | Contents |
 |---|---|
-| `doc/` | the specification (`plan.rst`), interface, slot schedule, node port budgets, design review, integration notes |
+| `doc/` | the specification (`plan.rst`), interface, slot schedule, node port budgets, design review, verification, integration notes |
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `model/` | the bit-exact reference model |
 | `tb/` | the testbench, the reset and scan checks, behavioural macro models |
