@@ -327,8 +327,8 @@ the previous projecting slot, or both.
      - 0
      - 1
      - 0
-     - when the next subband is not held, or a stop is requested, so that the last projected subband never waits for
-       later pilots
+     - when the next subband is neither held nor arriving, or has been arriving for 1023 cycles since the previous slot
+       start, or a stop is requested, so that the last projected subband never waits long for later pilots
    * - init
      - 0
      - 0
@@ -397,7 +397,12 @@ The spine runs slots in (frame, subband) order while the array is running. It st
 passed since the previous slot start and the backpressure hold allows it:
 
 - a projection slot for subband s when s's pilot region is held,
-- a closing slot for the last projected subband when the next subband's region is not held or a stop is requested.
+- a closing slot for the last projected subband when the next subband's region is not held and not filling, when
+  1023 cycles have passed since the previous slot start with that region still filling, or when a stop is requested.
+
+A subband whose beats are still arriving when a slot ends is therefore waited for. Its projection slot starts once its
+region is held and updates the previous subband, where closing the previous subband at once would give the late one
+a projection-only slot and a closing slot of its own.
 
 The backpressure hold keeps a slot whose update phase updates subband u from starting while a row of u's previous
 update has not yet left the top port. The spine keeps a 7-bit count of rows still to leave for each subband, set to

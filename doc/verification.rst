@@ -1,0 +1,114 @@
+============
+Verification
+============
+
+The array is verified at its ports by one testbench, ``ce_array_tb``, against the bit-exact reference model. Every
+row that leaves the basis port is compared with the model's, every register access with the register map, and every
+handshake with the rules of *Interface*. The node is tested where it stands, inside the array, and the sign-off runs
+the same testbench on the RTL and on the synthesized netlist.
+
+Runs
+====
+
+Each run is chosen with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - What it drives
+   * - ``workload``
+     - sustained full-rate pilots, which also give the throughput figure ``subband_cycles`` and the power activity
+   * - ``resets``
+     - each reset alone in mid-traffic, at minimum length, and during the P write-back
+   * - ``random_start``
+     - both resets at their minimum length from a random start state
+   * - ``handshake``
+     - each reset swept over the cycles of the init command's handshake
+   * - ``ahb``
+     - registers, responses, and a disable, configuration and enable back to back
+   * - ``gaps``
+     - frames with gaps, then pilots that stop after one frame
+   * - ``silent``
+     - a silent and a faded subband at small beta, then returning pilots
+   * - ``case_a``
+     - saturating line-of-sight P and a negative ``P_INIT``, which drive q below zero
+   * - ``backpressure``
+     - ``basis_ready`` low for longer than a frame
+   * - ``framing``
+     - early and late start of frame
+   * - ``reset_cdc``
+     - each reset across the enable crossing, and a start of frame as the array starts
+   * - ``init_running``
+     - an init while running, with each reset swept over the command's handshake, the stop and the init slot
+
+The project's own checks add the four-state reset check (no control output unknown after reset) and the scan shift
+checks of every chain at both levels.
+
+Coverage and mutants
+====================
+
+The sign-off command measures line and branch coverage (at least 90%) and injects mutants into the RTL at each
+level. At the top it catches 26 of 30 mutants of all kinds (at least 85%) and 20 of 20 control mutants (at least 70%).
+At the node it catches 29 of 30 and 17 of 20. The figures are those of the sign-off runs of commit 32d7adf (node)
+and 147d150 (top).
+
+The mutants that survive were traced through the RTL, and each was run in the simulator with a tracer on every
+handshake and every change at the array's ports and at two nodes' ports. Six change nothing that the ports show, so
+no test can catch them. Two change only the cycle in which rows or beats move.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Level
+     - Mutant
+     - Why it survives
+   * - top
+     - the gain engine's clock gate open during and after reset
+     - Only the gate reads this enable. The extra clocks leave registers at their values or set idle values that
+       nothing reads, and the gain pipeline is filled again before an update uses it.
+   * - top
+     - the rows-left count decremented at zero
+     - A row of subband s cannot leave while its count is 0. The count is set to 64 only once it is 0, the rows of
+       that update come about 200 cycles later, and a core reset clears the counts, the merge and the node queues
+       together.
+   * - top
+     - bit 17 of bank 0 inverted at lane 1's odd-row input in the SW node
+     - Lane 1 reads only bank 1, so the bank-0 input is never selected after the second clock edge, and what it
+       loaded before is overwritten before use.
+   * - top
+     - region 21 never marked as filling
+     - The closing slot then starts at once instead of waiting for a subband that is still arriving. The rows and
+       their values are the same, and only their timing changes. *Specification*, section "Scheduler", now states the
+       wait, so that a test of it can be written.
+   * - node
+     - lane 1's clock gate not opened by its reset
+     - This breaks the rule that every clock gate is held open while its local reset is asserted. The lane's stale
+       contents are cleared by each word's first product or rewritten before they are read, and only
+       ``chain_out_data`` changes, while ``chain_out_valid`` is low after a core reset.
+   * - node
+     - lane 1 reading the bank and the pilot buffer in update phases too
+     - It reads again the row and pilot value that its registers already hold. Only the pilot writer is delayed by
+       single cycles, so between 4 and 253 beats a run are taken in other cycles, with the same rows in the same
+       cycles.
+   * - node
+     - pilot buffer 1 enabled in every cycle
+     - The extra reads fall in cycles with no lane read and no write, and a lane uses only the data of its own read two
+       cycles earlier, so only the macro's pins change.
+   * - node
+     - lane 0's operand valid stuck at 1
+     - The extra products fall where nothing reads the result, in closing slots' projection phases, in residual
+       phases that are rewritten before use, and during reset. Only ``chain_out_data`` changes while
+       ``chain_out_valid`` is low.
+
+Not checked
+===========
+
+- The testbench does not see the nodes' ports, so a change that only moves the pilot writer by a cycle, as the second
+  node mutant above does, is not caught.
+- Finding T1 of *Design review*, a configuration copy cut by ``hresetn``, has no test, because RTL simulation cannot
+  show a copy that is half old and half new.
+- The ``silent`` run reports the captured power of the faded subband (finding T2) but fails only if the silent
+  subband does not recover.
