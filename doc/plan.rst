@@ -404,6 +404,10 @@ A subband whose beats are still arriving when a slot ends is therefore waited fo
 region is held and updates the previous subband, where closing the previous subband at once would give the late one
 a projection-only slot and a closing slot of its own.
 
+The first row of an update leaves the basis port 209 to 232 cycles after the event that lets its slot start: the
+last beat of the next subband at the top port, or the end of the wait. The node offers the row from slot cycle 208,
+and up to 24 cycles go to the beat's way into its node, the spine's slot start and the merge.
+
 The backpressure hold keeps a slot whose update phase updates subband u from starting while a row of u's previous
 update has not yet left the top port. The spine keeps a 7-bit count of rows still to leave for each subband, set to
 64 when u is updated. It withholds ``slot_start`` from all four nodes together, so no row is dropped and the nodes stay

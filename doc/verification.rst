@@ -29,7 +29,8 @@ Each run is chosen with ``+test=NAME``.
    * - ``ahb``
      - registers, responses, and a disable, configuration and enable back to back
    * - ``gaps``
-     - frames with gaps, then pilots that stop after one frame
+     - frames with gaps, pilots that stop after one frame, then paced frames that time each update's first row
+       against the closing slot's wait (section "Scheduler" of *Specification*)
    * - ``silent``
      - a silent and a faded subband at small beta, then returning pilots
    * - ``case_a``
@@ -50,13 +51,14 @@ Coverage and mutants
 ====================
 
 The sign-off command measures line and branch coverage (at least 90%) and injects mutants into the RTL at each
-level. At the top it catches 26 of 30 mutants of all kinds (at least 85%) and 20 of 20 control mutants (at least 70%).
-At the node it catches 29 of 30 and 17 of 20. The figures are those of the sign-off runs of commit 32d7adf (node)
-and 147d150 (top).
+level. At the top it catches 27 of 30 mutants of all kinds (at least 85%) and 20 of 20 control mutants (at least 70%).
+At the node it catches 29 of 30 and 17 of 20. The README's table of targets names the runs behind these figures.
 
 The mutants that survive were traced through the RTL, and each was run in the simulator with a tracer on every
 handshake and every change at the array's ports and at two nodes' ports. Six change nothing that the ports show, so
-no test can catch them. Two change only the cycle in which rows or beats move.
+no test can catch them. One changes only the cycles in which beats are taken. A mutant that kept region 21 from
+being marked as filling, so that the closing slot no longer waited for a subband still arriving, survived until the
+``gaps`` run timed each update's first row.
 
 .. list-table::
    :header-rows: 1
@@ -78,11 +80,6 @@ no test can catch them. Two change only the cycle in which rows or beats move.
      - bit 17 of bank 0 inverted at lane 1's odd-row input in the SW node
      - Lane 1 reads only bank 1, so the bank-0 input is never selected after the second clock edge, and what it
        loaded before is overwritten before use.
-   * - top
-     - region 21 never marked as filling
-     - The closing slot then starts at once instead of waiting for a subband that is still arriving. The rows and
-       their values are the same, and only their timing changes. *Specification*, section "Scheduler", now states the
-       wait, so that a test of it can be written.
    * - node
      - lane 1's clock gate not opened by its reset
      - This breaks the rule that every clock gate is held open while its local reset is asserted. The lane's stale

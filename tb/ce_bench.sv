@@ -35,6 +35,15 @@ package ce_bench;
   localparam int RESET_MIN_CYCLES = 16;
   localparam int HRESET_MIN_CYCLES = 4;
 
+  // Schedule at LANES = 2
+  localparam int SLOT_CYCLES = 208;
+  localparam int FIRST_OFFER_SLOT_CYCLE = 208;
+  localparam int ARRIVAL_WAIT_CYCLES = 1023;
+
+  // Allow cycles beyond the schedule for the last beat to reach its node and be written, for the spine's hold and
+  // slot start, and for the row to cross the merge
+  localparam int ROW_LATENCY_ALLOWANCE = 24;
+
   // Inputs of the design. The procedures below set these variables and then trigger inputs_changed, on
   // which the bench's top copies them onto the design's pins from a process of its own. Writing the pins
   // from class methods, directly or through the virtual interface, leaves logic in a gate-level netlist
@@ -104,6 +113,8 @@ package ce_bench;
     int updates_done = 0;
     int updates_cancelled = 0;
     int updates_dropped = 0;
+    longint complete_cycle[int];
+    longint first_row_cycle[int];
 
     // Pilot source
     typedef struct {
@@ -112,6 +123,7 @@ package ce_bench;
     } beat_t;
     beat_t beats[$];
     bit hold_sof = 1'b1;
+    int gap_min = 0;
     int gap_max = 0;
     int gap_left = 0;
     longint beats_accepted = 0;
@@ -185,6 +197,7 @@ package ce_bench;
       item = model.run(pilots);
       item.serial = sequence_number++;
       item.uncertain = uncertain;
+      complete_cycle[item.serial] = cycle;
       pending[item.subband].push_back(item);
       order.push_back(item);
     endfunction
@@ -229,6 +242,8 @@ package ce_bench;
         return;
       end
       item.seen[antenna] = 1'b1;
+      if (item.seen_count == 0)
+        first_row_cycle[item.serial] = cycle;
       item.seen_count++;
       rows_checked++;
       if (item.uncertain && item.serial > max_processed_uncertain)
@@ -1536,7 +1551,91 @@ package ce_bench;
       finish_test();
     endtask
 
-    // Frames with gaps, then pilots stop after one frame
+    // Check that an update's first row leaves more than the schedule's cycles after a port event, within the allowance
+    function longint check_first_row(int serial, longint from_cycle, int schedule_cycles, string event_name);
+      ce_expected item;
+      longint latency;
+      item = null;
+      foreach (completed[i]) begin
+        if (completed[i].serial == serial)
+          item = completed[i];
+      end
+      if (item == null) begin
+        fail($sformatf("update %0d was never read out", serial));
+        return -1;
+      end
+      latency = first_row_cycle[serial] - from_cycle;
+      if (latency <= schedule_cycles || latency > schedule_cycles + ROW_LATENCY_ALLOWANCE)
+        fail($sformatf("frame %0d subband %0d: first row %0d cycles after %s, expected %0d to %0d", item.frame,
+          item.subband, latency, event_name, schedule_cycles + 1, schedule_cycles + ROW_LATENCY_ALLOWANCE));
+      return latency;
+    endfunction
+
+    // Pace two frames so that each subband is still arriving when the slot before it ends
+    task check_update_waits_for_arriving_subband();
+      int first;
+      int last;
+      longint latency;
+      longint shortest;
+      longint longest;
+      first = sequence_number;
+      gap_min = 30;
+      gap_max = 30;
+      note("two frames at one beat every 31 cycles, each subband still arriving when the slot before it ends");
+      queue_frame(SUBBANDS);
+      queue_frame(SUBBANDS);
+      wait_all_done();
+      gap_min = 0;
+      gap_max = 0;
+      last = sequence_number - 1;
+
+      // Expect each update in the next subband's projection slot
+      shortest = 1 << 30;
+      longest = 0;
+      for (int serial = first; serial < last; serial++) begin
+        latency = check_first_row(serial, complete_cycle[serial + 1], FIRST_OFFER_SLOT_CYCLE,
+          "the next subband's last beat");
+        if (latency < shortest)
+          shortest = latency;
+        if (latency > longest)
+          longest = latency;
+      end
+      note($sformatf("%0d updates read out from %0d to %0d cycles after the next subband's last beat", last - first,
+        shortest, longest));
+
+      // Expect the last one closed once its own slot ends
+      latency = check_first_row(last, complete_cycle[last], SLOT_CYCLES + FIRST_OFFER_SLOT_CYCLE, "its own last beat");
+      note($sformatf("last update, with no pilots after it, read out from %0d cycles after its last beat", latency));
+    endtask
+
+    // Spread one subband over more than the wait limit, so the subband before it is closed without it
+    task check_closing_after_wait_limit();
+      longint base;
+      int first;
+      first = sequence_number;
+      base = beats_accepted;
+      note("a frame with subband 1's beats 251 cycles apart, so subband 0 is closed 1023 cycles after its slot starts");
+      queue_frame(SUBBANDS);
+
+      // Space subband 1's beats 251 cycles apart
+      while (beats_accepted < base + BEATS_PER_SUBBAND)
+        @(posedge vif.clk);
+      gap_min = 250;
+      gap_max = 250;
+      while (beats_accepted < base + 2 * BEATS_PER_SUBBAND - 1)
+        @(posedge vif.clk);
+      gap_min = 0;
+      gap_max = 0;
+      wait_all_done();
+      void'(check_first_row(first, complete_cycle[first], ARRIVAL_WAIT_CYCLES + FIRST_OFFER_SLOT_CYCLE,
+        "its own last beat"));
+      if (first_row_cycle[first] >= complete_cycle[first + 1])
+        fail("subband 0 waited for subband 1 beyond the wait limit");
+      note($sformatf("subband 0 read out from %0d cycles after its last beat, subband 1 complete %0d cycles after it",
+        first_row_cycle[first] - complete_cycle[first], complete_cycle[first + 1] - complete_cycle[first]));
+    endtask
+
+    // Frames with gaps, pilots that stop after one frame, and paced frames that time the closing slots
     task test_gaps();
       power_on();
       enable_array();
@@ -1553,6 +1652,8 @@ package ce_bench;
         if (completed[i].frame == 1 && completed[i].subband == SUBBANDS - 1)
           note($sformatf("last subband of the last frame read out at cycle %0d", completed[i].node0_done_cycle));
       end
+      check_update_waits_for_arriving_subband();
+      check_closing_after_wait_limit();
       finish_test();
     endtask
 
@@ -2289,7 +2390,7 @@ package ce_bench;
         if (offer && vif.pilot_ready === 1'b1) begin
           accept_beat(beats[0]);
           void'(beats.pop_front());
-          gap_left = (gap_max > 0) ? int'(source_random.below(gap_max + 1)) : 0;
+          gap_left = (gap_max > gap_min) ? gap_min + int'(source_random.below(gap_max - gap_min + 1)) : gap_max;
         end
       end
     endtask
