@@ -70,9 +70,9 @@ example under /var/cache) so that a run begins empty; every stage is redone when
 | `make ci` | the test command: sources, bench and mutants at both levels, the node through placement with its equivalence proof and floorplan check, and the early constraint runs (`.ci/run` calls it) |
 | `make ce_node-gds ce_node-views` | the node to GDS, and its LEF and Liberty views from the routed database |
 | `make ce_array-gds` | the top to GDS on the node's views |
-| `make ce_array-flat_timing ce_array-flat_clock_check` | flat timing and clock insertion over both levels |
+| `make ce_array-flat_timing ce_array-flat_clock_check` | flat timing, and clock insertion, skew and the top's share of it, over both levels |
 | `make xcheck scan_check` | the four-state reset check and the node's scan shift check |
-| `make signoff` | every level to GDS, the own checks, then the node's and the top's whole sign-off |
+| `make signoff` | every level to GDS, the own checks, then the node's and the top's whole sign-off, which record their figures in `runs/signoff.csv` |
 | `signoff run signoff/ce_node.toml` | the node's sign-off (then the same for `signoff/ce_array.toml`) |
 
 `make help` lists every stage. The hand-off views are under `build/flow/LEVEL/results/` (GDS, DEF, netlist, SPEF,
