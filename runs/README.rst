@@ -303,6 +303,16 @@ clock tree. A dash marks a figure that the run did not report.
      - 0
      - 0
      - 124,429 um2 die
+   * - make signoff on a clean checkout
+     - 7e9241b
+     - both
+     - sign-off, PASS at both levels
+     - +30.8 node, +23.5 top
+     - 0
+     - +5.75 node, +12.1 top (FF)
+     - 0
+     - 0
+     - 124,429 um2 die
 
 The top's area counts the node macros, and its utilization is over the whole core. The records below give the
 cause and fix behind each decision:
@@ -314,4 +324,5 @@ cause and fix behind each decision:
   the first whole sign-off run.
 - *Top sign-off*: the gate-level fault in the testbench, the unread AHB bit and the passing whole run.
 - *Top clock trunk*: the wide trunk, the repeater's place, the balance tolerance and the ECO's timing.
+- *Clean rebuild and sign-off*: ``make signoff`` from a clean checkout, which passes at both levels.
 

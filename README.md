@@ -9,14 +9,15 @@ the 256x256 SRAM for the inverse-correlation matrices).
 
 <img src="runs/images/ce_array_route.png" alt="routed top" height="300"> <img src="runs/images/ce_node_route.png" alt="routed node" height="300">
 
-The routed top (left, commit 147d150) and node (right, commit 32d7adf).
+The routed top (left) and node (right), from `make signoff` at commit 7e9241b.
 
 ## Status
 
-Both levels are signed off. The node's whole sign-off run gave **SIGNOFF PASS** (28 checks passed) at commit
-32d7adf, and the top's gave **SIGNOFF PASS** (29 checks passed) at commit 147d150, with the wide clock trunk; their
-figures are in `runs/signoff.csv`, and the records *Top sign-off* and *Top clock trunk* in `runs/` give the top's
-runs. The RTL is frozen at commit ababbf0 (see the section "RTL freeze" of the plan).
+Both levels are signed off. `make signoff` on a clean checkout of commit 7e9241b rebuilt both levels to GDS, passed
+the project's own checks, and gave **SIGNOFF PASS** for the node (27 checks passed) and for the top (29 checks
+passed), with the figures in `runs/signoff.csv`. The records *Top sign-off*, *Top clock trunk* and *Clean rebuild
+and sign-off* in `runs/` give the top's runs. The RTL is frozen at commit ababbf0 (see the section "RTL freeze" of
+the plan).
 
 Closed: specification, reference model, full RTL at `LANES` = 2, the testbench with coverage and mutants at both
 levels, constraints by mode, the flow from RTL to GDS at both levels, sign-off of both levels, flat timing and flat
@@ -25,7 +26,7 @@ the node's chains and of all 20 chains at the top, and the SLVT share over all c
 
 Open:
 
-- four mutants survive at the top and four at the node, although the check passes; *Verification* in `doc/` gives
+- three mutants survive at the top and four at the node, although the check passes; *Verification* in `doc/` gives
   why each survives;
 - the late change (saturating chain, rounded residual) as an ECO on the node database is not started;
 - two open findings in the design review: an hclk reset during the configuration copy, and slow recovery of a faded
@@ -36,24 +37,24 @@ Open:
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 941 ps | node setup +30.8 ps; top setup +23.5 ps (sign-off, node by its Liberty), flat +17.5 ps | node and top sign-off; flat timing | 32d7adf (node), 147d150 |
-| Hold at FF | >= 0 | node +5.75 ps; top +12.1 ps, flat +6.4 ps | as above | as above |
-| Shift mode, 100 MHz | >= 0 | top flat setup +7.3 ns, hold +6.4 ps | flat timing | 147d150 |
-| Uncertainty setup / hold | 28 (hclk 60) / 8 ps | in the SDCs, judged by the sdc check | sign-off | 147d150 |
-| Pilot / basis / AHB port budgets | 376 / 518 / 1000 ps | met, from the mean clock arrival | top sign-off sdc and slack | 147d150 |
-| Clock insertion, flat | <= 595 ps | 445.1 ps at SS | flat clock check | 147d150 |
-| Top's share, pin to node clock pin, before derate | 230 ps | 203.4 to 210.6 ps at SS, the port's driver included | flat clock check | 147d150 |
-| Skew across both levels | <= 100 ps | 42.0 ps at SS | flat clock check | 147d150 |
-| SLVT share | <= 28% | node 0.00% of 32,606 cells; top 0.00% of 179,829 cells, the nodes' included | SLVT check | 147d150 |
+| Core clock at SS, 0.63 V, 100 C | 941 ps | node setup +30.8 ps; top setup +23.5 ps (sign-off, node by its Liberty), flat +17.5 ps | make signoff; flat timing | 7e9241b |
+| Hold at FF | >= 0 | node +5.75 ps; top +12.1 ps, flat +6.4 ps | as above | 7e9241b |
+| Shift mode, 100 MHz | >= 0 | top flat setup +7.3 ns, hold +6.4 ps | flat timing in make signoff | 7e9241b |
+| Uncertainty setup / hold | 28 (hclk 60) / 8 ps | in the SDCs, judged by the sdc check | make signoff | 7e9241b |
+| Pilot / basis / AHB port budgets | 376 / 518 / 1000 ps | met, from the mean clock arrival | top sign-off sdc and slack in make signoff | 7e9241b |
+| Clock insertion, flat | <= 595 ps | 445.1 ps at SS | flat clock check in make signoff | 7e9241b |
+| Top's share, pin to node clock pin, before derate | 230 ps | 203.4 to 210.6 ps at SS, the port's driver included | flat clock check in make signoff | 7e9241b |
+| Skew across both levels | <= 100 ps | 42.0 ps at SS | flat clock check in make signoff | 7e9241b |
+| SLVT share | <= 28% | node 0.00% of 32,606 cells; top 0.00% of 179,829 cells, the nodes' included | SLVT check in make signoff | 7e9241b |
 | Node starting utilization | 53% | 52.99% | node placement | dfc9bdd |
 | Channel between nodes | <= 10 um | 7.56 um | top floorplan check | c99a53f |
-| Static IR drop | node 1.0%, top 2.0% | node 0.348%; top 1.57% (VDD), 1.47% (VSS) | node and top sign-off | 32d7adf (node), 147d150 |
-| Throughput (`subband_cycles`) | <= 208 | 208 | bench workload run in sign-off | 147d150 |
+| Static IR drop | node 1.0%, top 2.0% | node 0.348%; top 1.57% (VDD), 1.47% (VSS) | make signoff | 7e9241b |
+| Throughput (`subband_cycles`) | <= 208 | 208 | bench workload run in make signoff | 7e9241b |
 | Node cells (estimate 25,000) | - | 23,878 at two lanes (32,477 at three) | first synthesis | 53a26f7 |
 | Spine cells (estimate 18,000) | - | about 30,300 at synthesis | spine synthesis | 8ac4db1 |
-| Coverage, lines and branches | 90% | top 99.85% / 99.83%, node 99.50% / 99.45% | coverage in sign-off | 32d7adf (node), 147d150 |
-| Mutants | 26 of 30, 14 of 20 | top 26 / 20, node 29 / 17 | mutants in sign-off | 32d7adf (node), 147d150 |
-| Power on the workload, TT | - | top 219.7 mW (nodes and P memory 202 mW), node 48.2 mW | power in sign-off | 32d7adf (node), 147d150 |
+| Coverage, lines and branches | 90% | top 99.85% / 99.83%, node 99.50% / 99.45% | coverage in make signoff | 7e9241b |
+| Mutants | 26 of 30, 14 of 20 | top 27 / 20, node 29 / 17 | mutants in make signoff | 7e9241b |
+| Power on the workload, TT | - | top 219.7 mW (nodes and P memory 202 mW), node 48.2 mW | power in make signoff | 7e9241b |
 
 The spine is larger than its estimate, mostly in the gain engine's four pipelined multipliers; nothing was cut or
 padded to move the count.
