@@ -279,6 +279,39 @@ patched node keeps its ports and every register name, the chain register ``chain
 The sign-off configurations ``ce_node_eco`` and ``ce_array_eco`` in ``signoff/`` read these design files and hold the
 ECO node and the reassembled top to the frozen levels' limits.
 
+The layout ECO starts from the frozen node's routed database before fill (``5_2_route``). The changed registers are
+the 320 bits of ``u_chain.chain_out_data`` and the 128 bits of the two lanes' ``residual``. Their fan-in cones are
+copied from the patched synthesis, which is run at the frozen node's constraints, so the new adders are built for
+the chain input's full 415 ps delay. The layout itself is timed with the ECO's own constraints, in which the chain
+input keeps its 335 ps budget and the 80 ps reserve goes to the saturating adder.
+
+The estimate below comes from the cone sizes of the patched synthesis and of the routed node. Each old cone cell that
+feeds only the changed registers is removed, hold buffers on those paths included, and each new cone cell is added
+or taken from a free spare of its master. Repair on the routed wires then resizes and buffers some cells and adds
+hold buffers, for which the estimate keeps about a tenth of the cone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Estimate
+     - Basis
+   * - cells added
+     - 2,450
+     - 2,232 cells in the new cones, less the spares they take, and the repair's buffers
+   * - cells removed
+     - 2,250
+     - 2,491 cells in the old cones, of which about 2,170 feed only the changed registers
+   * - cells resized
+     - 250
+     - repair of the cone's boundary drivers and the late paths
+   * - nets rerouted
+     - 4,000
+     - about 3,300 nets on the new and reconnected cells, and those of the repaired cells
+
+The ECO's goals in ``signoff/ce_node_eco.toml`` hold these figures with about 10% over each.
+
 RTL freeze
 ----------
 

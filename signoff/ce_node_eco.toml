@@ -71,3 +71,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ECO goals, from the estimate in the plan's "Late change" with about 10% over each
+[[goal]]
+figure = "cells_added"
+max = 2700
+
+[[goal]]
+figure = "cells_removed"
+max = 2475
+
+[[goal]]
+figure = "cells_resized"
+max = 275
+
+[[goal]]
+figure = "nets_rerouted"
+max = 4400
