@@ -32,6 +32,11 @@ export CTS_TOOL_OPTIONS = -max_skew $(CTS_MAX_SKEW)
 # many nets did not converge.
 export ECO_TOOL_OPTIONS := -few_cells
 
+# Its repair also moves cells that it did not change, for shorter wires,
+# unless told not to, and the node ECO must leave every unchanged cell where
+# the frozen node has it.
+export ECO_KEEP_PLACE_OPTIONS := -skip_cell_moves
+
 # Settings of the layout tool's own, which a stage script sources where a
 # level names them and which the database then keeps
 export LAYOUT_TOOL_SETTINGS := tools/layout_settings.tcl
