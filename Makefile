@@ -495,4 +495,9 @@ $(eval $(call views,abstract,3_4_place,none,$(R)))
 $(eval $(call views,views,6_final,$(R)/6_final.spef,$(R)/views))
 endif
 
+# Layout ECO stages of a level, on copies of its frozen database
+ifneq ($(ECO_STAGES),)
+include $(ECO_STAGES)
+endif
+
 endif
