@@ -58,3 +58,37 @@ ECO_NODE_VERILOG = $(addprefix $(ECO_SOURCE_DIR)/,$(shell $(MAKE) -s --no-print-
 eco-synth: eco-sources
 	@echo "eco: synthesis of the patched node in $(ECO_FLOW_BUILD)"
 	$(MAKE) --no-print-directory LEVEL=ce_node FLOW_BUILD=$(ECO_FLOW_BUILD) VERILOG_FILES="$(ECO_NODE_VERILOG)" synth
+
+# Layout ECO of the node on its frozen routed database
+# The frozen flow's final stage, GDS and views then run on the ECO's last
+# checkpoint, in the same build folder as the patched synthesis.
+ECO_NODE_MAKE = $(MAKE) --no-print-directory LEVEL=ce_node FLOW_BUILD=$(ECO_FLOW_BUILD) \
+  VERILOG_FILES="$(ECO_NODE_VERILOG)" ECO_STAGES=flow/ce_node_eco.mk ECO_FROZEN_RESULTS=$(FLOW_BUILD)/ce_node/results \
+  FINAL_TCL=flow/top_final.tcl FINAL_INPUT=7_3_eco_repair
+.PHONY: eco-node eco-node-checks eco-node-except eco-node-except_selftest
+eco-node-%: eco-synth FORCE
+	$(ECO_NODE_MAKE) $*
+eco-node: eco-synth
+	$(ECO_NODE_MAKE) gds views
+
+# Clock insertion, skew and SLVT share of the ECO node, with their self-tests
+eco-node-checks: eco-node
+	$(ECO_NODE_MAKE) clock_check clock_check_selftest slvt_check slvt_check_selftest
+
+# Write the ECO's removed cells into the [frozen] except list of its sign-off
+# The list is committed, and the check fails when the ECO's record differs.
+ECO_NODE_RECORD := $(ECO_FLOW_BUILD)/ce_node/reports/eco_cells.tsv
+ECO_NODE_CONFIG := signoff/ce_node_eco.toml
+eco-node-except: eco-node
+	python3 scripts/eco_frozen_except.py $(ECO_NODE_RECORD) $(ECO_NODE_CONFIG)
+eco-node-except_check: eco-node
+	python3 scripts/eco_frozen_except.py --check $(ECO_NODE_RECORD) $(ECO_NODE_CONFIG)
+
+# Show the list check failing on a record with one more removed cell
+ECO_BAD_RECORD := $(ECO_BUILD)/selftest/eco_cells.tsv
+eco-node-except_selftest: eco-node
+	@echo "eco: except list against a record with one more removed cell, which must fail"
+	@mkdir -p $(dir $(ECO_BAD_RECORD))
+	{ cat $(ECO_NODE_RECORD); printf 'removed\t_selftest_\tINVx1_ASAP7_75t_R\t\n'; } > $(ECO_BAD_RECORD)
+	if python3 scripts/eco_frozen_except.py --check $(ECO_BAD_RECORD) $(ECO_NODE_CONFIG); \
+	  then echo "eco: the check passed a stale list"; exit 1; fi
