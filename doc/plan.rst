@@ -307,10 +307,12 @@ hold buffers, for which the estimate keeps about a tenth of the cone.
      - 250
      - repair of the cone's boundary drivers and the late paths
    * - nets rerouted
-     - 4,000
-     - about 3,300 nets on the new and reconnected cells, and those of the repaired cells
+     - 6,000
+     - about 3,500 nets on the new, reconnected and repaired cells, and about 2,500 neighbours that the router moves
 
-The ECO's goals in ``signoff/ce_node_eco.toml`` hold these figures with about 10% over each.
+The ECO's goals in ``signoff/ce_node_eco.toml`` hold these figures with about 10% over each. The first estimate of
+nets rerouted, 4,000, counted only the nets that the ECO unroutes. The first run rerouted 6,033, because the router
+also moves wires of untouched neighbours to make way, so the estimate now counts them.
 
 RTL freeze
 ----------
