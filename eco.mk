@@ -92,3 +92,18 @@ eco-node-except_selftest: eco-node
 	{ cat $(ECO_NODE_RECORD); printf 'removed\t_selftest_\tINVx1_ASAP7_75t_R\t\n'; } > $(ECO_BAD_RECORD)
 	if python3 scripts/eco_frozen_except.py --check $(ECO_BAD_RECORD) $(ECO_NODE_CONFIG); \
 	  then echo "eco: the check passed a stale list"; exit 1; fi
+
+# Reassembled array on the frozen array's layout with the ECO node
+# The frozen array's results are read where the frozen flow left them, so a
+# rebuilt array is taken up by the next call.
+ECO_TOP_MAKE = $(MAKE) --no-print-directory LEVEL=ce_array FLOW_BUILD=$(ECO_FLOW_BUILD) \
+  ECO_STAGES=flow/ce_array_eco.mk ECO_FROZEN_TOP_RESULTS=$(FLOW_BUILD)/ce_array/results
+.PHONY: eco-array eco-array-flat_timing eco-array-chain_hops eco-array-slvt_check
+eco-array: eco-node
+	$(ECO_TOP_MAKE) eco_gds
+eco-array-flat_timing: eco-node
+	$(ECO_TOP_MAKE) eco_flat_timing
+eco-array-chain_hops: eco-node
+	$(ECO_TOP_MAKE) eco_chain_hops
+eco-array-slvt_check: eco-node
+	$(ECO_TOP_MAKE) eco_slvt_check
