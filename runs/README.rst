@@ -313,6 +313,26 @@ clock tree. A dash marks a figure that the run did not report.
      - 0
      - 0
      - 124,429 um2 die
+   * - node ECO, hold margin 10 ps
+     - e1d0b8a
+     - node
+     - ECO repair
+     - +25.6
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 864 hold buffers, 7,746 nets rerouted
+   * - node ECO (signed-off run)
+     - d6f15c6
+     - node
+     - sign-off, PASS
+     - +35.2
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 23,093 um2 die
 
 The top's area counts the node macros, and its utilization is over the whole core. The records below give the
 cause and fix behind each decision:
@@ -325,4 +345,5 @@ cause and fix behind each decision:
 - *Top sign-off*: the gate-level fault in the testbench, the unread AHB bit and the passing whole run.
 - *Top clock trunk*: the wide trunk, the repeater's place, the balance tolerance and the ECO's timing.
 - *Clean rebuild and sign-off*: ``make signoff`` from a clean checkout, which passes at both levels.
+- *Node ECO*: the late change on the frozen node's routed database, its hold margin, and the ECO node's sign-off.
 
