@@ -275,6 +275,18 @@ patched node keeps its ports and every register name, the chain register ``chain
        a source, a patch or ``eco.mk`` changes.
    * - ``make eco-synth``
      - synthesis of the patched node with the frozen node's settings, in ``build/eco/flow/ce_node``
+   * - ``make eco-node``
+     - the layout ECO on a copy of the frozen node's ``5_2_route`` (stages ``7_1_eco_netlist``, ``7_2_eco_route``
+       and ``7_3_eco_repair``), then the frozen flow's final stage, GDS and views, in ``build/eco/flow/ce_node``
+   * - ``make eco-node-checks``
+     - the clock and SLVT checks of the ECO node, with their self-tests
+   * - ``make eco-node-except``
+     - the removed cells written into the [frozen] except list of ``signoff/ce_node_eco.toml``
+       (``eco-node-except_check`` fails on a stale list)
+   * - ``make eco-array``
+     - the frozen array's DEF merged with the ECO node's GDS, in ``build/eco/flow/ce_array/reassembled``
+   * - ``make eco-array-flat_timing``, ``eco-array-chain_hops``, ``eco-array-slvt_check``
+     - flat timing, chain hop slack and SLVT share of the frozen array with the ECO node in every copy
 
 The sign-off configurations ``ce_node_eco`` and ``ce_array_eco`` in ``signoff/`` read these design files and hold the
 ECO node and the reassembled top to the frozen levels' limits.
