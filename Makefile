@@ -12,9 +12,11 @@ help:
 	@echo "Stages: lint synth floorplan scan_swap pdn place scan_stitch spares detail_place"
 	@echo "        cts cts_repair global_route detail_route eco final gds views"
 	@echo "        report picture picture_route check check_selftest equivalence abstract"
+	@echo "        power_sources power_sources_check power_sources_selftest count_cells count_cells_selftest"
 	@echo "        clock_check clock_check_selftest slvt_check slvt_check_selftest"
 	@echo "        flat_timing flat_timing_selftest flat_clock_check flat_clock_check_selftest"
 	@echo "Checks: xcheck xcheck_selftest xcheck_netlist scan_check scan_check_selftest"
+	@echo "        bench_checks bench_checks_selftest"
 	@echo "        scan_check_top scan_check_top_selftest"
 
 # Run the node through global placement and prove its netlist
@@ -25,8 +27,8 @@ ci-flow: ce_node-check ce_node-check_selftest ce_node-report ce_node-equivalence
 # Both runs write their figures to runs/signoff.csv.
 .PHONY: signoff
 signoff: ce_node-gds ce_node-views ce_array-gds
-	$(MAKE) --no-print-directory ce_node-clock_check ce_node-slvt_check xcheck scan_check
-	$(MAKE) --no-print-directory ce_array-flat_timing ce_array-flat_clock_check ce_array-slvt_check scan_check_top
+	$(MAKE) --no-print-directory ce_node-clock_check ce_node-slvt_check xcheck scan_check bench_checks
+	$(MAKE) --no-print-directory ce_array-power_sources_check ce_array-flat_timing ce_array-flat_clock_check ce_array-slvt_check scan_check_top
 	signoff run signoff/ce_node.toml -j $(THREADS) --record
 	signoff run signoff/ce_array.toml -j $(THREADS) --record
 
@@ -101,6 +103,60 @@ xcheck_selftest: FORCE
 	  then echo "xcheck: the check passed a register without reset"; exit 1; fi
 	grep -m3 '^FAIL: clk cycle' $(XCHECK_DIR)/selftest/rtl.log
 	grep '^FATAL\|^FAIL: [0-9]' $(XCHECK_DIR)/selftest/rtl.log
+
+# Internal assertions over every run of the testbench
+# The sign-off's bench may not reach inside the design, so the assertions that
+# are bound into the RTL run here: every clock gate open while its local reset
+# is asserted, and the configuration unchanged from the synchronized enable rise
+# to its copy. Each run must pass with all gate checks attached and no cut copy.
+BENCH_CHECKS_DIR := $(CHECKS_BUILD)/bench_checks
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(a.split()[0].removeprefix("+test=") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+GATE_CHECKS := 53
+CLK_PERIOD_NS := 0.941
+
+# $(call bench_check_result,LOG)
+bench_check_result = status=$$?; \
+  gates=$$(awk '/^Gate check: .* held open in / && $$(NF - 4) == $$(NF - 2) && $$(NF - 2) > 0' $(1) | wc -l); \
+  closed=$$(grep -c 'Gate check: .* closed during' $(1)); \
+  copy=$$(grep -m1 '^Copy check:' $(1)); \
+  echo "$$run: $$gates of $(GATE_CHECKS) gates open in every reset cycle, $$closed reports of a closed gate, $${copy\#Copy check: }"; \
+  grep -m3 'ERROR\|Error' $(1); \
+  test $$status -eq 0 && grep -q '^BENCH PASS' $(1) && test $$gates -eq $(GATE_CHECKS) && test $$closed -eq 0 && \
+    grep -q '^Copy check: [0-9]* copies taken, 0 windows cut' $(1)
+
+bench_checks: FORCE
+	@echo "bench_checks: clock gates in reset and the configuration copy, over every run of the testbench"
+	@mkdir -p $(BENCH_CHECKS_DIR)
+	printf '%s\n' $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) tb/ce_array_checks.sv > $(BENCH_CHECKS_DIR)/rtl.f
+	failed=0; \
+	  for run in $(BENCH_RUNS); do \
+	    $(call simulate_run,$(BENCH_CHECKS_DIR)/rtl.f,ce_array_tb,+test=$$run +period_ns=$(CLK_PERIOD_NS),$(BENCH_CHECKS_DIR)/$$run.log); \
+	    ( $(call bench_check_result,$(BENCH_CHECKS_DIR)/$$run.log) ) || failed=$$((failed + 1)); \
+	  done; \
+	  echo "bench_checks: $$failed failing runs"; test $$failed -eq 0
+	grep -h '^Copy check:' $(BENCH_CHECKS_DIR)/reset_cdc.log | grep -v '^Copy check: 0 copies'
+
+# Show the assertions failing on a lane gate without its reset term and on the
+# register file as frozen before design-review finding T1
+BENCH_CHECKS_BAD := $(BENCH_CHECKS_DIR)/selftest
+bench_checks_selftest: FORCE
+	@echo "bench_checks: lane gate closed in reset, which must fail in the resets run"
+	@mkdir -p $(BENCH_CHECKS_BAD)
+	sed 's/^    \.enable      (enable || reset),$$/    .enable      (enable),/' rtl/ce_lane.sv > $(BENCH_CHECKS_BAD)/ce_lane.sv
+	! cmp -s rtl/ce_lane.sv $(BENCH_CHECKS_BAD)/ce_lane.sv
+	printf '%s\n' $(subst rtl/ce_lane.sv,$(BENCH_CHECKS_BAD)/ce_lane.sv,$(RTL_FILES)) $(MODEL_FILES) $(BENCH_FILES) \
+	  tb/ce_array_checks.sv > $(BENCH_CHECKS_BAD)/gate.f
+	run=resets; if $(call simulate_run,$(BENCH_CHECKS_BAD)/gate.f,ce_array_tb,+test=resets +period_ns=$(CLK_PERIOD_NS),$(BENCH_CHECKS_BAD)/gate.log); \
+	  $(call bench_check_result,$(BENCH_CHECKS_BAD)/gate.log); \
+	  then echo "bench_checks: the gate check passed a lane gate closed in reset"; exit 1; fi
+	@echo "bench_checks: register file of commit ababbf0, which must fail in the reset_cdc run"
+	git show ababbf0:rtl/ce_ahb_regs.sv > $(BENCH_CHECKS_BAD)/ce_ahb_regs.sv
+	printf '%s\n' $(subst rtl/ce_ahb_regs.sv,$(BENCH_CHECKS_BAD)/ce_ahb_regs.sv,$(RTL_FILES)) $(MODEL_FILES) $(BENCH_FILES) \
+	  tb/ce_array_checks.sv > $(BENCH_CHECKS_BAD)/copy.f
+	run=reset_cdc; if $(call simulate_run,$(BENCH_CHECKS_BAD)/copy.f,ce_array_tb,+test=reset_cdc +period_ns=$(CLK_PERIOD_NS),$(BENCH_CHECKS_BAD)/copy.log); \
+	  $(call bench_check_result,$(BENCH_CHECKS_BAD)/copy.log); \
+	  then echo "bench_checks: the copy check passed a copy cut by hresetn"; exit 1; fi
 
 # The same check with the routed node in place of its RTL
 # The node's RTL modules are left out of the list, and the kit's ICG model
@@ -331,6 +387,31 @@ check_selftest: $(R)/3_4_place.odb
 	  then echo "$(LEVEL): the check passed a pin off its track"; exit 1; \
 	  else grep -m1 FAIL $(LOGS)/check_selftest.log; fi
 
+# Feed points of the drop analysis, derived from the power grid's settings
+# power_sources rewrites them in the level's sign-off configuration, and
+# power_sources_check fails when the configuration holds others.
+ifneq ($(CHIP_GRID_PITCH),)
+POWER_SOURCES_TOML := signoff/$(LEVEL).toml
+power_sources: $(R)/2_1_floorplan.odb
+	@echo "$(LEVEL): write the feed points"
+	python3 scripts/power_sources.py $(R)/2_1_floorplan.def $(POWER_SOURCES_TOML) --write
+power_sources_check: $(R)/2_1_floorplan.odb
+	@echo "$(LEVEL): feed points against the power grid's settings"
+	python3 scripts/power_sources.py $(R)/2_1_floorplan.def $(POWER_SOURCES_TOML)
+
+# Show the check failing on a configuration with one point moved
+POWER_SOURCES_BAD := $(LEVEL_DIR)/power_sources_selftest/moved_point.toml
+power_sources_selftest: $(R)/2_1_floorplan.odb
+	@echo "$(LEVEL): feed point check with the first VDD point moved to y = 999.999, which must fail"
+	@mkdir -p $(dir $(POWER_SOURCES_BAD))
+	sed 's/^\(sources\.VDD = \[\["M7", [0-9.]*, \)[0-9.]*\]/\1999.999]/' $(POWER_SOURCES_TOML) > $(POWER_SOURCES_BAD)
+	! cmp -s $(POWER_SOURCES_TOML) $(POWER_SOURCES_BAD)
+	if python3 scripts/power_sources.py $(R)/2_1_floorplan.def $(POWER_SOURCES_BAD) \
+	    > $(LOGS)/power_sources_selftest.log 2>&1; \
+	  then echo "$(LEVEL): the check passed a moved point"; exit 1; \
+	  else grep -E '^(Power sources: VDD|FAIL)' $(LOGS)/power_sources_selftest.log; fi
+endif
+
 # Clock insertion and skew on the routed layout, at both corners
 CLOCK_CHECK_DIR := $(LEVEL_DIR)/clock_check
 CLOCK_CHECK_INPUTS := $(R)/6_final.def $(R)/6_final.spef $(CLOCK_CHECK_SDC)
@@ -386,6 +467,29 @@ slvt_check_selftest: $(R)/6_final.odb
 	    > $(LOGS)/slvt_check_selftest.log 2>&1; \
 	  then echo "$(LEVEL): the SLVT check passed an SLVT-heavy layout"; exit 1; \
 	  else grep -m1 FAIL $(LOGS)/slvt_check_selftest.log; fi
+
+# Cells of the routed layout by the step that made them
+# The count reads the level's final DEF as it stands and rebuilds nothing. A
+# hardened block's cells count once for each of its instances. The table also
+# goes to cell_count.rst in the level's folder, as the plan's table of cells.
+COUNT_DEF ?= $(R)/6_final.def
+COUNT_SPLIT_DEPTH ?= 2
+count_cells = python3 scripts/count_cells.py $(1) $(addprefix --block ,$(COUNT_BLOCKS))
+count_cells: FORCE
+	@echo "$(LEVEL): cells of $(COUNT_DEF) by class, hold buffers by place and logic by module"
+	$(call count_cells,$(COUNT_DEF)) --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --split-depth $(COUNT_SPLIT_DEPTH) --rst $(LEVEL_DIR)/cell_count.rst
+
+# Show the count failing on a layout with one hold buffer under a name of no class
+COUNT_BAD_DEF := $(LEVEL_DIR)/count_cells_selftest/unknown_name.def
+count_cells_selftest: FORCE
+	@echo "$(LEVEL): cell count on a layout with one hold buffer renamed unnamed_buffer_N, which must fail"
+	@mkdir -p $(dir $(COUNT_BAD_DEF))
+	awk '!done && $$1 == "-" && $$2 ~ /^hold[0-9]+$$/ {sub(/- hold/, "- unnamed_buffer_"); done = 1} 1; \
+	  END {exit !done}' $(COUNT_DEF) > $(COUNT_BAD_DEF)
+	if $(call count_cells,$(COUNT_BAD_DEF)) > $(LOGS)/count_cells_selftest.log 2>&1; \
+	  then echo "$(LEVEL): the count passed a cell of no class"; exit 1; \
+	  else grep -m1 FAIL $(LOGS)/count_cells_selftest.log; fi
 
 # Flat timing and clock tree over the top and the nodes inside it
 # A level that holds hardened blocks names their instances, and its final

@@ -4,8 +4,9 @@ Design review
 
 The plan of the channel-estimation array was reviewed by working concrete cases through it, and each fault was fixed
 before design work. R1 to R13 are the findings against the architecture plan, S1 to S5 those of a second review of the
-specification and constraints, and T1 and T2 were found by the testbench's runs and are still open. The tests are the
-testbench's runs, named by their plusarg, the sign-off command's checks, and the project's own checks.
+specification and constraints, and T1 and T2 were found by the testbench's runs. T1 is fixed in the spine RTL and T2
+is settled in the specification. The tests are the testbench's runs, named by their plusarg, the sign-off command's checks, and the
+project's own checks.
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +47,8 @@ testbench's runs, named by their plusarg, the sign-off command's checks, and the
      - Enable flops reset to 0 close their gates, so the flops behind them see no edge during ``rst_n``.
      - high
      - Every clock gate is held open while its local reset is asserted.
-     - random_start, and the sign-off's gate-level runs from random start states, four-state simulation after reset
+     - the clock-gate assertion of ``make bench_checks`` on every run, random_start, and the sign-off's gate-level
+       runs from random start states, four-state simulation after reset
    * - R5
      - P in 16 bits overflows and grows
      - With an eigenvalue spread of 1000, strong entries keep 5 bits, and a silent subband at beta = 0.95 wraps after
@@ -146,16 +148,24 @@ testbench's runs, named by their plusarg, the sign-off command's checks, and the
      - A bus reset cuts the configuration copy
      - ``hresetn`` in the few ``clk`` cycles after an enable rise resets the configuration registers while the ``clk``
        domain copies them. In silicon a multi-bit value can then be copied half old and half new. RTL simulation cannot
-       show it, and the testbench holds ``P_INIT`` at its reset value in that sweep.
+       show it. A reset of the registers inside the copy window can be shown, and the copy takes the reset values.
      - medium
-     - Open. Keep the configuration registers out of ``hresetn``'s reset, or qualify the copy with a handshake that
-       ``hresetn`` cannot cut.
-     - none yet
+     - ``hresetn`` clears ``CTRL.enable`` at once, but the configuration registers take their reset values only at an
+       edge where enable was also 0 at the edge before, 4 ns after it fell. The ``clk`` domain copies only while its
+       synchronized enable is 1, which follows enable within 2.8 ns, so the copy is whole. The delayed enable has no
+       reset. Qualifying the reset with the synchronized core reset was rejected, because at power-up the 4-cycle
+       ``hresetn`` can end before the ``hclk`` domain sees the core reset, and a core reset that ends with enable at
+       1 copies while that status still reads 1. Fixed in the spine RTL at commit ee4f77c.
+     - reset_cdc (``hresetn`` across the copy), the copy assertion of ``make bench_checks``, resets, and the
+       four-state reset check rerun on the fixed RTL
    * - T2
      - A faded subband recovers slowly at small beta
      - At beta = 0.5, a faded subband whose P has reached the half-range bound recovers only to 0.50 of the captured
        power after 10 updates once strong pilots return, because h saturates and case A keeps resetting P. A silent
-       subband recovers fully.
+       subband recovers fully. The same run at the default beta of 0.95, with the fade after the subband had
+       converged, gives 0.49, so no range of beta recovers in full.
      - low
-     - Open. An init restores the subband, at the cost of restarting every subband.
-     - silent (faded subband)
+     - Specified, with no RTL change: recovery after a deep fade is not promised at any beta, and software issues an
+       init when a subband's power returns, which restores it in 10 updates (1.00 in the run). The RTL is frozen, and
+       a fix would change the P update in the spine that the reference model and every run follow.
+     - silent (faded subband at beta 0.5 and 0.95, recovery after the init asserted at 0.95 or more)

@@ -230,6 +230,15 @@ What happens to a beat depends on the array's state.
      - 0 while a beat that has moved waits for its region or node
      - is taken as the next beat of the frame
 
+The array holds at most one beat at the port. ``pilot_ready`` is 0 during a core reset and in the cycle after every
+beat that moves, and otherwise it is 1 exactly while the array holds no beat. A discarded beat is let go at once, so
+``pilot_ready`` is 1 again in the second cycle after it. A beat that is taken stays until the spine has passed it to
+its node, which takes at least 2 cycles, so the port takes at most one beat every 3 cycles. How much longer it stays is
+free. It depends on the node's pilot writer, which gives way to the datapath on the pilot buffers, on the hop register
+of the north nodes, and on the beat's region, which may still be held from the previous frame of the same buffer. A
+source must therefore not expect ``pilot_ready`` in particular cycles within a frame. The rate that it can count on
+is the throughput of the section "Throughput and lanes" of the specification, at which no beat waits for a region.
+
 The array waits for ``pilot_sof`` after every core reset, after the enable rise that starts it, after every init, and
 after a framing error. A subband region can take a beat while it is not held from the previous frame of the same
 buffer, and a beat also waits while the node that it goes to is busy writing.
@@ -399,7 +408,9 @@ and stopped (E6).
      - 0x0000_4000
      - energy below which P is not divided by beta, LSB 2^-24 (2^-10)
 
-The ``clk`` domain uses its own copies of the four config registers, taken when it sees enable rise.
+The ``clk`` domain uses its own copies of the four config registers, taken when it sees enable rise. ``hresetn``
+resets the config registers only at an edge where ``CTRL.enable`` was already 0 at the edge before, which is the
+third edge of the reset at the latest, so they never change while the ``clk`` domain can still copy them.
 
 STATUS
 ------
@@ -504,6 +515,11 @@ Requests that meet
        shows the reset.
    * - a command written while a command is pending
      - ERROR (E8).
+   * - ``hresetn`` within a few ``clk`` cycles of an enable rise
+     - The ``clk`` domain either copies the config registers whole, with the values written before the reset, or does
+       not copy them. If it copied, ``STATUS.running`` rises and falls again as the array starts and stops. After the
+       reset ``CTRL`` reads 0 and every config register reads its reset value. The values in use stay the ``clk``
+       domain's copies until the next enable rise.
    * - ``hresetn`` while a command is in its handshake
      - The request is cleared. A command that the ``clk`` domain has already taken still runs, and one it has not taken
        is dropped. ``init_pending`` and ``initializing`` show which.

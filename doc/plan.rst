@@ -46,6 +46,127 @@ The array is one hardened node, placed four times, around a spine that is the to
 Node n owns antennas 16n to 16n + 15. The node number is also the chain order, with NW 0, NE 1, SE 2 and SW 3. The
 strap input ``node_index`` tells a node its number, which it uses only to set the initial basis.
 
+Cell count
+----------
+
+The array was estimated at about 118,000 cells as placed, with 25,000 in each node and 18,000 in the spine. The node
+came out of synthesis at 23,878 cells, close to its estimate, but the spine came out at about 30,300, so its
+estimate is taken as 30,000. Most of the difference is in the gain engine, whose four pipelined multipliers form every
+product of the gain and the P update. Synthesis reports the spine as one flat netlist, so the split below counts
+each gate of the placed spine with the registers that it feeds. A gate that feeds several modules goes to the first
+of their registers by name, and the operand selection ahead of each multiplier counts with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25
+
+   * - Spine module
+     - Cells, flops included
+   * - gain engine, four multipliers (2,737 to 2,963 each)
+     - 11,223
+   * - gain engine, reciprocal
+     - 907
+   * - gain engine, the rest
+     - 9,466
+   * - basis merge
+     - 5,050
+   * - pilot input
+     - 2,080
+   * - slot scheduler
+     - 1,797
+   * - other spine logic, register file, control and the logic before the nodes and the P memory
+     - 3,462
+   * - total from synthesis
+     - 33,985
+
+Every cell of a routed layout is counted by the step that made it, which its name and master show. The table gives
+the layouts of ``make signoff`` at commit 7e9241b. You print it for a level with ``make LEVEL-count_cells``, which
+also writes it as this list table to ``build/flow/LEVEL/cell_count.rst``, so that it can be replaced after the next
+layout of the top. Each node's cells count four times in the total.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Spine and top
+     - Each node
+     - Total
+   * - logic from synthesis
+     - 27,199
+     - 16,522
+     - 93,287
+   * - clock gates
+     - 1
+     - 13
+     - 53
+   * - scan flops
+     - 6,785
+     - 7,242
+     - 35,753
+   * - scan port buffers and inverters
+     - 6
+     - 8
+     - 38
+   * - clock tree buffers
+     - 269
+     - 312
+     - 1,517
+   * - hold buffers
+     - 4,340
+     - 4,726
+     - 23,244
+   * - other repair cells
+     - 10,189
+     - 1,419
+     - 15,865
+   * - port buffers
+     - 616
+     - 1,695
+     - 7,396
+   * - spare cells and their ties
+     - 0
+     - 669
+     - 2,676
+   * - cells as placed, without taps and fill
+     - 49,405
+     - 32,606
+     - 179,829
+   * - taps and end caps
+     - 4,853
+     - 3,975
+     - 20,753
+   * - fill
+     - 648,419
+     - 279,623
+     - 1,766,911
+
+The 179,829 cells as placed are half again the estimate. The cells that synthesis made come to 129,093
+(4 x 23,777 in the nodes and 33,985 in the spine). The layout adds 50,736 more, most of them hold buffers (23,244),
+other repair (15,865, of which 9,046 are rebuffers of setup repair at the top) and port buffers (7,396). The 25 SRAM
+macros are not counted as cells.
+
+The node's 4,726 hold buffers were traced through their buffer chains to the pins that they serve, as ``make
+ce_node-count_cells`` prints them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Place in the node
+     - Hold buffers
+   * - after an input port, minimum input delay 0 (``bcast_data`` 1,219, ``pilot_data`` 512, other inputs 12)
+     - 1,743
+   * - before an SRAM input, 50 ps hold (write data, address and enables)
+     - 341
+   * - on a scan link, from one flop's output to the next flop's scan input
+     - 1,587
+   * - on other paths inside the node
+     - 1,055
+
+No chain runs from an input port to an SRAM input. The buffers after the input ports, 6,972 in the four nodes, are
+the first area and power that a later node revision can recover, by a minimum-delay budget at the node's inputs in
+place of 0.
+
 Number formats
 ==============
 
@@ -331,8 +452,24 @@ RTL freeze
 
 The RTL is frozen at commit ababbf0, the RTL of the routed node and top. A later change to ``rtl/`` must name the
 sign-off report, design-review finding or failing testbench run that calls for it, in its commit message and in the
-design review. The late change above is the one planned exception, made in the RTL and on the node's database together. Findings
-T1 and T2 of the design review are still open and are the known candidates for such a change.
+design review. The late change above is the one planned exception, made in the RTL and on the node's database together.
+
+Finding T1 of the design review changed the spine RTL at commit ee4f77c. The register file now holds the
+configuration registers through ``hresetn`` until enable has settled (section "Resets"). The node RTL is unchanged, so
+the node's signed-off database stands, and the top must be rebuilt on it. Finding T2 is settled in the specification
+without an RTL change (section "Behaviour at the limits").
+
+Next node revision
+------------------
+
+At LANES = 2 each lane holds the antennas of one bank (lane 0 local antennas 0 to 7 in bank 0, lane 1 antennas 8 to
+15 in bank 1), so the node's control ties each lane's ``bank_select`` to a constant and ``fetch_bank`` follows it from
+the second clock edge on. The other bank's input to each lane's two row registers (``row_even`` and ``row_odd`` in
+``ce_lane``) is therefore never selected, yet its 256-bit multiplexers, the ``fetch_bank`` flops and the wires from the
+far bank stay in the netlist, because synthesis keeps every register. In the ``workload`` run every lane 0 loads 1536
+rows from bank 0 and none from bank 1, and every lane 1 the reverse. The next node revision should drop these row
+selects at LANES = 2, keeping them only where a lane spans both banks (LANES = 1 or 3), and could then place each lane
+beside its own bank. This database keeps them, because the node's signed-off layout must not change.
 
 Packing
 =======
@@ -634,12 +771,23 @@ sees the other domain's true state.
        configuration, runs the init and resumes at the next ``pilot_sof``. ``STATUS.core_reset`` and
        ``core_reset_seen`` show the reset.
    * - ``hresetn`` alone
-     - every register of the register file, to its reset value (``CTRL.enable`` = 0), and the command request
+     - every register of the register file, to its reset value (``CTRL.enable`` = 0), and the command request. The
+       configuration registers take their reset values at the third edge of the reset at the latest.
      - The ``clk`` domain sees enable fall, finishes its closing slot and stops. The values in use, which are its
-       own copies, do not change.
+       own copies, do not change. Afterwards the configuration registers read their reset values, so you write them
+       again before you set enable.
    * - both
      - both domains
      - idle, with an init pending and the registers at their reset values
+
+``hresetn`` in the first cycles after an enable rise meets the ``clk`` domain while it may still copy the
+configuration. The register file therefore clears enable at the first edge of the reset, but resets the four
+configuration registers only at an edge where enable was already 0 at the edge before, which is 4 ns after enable
+fell. The ``clk`` domain copies only while its synchronized enable is 1, and that view follows enable within 2.8 ns
+(the crossing path of one ``clk`` period and the synchronizer's two stages). No copy can then be in progress when the
+configuration changes, so the ``clk`` domain either copies the values written before the reset whole or does not copy
+at all. If it did copy, it starts, sees enable fall and stops, as after any fall of enable. The flop that holds the
+previous edge's enable has no reset, because clearing it with ``hresetn`` would cut the wait short.
 
 While the logic behind a port is in reset, the port takes nothing. ``pilot_ready`` and ``basis_valid`` are 0 during a
 core reset, and during ``hresetn`` the slave answers with ``ahb_readyout`` = 1 and OKAY.
@@ -655,10 +803,11 @@ gated flops need one cycle to act. That is 6 cycles. The ``hclk`` domain must th
 two-flop synchronizer, which takes 2 ``hclk`` periods (4.25 ``clk`` cycles). Doubled for the unknown phase between the
 two clocks, this is 8.5 cycles, and the total of 14.5 cycles leaves 1.5 cycles of margin within 16.
 
-``hresetn`` must be low for at least 4 ``hclk`` cycles. The register file needs one ``hclk`` edge. The ``clk`` domain
-must see the reset through its two-flop synchronizer, which takes 2 ``clk`` periods (1.9 ns), doubled to 3.8 ns or
-1.9 ``hclk`` cycles. The total of 2.9 cycles leaves 1.1 cycles of margin within 4. The ``hclk`` domain has no clock
-gates.
+``hresetn`` must be low for at least 4 ``hclk`` cycles. The register file needs three ``hclk`` edges: the first clears
+enable and the bus state, and the third resets the configuration, once enable has been 0 at two edges. The ``clk``
+domain sees the reset through its two-flop synchronizer within 2 ``clk`` periods (1.9 ns), doubled to 3.8 ns or 1.9
+``hclk`` cycles, which pass during those edges. The three cycles leave one cycle of margin within 4. The ``hclk`` domain
+has no clock gates.
 
 Clock-domain crossings
 ======================
@@ -706,7 +855,8 @@ cannot change. Each crossing path is bounded to one ``clk`` period without clock
      - ``hclk``
      - ``clk``
      - copied into ``clk`` registers at the synchronized enable rise. Software cannot write them while enable or
-       running is 1, so they are stable then.
+       running is 1, and ``hresetn`` resets them only once enable has been 0 at two ``hclk`` edges, after the ``clk``
+       domain's view of enable has fallen. They are stable whenever a copy can be taken.
 
 Each side of the command handshake returns to idle while it sees the other side in reset. ``hclk`` clears the
 request while it sees the core reset, and ``clk`` clears the acknowledge while it sees the ``hclk`` reset. A command
@@ -727,7 +877,11 @@ Behaviour at the limits
    * - source at exactly the array's rate
      - Regions are freed one subband at a time, so the source never waits for a whole buffer.
    * - silent or faded subband (q below THRESHOLD)
-     - P is updated without the division by beta and does not grow.
+     - P is updated without the division by beta and does not grow. A silent subband converges again once pilots
+       return. A faded subband whose P has reached the half-range bound is not specified to recover at any beta: its
+       basis can hold about half the returning channel's power for 10 updates and more, because h saturates and case
+       A resets P. When a subband's power returns after a deep fade, you issue an init, which restores every subband
+       within 10 updates.
    * - an entry of P near half range
      - The whole matrix skips the division in that update.
    * - P has lost positivity (q < 0)
@@ -741,6 +895,8 @@ Behaviour at the limits
        row is lost.
    * - reset of one domain alone, in mid-traffic
      - As in the section "Resets". No command is created or lost silently, and no value in use changes.
+   * - ``hresetn`` in the cycles after an enable rise
+     - The configuration is reset only after the copy can no longer be taken, so the copy is whole.
    * - enable set again before the closing slot ends
      - The write gets ERROR while ``running`` differs from ``enable``, so beta cannot change during a P update.
    * - early ``pilot_sof``, or a beat after beat 255

@@ -32,7 +32,8 @@ Each run is chosen with ``+test=NAME``.
      - frames with gaps, pilots that stop after one frame, then paced frames that time each update's first row
        against the closing slot's wait (section "Scheduler" of *Specification*)
    * - ``silent``
-     - a silent and a faded subband at small beta, then returning pilots
+     - a silent and a faded subband at small beta, then returning pilots, an init that must restore the faded subband
+       to 0.95 of its power in 10 updates, and a fade at the default beta that reports its recovery
    * - ``case_a``
      - saturating line-of-sight P and a negative ``P_INIT``, which drive q below zero
    * - ``backpressure``
@@ -40,12 +41,36 @@ Each run is chosen with ``+test=NAME``.
    * - ``framing``
      - early and late start of frame
    * - ``reset_cdc``
-     - each reset across the enable crossing, and a start of frame as the array starts
+     - each reset across the enable crossing, ``hresetn`` at its minimum length across the configuration copy (all four
+       configuration registers away from their reset values, an init pending, eight phases of the two clocks), and a
+       start of frame as the array starts
    * - ``init_running``
      - an init while running, with each reset swept over the command's handshake, the stop and the init slot
 
-The project's own checks add the four-state reset check (no control output unknown after reset) and the scan shift
-checks of every chain at both levels.
+The project's own checks add the four-state reset check (no control output unknown after reset), the scan shift
+checks of every chain at both levels, and the internal assertions. The sign-off's testbench sees only the array's
+ports, so the assertions that need internal signals are bound into the RTL from ``tb/ce_array_checks.sv``, and
+``make bench_checks`` runs all twelve runs with them in the simulator. A run passes with ``BENCH PASS`` and no failed
+assertion, and ``make bench_checks_selftest`` shows each assertion failing on a bad input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Assertion
+     - Rule
+   * - clock gates in reset
+     - Every clock-gate wrapper, 13 in each node and the gain engine's in the spine, has its enable high at each
+       ``clk`` cycle in which its local reset is asserted (the node's registered ``reset`` or the spine's ``rst_n``).
+       Every run must check all 53 in reset. The self-test drops the reset term from the lanes' datapath gates, which
+       the ports do not show, and the ``resets`` run then fails.
+   * - lane banks (a count, not a rule)
+     - The rows that each lane's row registers load from each bank. At LANES = 2 every lane loads from its own bank
+       alone (section "Next node revision" of the specification).
+   * - configuration copy
+     - ``BETA``, ``INV_BETA``, ``P_INIT`` and ``THRESHOLD``, as the core's copy takes them, do not change from the
+       rise of the synchronized enable until the copy. The ``reset_cdc`` run cuts 7 of its 8 phases with ``hresetn``
+       on the register file of the frozen RTL, which the self-test runs.
 
 Coverage and mutants
 ====================
@@ -54,11 +79,13 @@ The sign-off command measures line and branch coverage (at least 90%) and inject
 level. At the top it catches 27 of 30 mutants of all kinds (at least 85%) and 20 of 20 control mutants (at least 70%).
 At the node it catches 29 of 30 and 17 of 20. The README's table of targets names the runs behind these figures.
 
-The mutants that survive were traced through the RTL, and each was run in the simulator with a tracer on every
-handshake and every change at the array's ports and at two nodes' ports. Six change nothing that the ports show, so
-no test can catch them. One changes only the cycles in which beats are taken. A mutant that kept region 21 from
-being marked as filling, so that the closing slot no longer waited for a subband still arriving, survived until the
-``gaps`` run timed each update's first row.
+The figures above were measured again after the internal assertions, the ``pilot_ready`` rules and the fade
+recovery were added, and did not change. The mutants that survive were traced through the RTL, and each was run in
+the simulator with a tracer on every handshake and every change at the array's ports and at two nodes' ports. One
+breaks a rule that only an internal assertion sees, and ``make bench_checks`` catches it, but the sign-off's mutant
+runs use its testbench alone. The others change nothing that the ports show or that the specification fixes. A mutant
+that kept region 21 from being marked as filling, so that the closing slot no longer waited for a subband still
+arriving, survived until the ``gaps`` run timed each update's first row.
 
 .. list-table::
    :header-rows: 1
@@ -79,17 +106,18 @@ being marked as filling, so that the closing slot no longer waited for a subband
    * - top
      - bit 17 of bank 0 inverted at lane 1's odd-row input in the SW node
      - Lane 1 reads only bank 1, so the bank-0 input is never selected after the second clock edge, and what it
-       loaded before is overwritten before use.
+       loaded before is overwritten before use. The input is dead logic at LANES = 2 (section "Next node revision"
+       of the specification).
    * - node
      - lane 1's clock gate not opened by its reset
-     - This breaks the rule that every clock gate is held open while its local reset is asserted. The lane's stale
-       contents are cleared by each word's first product or rewritten before they are read, and only
-       ``chain_out_data`` changes, while ``chain_out_valid`` is low after a core reset.
+     - Caught by the clock-gate assertion of ``make bench_checks``, whose self-test drops the same term. At the ports
+       only ``chain_out_data`` changes, while ``chain_out_valid`` is low after a core reset, because the lane's stale
+       contents are cleared by each word's first product or rewritten before they are read.
    * - node
      - lane 1 reading the bank and the pilot buffer in update phases too
      - It reads again the row and pilot value that its registers already hold. Only the pilot writer is delayed by
        single cycles, so between 4 and 253 beats a run are taken in other cycles, with the same rows in the same
-       cycles.
+       cycles. *Interface* leaves those cycles free, and every beat still keeps the ``pilot_ready`` rules.
    * - node
      - pilot buffer 1 enabled in every cycle
      - The extra reads fall in cycles with no lane read and no write, and a lane uses only the data of its own read two
@@ -99,6 +127,18 @@ being marked as filling, so that the closing slot no longer waited for a subband
      - The extra products fall where nothing reads the result, in closing slots' projection phases, in residual
        phases that are rewritten before use, and during reset. Only ``chain_out_data`` changes while
        ``chain_out_valid`` is low.
+
+Weaknesses
+==========
+
+- The sign-off's mutant and gate-level runs see only the ports, so the internal assertions count for neither.
+- ``hclk`` runs at 2.0 ns, so a synchronous ``hresetn`` can act only in the last ``clk`` cycle of the copy window, and
+  the copy assertion opens its window at the synchronized enable rise, not at the copy after a core reset ends with
+  enable at 1.
+- The simulator runs of ``make bench_checks`` start from its own initial state, not from the random start of the
+  ``random_start`` run.
+- In the ``silent`` run the chain wrapped 6 times after the deep fade, so a basis column grew past 1.41 times unit norm
+  there. The late change makes the chain saturate.
 
 Late change
 ===========
@@ -176,9 +216,13 @@ testbench and the mutants of both patched levels, which adds about 145 s for the
 Not checked
 ===========
 
-- The testbench does not see the nodes' ports, so a change that only moves the pilot writer by a cycle, as the second
-  node mutant above does, is not caught.
-- Finding T1 of *Design review*, a configuration copy cut by ``hresetn``, has no test, because RTL simulation cannot
-  show a copy that is half old and half new.
-- The ``silent`` run reports the captured power of the faded subband (finding T2) but fails only if the silent
-  subband does not recover.
+- The testbench does not see the nodes' ports. A change that only moves the pilot writer by a cycle, as the second
+  node mutant above does, moves only the cycles in which a taken beat leaves the port, which *Interface* leaves free.
+  Every run checks the rules that it does give: ``pilot_ready`` low in the cycle after each beat, for exactly one
+  cycle after a discarded beat and for at least two after a taken one.
+- RTL simulation cannot show a configuration copy that is half old and half new (finding T1 of *Design review*). It
+  shows a change inside the copy window, which the copy assertion catches, and the ``reset_cdc`` run checks the
+  values that the array uses and reads back. The timing argument that no copy meets a change stands in the section
+  "Resets" of the specification.
+- The ``silent`` run reports the captured power of a faded subband before the init without judging it, because the
+  specification promises no recovery from a deep fade (finding T2).

@@ -50,6 +50,11 @@ export MAX_ROUTING_LAYER := M7
 export LEVEL_TOP_LAYER := M7
 export TOP_PIN_LAYER_HORIZONTAL := M4
 export TOP_PIN_LAYER_VERTICAL := M5
+# The 95 AHB-Lite and hclk pins at every second M4 track take 9.1 um, so an
+# 11 um span puts them at the 7.56 um channel's mouth. Spread over 120 um, the
+# pins facing the nodes had to reach the channel through the 1.08 um strip
+# west of the nodes, which left routing violations at its mouth.
+export TOP_AHB_PIN_SPAN := 11.0
 
 # Scan
 # Node chains run through the nodes' own ports; the spine's clk flops take
@@ -78,6 +83,13 @@ export PDN_M7_SPACING := 0.192
 export PDN_M7_PITCH := 10.752
 export PDN_M7_OFFSET := 1.0
 export PDN_M7_CUT_PITCH := 0.078
+# No chip-level grid is defined for the array yet, so its horizontal straps
+# above M7 are taken at four M7 pitches, from half a pitch above the die's
+# lower edge. Each via where one of them lands on an M7 strap is a feed point
+# of the drop analysis, which scripts/power_sources.py writes into the top's
+# sign-off configuration.
+export CHIP_GRID_PITCH := 43.008
+export CHIP_GRID_OFFSET := 21.504
 
 # Placement
 export PLACE_DENSITY := 0.60
@@ -142,6 +154,7 @@ export DETAIL_ROUTE_ITERATIONS := 64
 export ECO_TCL := flow/top_eco.tcl
 export ECO_SETUP_MARGIN := 15
 export ECO_TEST_CONTROLS := scan_en test_mode
+export ECO_REROUTE_ROUNDS := 3
 export FINAL_TCL := flow/top_final.tcl
 export FINAL_INPUT := 5_3_eco
 
@@ -158,6 +171,7 @@ export CLOCK_MAX_SKEW_PS := 100
 export CLOCK_TOP_SHARE_PS := 230
 export SLVT_MAX_SHARE := 28
 SLVT_BLOCKS := ce_node=$(NODE_RESULTS)/6_final.def
+COUNT_BLOCKS := $(SLVT_BLOCKS)
 
 # Flat timing and the flat clock check
 # Both read the top's final netlist and SPEF with the routed node's netlist

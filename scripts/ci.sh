@@ -31,6 +31,9 @@ step() {
 step "node sources, testbench, coverage and mutants" signoff run signoff/ce_node.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out "$out/node_rtl"
 step "top sources, testbench, coverage and mutants" signoff run signoff/ce_array.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out "$out/top_rtl"
 
+# Check the clock gates in reset and the configuration copy over every bench run, and see the check fail on the frozen register file
+step "bench assertions" make bench_checks bench_checks_selftest
+
 # Check the late change on patched copies of the sources at both levels
 step "late change sources" make eco-sources
 step "late change node sources, testbench and mutants" signoff run signoff/ce_node_eco.toml --only lock,design,bench,mutants -j "$jobs" --out "$out/node_eco"
@@ -45,6 +48,7 @@ step "node floorplan and scan targets" make ce_node-check ce_node-check_selftest
 # Hold the constraints to the specification's limits on the placed node and the synthesized top
 step "node constraints on the placed layout" signoff run signoff/ce_node.toml --early "$FLOW_BUILD/ce_node/results/3_4_place.def" -j "$jobs" --out "$out/node_early"
 step "top synthesis" make ce_array-synth
+step "top feed points against the power grid" make ce_array-power_sources_check ce_array-power_sources_selftest
 step "top constraints on the synthesized netlist" signoff run signoff/ce_array.toml --early "$FLOW_BUILD/ce_array/results/1_synth.v" \
   -D node_views="$FLOW_BUILD/ce_node/results/views" -j "$jobs" --out "$out/top_early"
 

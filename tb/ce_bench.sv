@@ -131,6 +131,16 @@ package ce_bench;
     longint release_cycle = 0;
     longint first_accept_cycle = -1;
 
+    // Timing of pilot_ready after a beat
+    typedef enum {BEAT_UNTIMED, BEAT_DISCARDED, BEAT_TAKEN} beat_kind_t;
+    beat_kind_t last_beat_kind = BEAT_UNTIMED;
+    bit ready_timing = 1'b0;
+    int ready_low_cycles = 0;
+    int ready_discarded_count = 0;
+    int ready_taken_count = 0;
+    int ready_taken_min = 0;
+    int ready_taken_max = 0;
+
     // Basis sink
     int ready_percent = 100;
     bit ready_hold_low = 1'b0;
@@ -175,17 +185,24 @@ package ce_bench;
     function void accept_beat(beat_t beat);
       ce_pilots pilots;
       bit flag;
+      longint dropped;
       beats_accepted++;
+      last_beat_kind = BEAT_UNTIMED;
       if (first_accept_cycle < 0 && drive_rst_n)
         first_accept_cycle = cycle;
       if (!drive_rst_n || core_in_reset)
         return;
       if (!framer_running) begin
         beats_discarded++;
+        if (!uncertain)
+          last_beat_kind = BEAT_DISCARDED;
         return;
       end
       flag = framer.framing_error;
+      dropped = framer.dropped_beats;
       pilots = framer.push(beat.data, beat.sof);
+      if (!uncertain && framer.dropped_beats == dropped && !framer.framing_error)
+        last_beat_kind = BEAT_TAKEN;
       if (uncertain)
         framer.framing_error = flag;
       if (pilots != null)
@@ -973,6 +990,8 @@ package ce_bench;
       note($sformatf("model: %0d updates, case A %0d, no division %0d, saturated y %0d h %0d g %0d, s clamped %0d, chain overflow %0d",
         model.updates, model.case_a_count, model.no_div_count, model.y_saturated_count,
         model.h_saturated_count, model.g_saturated_count, model.s_clamped_count, model.chain_overflow_count));
+      note($sformatf("pilot_ready low 1 cycle after each of %0d discarded beats, %0d to %0d cycles after %0d taken beats",
+        ready_discarded_count, ready_taken_min, ready_taken_max, ready_taken_count));
       if (errors == 0 && mismatches == 0)
         $display("BENCH PASS");
       else begin
@@ -1696,6 +1715,35 @@ package ce_bench;
         captured_of(0), captured_of(1), captured_of(2)));
       if (captured_of(0) < 0.9)
         fail("the silent subband did not converge after pilots returned");
+
+      // Restore the faded subband with an init, as software does after a deep fade
+      note("init after the fade");
+      init_while_running();
+      for (int f = 0; f < 10; f++)
+        queue_frame(3);
+      wait_all_done();
+      note($sformatf("captured channel power after the init: faded %0.3f", captured_of(1)));
+      if (captured_of(1) < 0.95)
+        fail("the faded subband did not recover after an init");
+
+      // Report the slow recovery at the default beta too, which the init above answers
+      note("subband 1 faded again at the default beta");
+      disable_array();
+      configure(BETA_DEFAULT, INV_BETA_DEFAULT, 32'h0100_0000, 32'h0000_4000);
+      enable_array();
+      channel.rms = 0.008;
+      channel.noise_rms = 0.0;
+      channel.set_random(1, 2);
+      for (int f = 0; f < 12; f++)
+        queue_frame(3);
+      channel.rms = 0.25;
+      channel.noise_rms = 0.0025;
+      channel.set_random(1, 2);
+      for (int f = 0; f < 10; f++)
+        queue_frame(3);
+      wait_all_done();
+      note($sformatf("captured channel power 10 updates after pilots returned at beta 0.95: faded %0.3f, reference %0.3f",
+        captured_of(1), captured_of(2)));
       finish_test();
     endtask
 
@@ -1916,46 +1964,86 @@ package ce_bench;
       end
     endtask
 
-    // hresetn alone at each hclk cycle across the enable rise, with an init pending
+    // hresetn at its minimum length across the enable rise and the configuration copy, with an init pending
+    // Point 2 puts the reset's first edge one hclk period after the enable's, inside the copy window, and
+    // steps the phase of the two clocks there, since each hclk period moves it by 2.0 - 2 x 0.941 ns.
     task sweep_rise_fabric_reset();
       logic [31:0] status;
+      ce_config written;
+      int cut_copies;
+      written = new();
+      cut_copies = 0;
       for (int point = 0; point < 9; point++) begin
-        ahb_result_t result;
-        bit pending_now;
+        for (int phase = 0; phase < ((point == 2) ? 8 : 1); phase++) begin
+          ahb_result_t result;
+          bit pending_now;
+          real enable_edge_ns;
+          real copy_edge_ns;
+          real reset_edge_ns;
+          string side;
 
-        // Keep P_INIT at its reset value, since a start cut short may copy either
-        configure_point(point, 1'b1);
-        write_register(ADDR_CMD, 32'h1);
-        wait_status(CMD_BUSY | INIT_PENDING, INIT_PENDING, "init pending before the start", 5000.0, status);
-        init_pending = 1'b1;
-        @(negedge vif.hclk);
-        fork
-          write_ctrl_now(32'h1, -1, result);
-          begin
-            repeat (point) @(negedge vif.hclk);
-            pulse_fabric_reset(HRESET_MIN_CYCLES);
+          // Write every configuration register away from its reset value
+          if ((point + phase) % 2 == 0)
+            configure(BETA_90, INV_BETA_90, 32'h0080_0000, 32'h0000_2000);
+          else
+            configure(BETA_80, INV_BETA_80, 32'h00C0_0000, 32'h0000_3000);
+          written.copy(registers);
+          write_register(ADDR_CMD, 32'h1);
+          wait_status(CMD_BUSY | INIT_PENDING, INIT_PENDING, "init pending before the start", 5000.0, status);
+          init_pending = 1'b1;
+          repeat (phase) @(posedge vif.hclk);
+          @(negedge vif.hclk);
+          fork
+            write_ctrl_now(32'h1, -1, result);
+            begin
+              repeat (point) @(negedge vif.hclk);
+              pulse_fabric_reset(HRESET_MIN_CYCLES);
+            end
+            begin
+              @(posedge vif.hclk);
+              @(posedge vif.hclk);
+              enable_edge_ns = $realtime;
+              repeat (3) @(posedge vif.clk);
+              copy_edge_ns = $realtime;
+            end
+          join
+          reset_edge_ns = enable_edge_ns + 2.0 * (point - 1);
+          wait_status(RUNNING | INITIALIZING | CMD_BUSY | CORE_RESET, 32'h0, "stopped after hresetn at the start", 20000.0,
+            status);
+          pending_now = status[5];
+          if (point == 2 && reset_edge_ns < copy_edge_ns)
+            cut_copies++;
+          if (reset_edge_ns < copy_edge_ns)
+            side = $sformatf("%0.3f ns before", copy_edge_ns - reset_edge_ns);
+          else
+            side = $sformatf("%0.3f ns after", reset_edge_ns - copy_edge_ns);
+          note($sformatf("hresetn from hclk edge %0d of the enable write, %s the copy edge: write %s, init pending %0d",
+            point + 1, side, outcome_name(result), pending_now));
+          if (point < 2 && !pending_now)
+            fail("hresetn before the enable was written still ran the init");
+          if (point >= 2 && pending_now)
+            fail("an enable written before hresetn did not run the init");
+
+          // Expect the init to have used the values written before the reset
+          init_pending = pending_now;
+          if (!pending_now) begin
+            model.copy_config(written);
+            model.init();
           end
-        join
-        wait_status(RUNNING | INITIALIZING | CMD_BUSY | CORE_RESET, 32'h0, "stopped after hresetn at the start", 20000.0, status);
-        pending_now = status[5];
-        note($sformatf("hresetn from hclk edge %0d of the enable write (1 is its address phase): write %s, init pending %0d",
-          point + 1, outcome_name(result), pending_now));
-        if (point < 2 && !pending_now)
-          fail("hresetn before the enable was written still ran the init");
-        init_pending = pending_now;
-        if (!pending_now) begin
-          model.copy_config(registers);
-          model.init();
-        end
-        expect_register(ADDR_CTRL, 32'h0, "CTRL after hresetn");
+          expect_register(ADDR_CTRL, 32'h0, "CTRL after hresetn");
+          expect_register(ADDR_P_INIT, P_INIT_DEFAULT, "P_INIT after hresetn");
 
-        // Show a missing init in subband 0
-        configure_point(point);
-        enable_array();
-        queue_frame(1);
-        wait_all_done();
-        disable_array();
+          // Show the initial P in subband 0
+          configure_point(point);
+          enable_array();
+          queue_frame(1);
+          wait_all_done();
+          disable_array();
+        end
       end
+      note($sformatf("hresetn reached the configuration before its copy in %0d of 8 phases", cut_copies));
+      if (cut_copies == 0)
+        fail("no phase put hresetn inside the copy window");
     endtask
 
     // rst_n alone at each clk cycle across the enable fall, with subbands in flight
@@ -2368,12 +2456,42 @@ package ce_bench;
 
 
     // Offer the next beat and account for the one that the rising edge takes
+    // Hold pilot_ready low in the cycle after a beat, for exactly one cycle after a discarded beat and for at least
+    // two after a taken one
+    function void time_ready();
+      if (!drive_rst_n || core_in_reset)
+        ready_timing = 1'b0;
+      if (!ready_timing)
+        return;
+      if (vif.pilot_ready !== 1'b1) begin
+        ready_low_cycles++;
+        if (last_beat_kind == BEAT_DISCARDED && ready_low_cycles > 1)
+          fail("pilot_ready stayed low for more than one cycle after a discarded beat");
+        return;
+      end
+      ready_timing = 1'b0;
+      if (ready_low_cycles == 0)
+        fail("pilot_ready was high in the cycle after a beat moved");
+      else if (last_beat_kind == BEAT_DISCARDED)
+        ready_discarded_count++;
+      else if (last_beat_kind == BEAT_TAKEN) begin
+        if (ready_low_cycles < 2)
+          fail($sformatf("pilot_ready was low for only %0d cycle after a taken beat", ready_low_cycles));
+        if (ready_taken_count == 0 || ready_low_cycles < ready_taken_min)
+          ready_taken_min = ready_low_cycles;
+        if (ready_low_cycles > ready_taken_max)
+          ready_taken_max = ready_low_cycles;
+        ready_taken_count++;
+      end
+    endfunction
+
     task run_source();
       bit offer;
       forever begin
         @(negedge vif.clk);
         if (outputs_live && drive_rst_n && !core_in_reset && $isunknown(vif.pilot_ready))
           fail("pilot_ready is unknown");
+        time_ready();
         offer = (beats.size() > 0) && (gap_left == 0) && !(beats[0].sof && hold_sof);
         if (gap_left > 0)
           gap_left--;
@@ -2389,6 +2507,8 @@ package ce_bench;
         end
         if (offer && vif.pilot_ready === 1'b1) begin
           accept_beat(beats[0]);
+          ready_timing = drive_rst_n && !core_in_reset;
+          ready_low_cycles = 0;
           void'(beats.pop_front());
           gap_left = (gap_max > gap_min) ? gap_min + int'(source_random.below(gap_max - gap_min + 1)) : gap_max;
         end
