@@ -7,13 +7,23 @@ ECO_FROZEN_TOP_RESULTS ?= build/flow/ce_array/results
 ECO_TOP_DIR := $(LEVEL_DIR)/reassembled
 ECO_TOP_GDS := $(ECO_TOP_DIR)/6_final.gds
 
-# GDS of the frozen array's DEF, merged with the ECO node's GDS
-$(STAMPS)/eco_gds.stamp: FORCE
-	$(call stamp,$@,$(ECO_FROZEN_TOP_RESULTS)/6_final.def $(GDS_CELL_FILES) $(ADDITIONAL_LEFS),flow/gds.py)
+# Copy the frozen array's layout, netlist and extraction as the reassembled array's
+# Sign-off compares the copy with the frozen array, which must be a file of
+# its own.
+ECO_TOP_FILES := 6_final.def 6_final.v 6_final.spef
+$(STAMPS)/eco_copy.stamp: FORCE
+	$(call stamp,$@,$(addprefix $(ECO_FROZEN_TOP_RESULTS)/,$(ECO_TOP_FILES)),flow/ce_array_eco.mk)
+$(ECO_TOP_DIR)/6_final.def: $(STAMPS)/eco_copy.stamp
+	@echo "$(LEVEL): frozen array from $(ECO_FROZEN_TOP_RESULTS)"
+	@mkdir -p $(ECO_TOP_DIR)
+	cp $(addprefix $(ECO_FROZEN_TOP_RESULTS)/,$(ECO_TOP_FILES)) $(ECO_TOP_DIR)/
+
+# GDS of the reassembled array's DEF, merged with the ECO node's GDS
+$(STAMPS)/eco_gds.stamp: $(ECO_TOP_DIR)/6_final.def FORCE
+	$(call stamp,$@,$(ECO_TOP_DIR)/6_final.def $(GDS_CELL_FILES) $(ADDITIONAL_LEFS),flow/gds.py)
 $(ECO_TOP_GDS): $(STAMPS)/eco_gds.stamp
 	@echo "$(LEVEL): GDS of the frozen array with the ECO node"
-	@mkdir -p $(ECO_TOP_DIR)
-	GDS_DEF=$(ECO_FROZEN_TOP_RESULTS)/6_final.def GDS_FILE=$@ \
+	GDS_DEF=$(ECO_TOP_DIR)/6_final.def GDS_FILE=$@ \
 	  klayout -zz -r flow/gds.py > $(LOGS)/eco_gds.log 2>&1 || { tail -5 $(LOGS)/eco_gds.log; exit 1; }
 eco_gds: $(ECO_TOP_GDS)
 

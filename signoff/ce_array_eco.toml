@@ -6,10 +6,10 @@ design = "build/eco/design.json"
 [vars]
 node_views = "build/eco/flow/ce_node/results/views"
 
-# The frozen array's netlist and layout, with the GDS merged again around the ECO node's
+# The frozen array's netlist, and a copy of its layout with the GDS merged again around the ECO node's
 [files]
 synth = "build/flow/ce_array/results/1_synth.v"
-def = "build/flow/ce_array/results/6_final.def"
+def = "build/eco/flow/ce_array/reassembled/6_final.def"
 gds = "build/eco/flow/ce_array/reassembled/6_final.gds"
 
 # Layout against the frozen array, which the ECO leaves as it is
@@ -88,7 +88,7 @@ reason = "status, the init acknowledge and the core reset state reach the regist
 [[crossing]]
 scheme = "qualified"
 from = ["u_spine.u_regs.beta", "u_spine.u_regs.inv_beta", "u_spine.u_regs.p_init", "u_spine.u_regs.threshold"]
-reason = "the configuration is copied on the rise of the synchronized enable, and software can't write it while enabled"
+reason = "the configuration is copied on the rise of the synchronized enable. Software can't write it while enable or running is 1, and hresetn resets it only once enable has been 0 at two hclk edges, after the core's view of enable has fallen"
 
 # Resets
 [[crossing]]
