@@ -90,7 +90,7 @@ proc report_eco_paths {label file} {
     "error to residual register" [get_cells *u_lane.error_*] $residual_pins]
   set out [open $file a]
   puts $out "# $label"
-  puts $out "# path\tcorner\tsetup_ns\thold_ns"
+  puts $out "# path\tcorner\tsetup_ps\thold_ps"
   foreach {name from to} $groups {
     foreach corner {slow fast} {
       set row [list $name $corner]
