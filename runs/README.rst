@@ -333,6 +333,16 @@ clock tree. A dash marks a figure that the run did not report.
      - 0
      - 0
      - 23,093 um2 die
+   * - reassembled array, first sign-off
+     - a2b6614
+     - top
+     - sign-off, FAIL (rtl, frozen, levels, goals, record)
+     - +51.0
+     - 0
+     - +11.2 (FF)
+     - 0
+     - 0
+     - 124,429 um2 die
 
 The top's area counts the node macros, and its utilization is over the whole core. The records below give the
 cause and fix behind each decision:
@@ -345,5 +355,6 @@ cause and fix behind each decision:
 - *Top sign-off*: the gate-level fault in the testbench, the unread AHB bit and the passing whole run.
 - *Top clock trunk*: the wide trunk, the repeater's place, the balance tolerance and the ECO's timing.
 - *Clean rebuild and sign-off*: ``make signoff`` from a clean checkout, which passes at both levels.
-- *Node ECO*: the late change on the frozen node's routed database, its hold margin, and the ECO node's sign-off.
+- *Node ECO*: the late change on the frozen node's routed database, its hold margin, the ECO node's sign-off and
+  the reassembled array's first sign-off run.
 

@@ -175,3 +175,28 @@ rows, as it must on a changed function.
 
 The nets-rerouted goal was first set at 4,400 from an estimate that counted only the unrouted nets. The router also
 moves neighbours' wires, which the estimate now counts, and the goal is 6,600.
+
+Reassembled array
+=================
+
+``make eco-array`` merged the frozen array's DEF with the ECO node's GDS, and ``make eco-array-flat_timing`` passed
+in both modes at both corners, with the frozen array's netlist and extraction and the ECO node's in every copy::
+
+   Flat timing: func slow setup worst slack 25.6 ps at u_node_sw/g_lane[0].u_lane.u_mult.im_re_low[16]$_DFF_P_/D
+   Flat timing: func fast hold worst slack 10.2 ps at u_spine.u_regs.write_address[0]$_SDFFE_PP0P_/D
+
+The array's SLVT share is 0% of 179,295 cells. The first sign-off run of ``signoff/ce_array_eco.toml`` passed 25
+checks, DRC and the testbench with the patched model among them, and failed on five:
+
+- frozen: the start and the layout were the same file, which the check refuses. The reassembled folder now holds its
+  own copy of the frozen array's DEF, netlist and extraction.
+- rtl: 96 registers of ``u_spine.u_regs`` differed from the RTL, and the netlist has ``u_spine.u_regs.enable_last``
+  with no partner. The frozen array that was copied was built with the spine's hresetn fix, which this branch did
+  not yet have. The fix has since been merged.
+- levels: the node's sign-off report no longer matched the RTL, because that merge changed the patched sources
+  during the run.
+- goals: the ECO figures come from the frozen check, which did not run.
+- record: the run had no ``--record``.
+
+The node's sign-off was run again on the merged sources. The array's sign-off has not been run again after these
+fixes, so the reassembled array is not signed off.
