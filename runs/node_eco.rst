@@ -198,5 +198,5 @@ checks, DRC and the testbench with the patched model among them, and failed on f
 - goals: the ECO figures come from the frozen check, which did not run.
 - record: the run had no ``--record``.
 
-The node's sign-off was run again on the merged sources. The array's sign-off has not been run again after these
+The node's sign-off was run again on the merged sources at commit 6a7908c and passed again (28 checks). The array's sign-off has not been run again after these
 fixes, so the reassembled array is not signed off.
