@@ -44,6 +44,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
 FORCE:
 
 include ci.mk
+include handoff.mk
 
 # Reset and scan checks in simulation
 ifeq ($(LEVEL),)

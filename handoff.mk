@@ -1,0 +1,146 @@
+# Hand-off views
+
+ifeq ($(LEVEL),)
+
+.PHONY: handoff handoff_frozen handoff_eco_flat_timing handoff_sdc_selftest
+
+HANDOFF_DIR ?= build/handoff
+HANDOFF_WORK ?= build/handoff_work
+
+# Frozen design
+FROZEN_NODE_RESULTS := $(FLOW_BUILD)/ce_node/results
+FROZEN_ARRAY_RESULTS := $(FLOW_BUILD)/ce_array/results
+FROZEN_FLAT_DIR := $(FLOW_BUILD)/ce_array/flat
+FROZEN_ARRAY_SIGNOFF ?= build/signoff/ce_array
+
+# ECO node and the reassembled top
+# The reassembled top keeps the frozen top's netlist, wires and database,
+# so only its GDS and the node inside it are its own.
+ECO_NODE_RESULTS ?= build/eco/flow/ce_node/results
+ECO_NODE_CONFIG ?= signoff/ce_node_eco.toml
+ECO_ARRAY_CONFIG ?= signoff/ce_array_eco.toml
+ECO_ARRAY_GDS ?= build/eco/flow/ce_array/results/6_final.gds
+ECO_ARRAY_NETLIST ?= $(FROZEN_ARRAY_RESULTS)/6_final.v
+ECO_ARRAY_SPEF ?= $(FROZEN_ARRAY_RESULTS)/6_final.spef
+ECO_ARRAY_DB ?= $(FROZEN_ARRAY_RESULTS)/6_final.odb
+ECO_ARRAY_SIGNOFF ?= build/signoff_eco_top
+ECO_FLAT_DIR ?= $(HANDOFF_WORK)/ce_array_eco/flat
+
+# Constraints with port delays as numbers, one file a mode and corner
+# $(call handoff_sdc,LEVEL,SET,DATABASE,SPEF,CONFIG,MORE_SETTINGS)
+define handoff_sdc
+	$(MAKE) --no-print-directory LEVEL=$(1) handoff_sdc HANDOFF_SDC_DIR=$(HANDOFF_WORK)/$(2) \
+	  HANDOFF_DB=$(3) HANDOFF_SPEF=$(4) HANDOFF_CONFIG=$(5) $(6)
+endef
+
+# Flat timing of the reassembled top, on the ECO node's netlist and wires
+handoff_eco_flat_timing: FORCE
+	@echo "handoff: flat timing of the reassembled top"
+	$(MAKE) --no-print-directory LEVEL=ce_array flat_timing FLAT_DIR=$(ECO_FLAT_DIR) \
+	  FLAT_NODE_NETLIST=$(ECO_NODE_RESULTS)/6_final.v FLAT_NODE_SPEF=$(ECO_NODE_RESULTS)/6_final.spef
+
+# Files of each assembly: destination, source and the run that made it
+# $(call node_files,SET,RESULTS,LAYOUT_RUN,VIEWS_RUN)
+node_files = \
+  --file $(1)/ce_node.gds $(2)/6_final.gds '$(3), GDS' \
+  --file $(1)/ce_node.lef $(2)/views/ce_node.lef '$(4), abstract of the routed node' \
+  $(foreach corner,slow typical fast,--file $(1)/ce_node_$(corner).lib $(2)/views/ce_node_$(corner).lib \
+    '$(4), timing model of the routed node at $(corner)') \
+  --file $(1)/ce_node.v $(2)/6_final.v '$(3), netlist after fill' \
+  --file $(1)/ce_node.spef $(2)/6_final.spef '$(3), extraction of the routed wires' \
+  $(call sdc_files,$(1),ce_node)
+# $(call array_files,SET,GDS,NETLIST,SPEF,GDS_RUN,FLAT_DIR,SIGNOFF_DIR)
+array_files = \
+  --file $(1)/ce_array.gds $(2) '$(5), GDS' \
+  --file $(1)/ce_array.v $(3) 'make ce_array-final, netlist after fill' \
+  --file $(1)/ce_array.spef $(4) 'make ce_array-final, extraction of the routed wires' \
+  $(call sdc_files,$(1),ce_array) \
+  $(foreach mode,func shift,$(foreach corner,slow fast,--file $(1)/flat/timing_$(mode)_$(corner).log \
+    $(6)/timing_$(mode)_$(corner).log 'flat timing over both levels in $(mode) at $(corner)')) \
+  $(foreach net,VDD VSS,--file $(1)/ir/$(net).log $(7)/ir/$(net).log 'sign-off run in $(7), static IR drop of $(net)' \
+    --file $(1)/ir/$(net).voltage.csv $(7)/ir/$(net).voltage.csv 'sign-off run in $(7), voltage at every $(net) pin')
+# $(call sdc_files,SET,DESIGN)
+sdc_files = $(foreach mode,func shift,$(foreach corner,slow typical fast,--file $(1)/$(2).$(mode).$(corner).sdc \
+  $(HANDOFF_WORK)/$(1)/$(2).$(mode).$(corner).sdc 'scripts/handoff_sdc.tcl, port delays resolved at $(corner)'))
+
+FROZEN_FILES = $(call node_files,ce_node,$(FROZEN_NODE_RESULTS),make ce_node-gds,make ce_node-views) \
+  $(call array_files,ce_array,$(FROZEN_ARRAY_RESULTS)/6_final.gds,$(FROZEN_ARRAY_RESULTS)/6_final.v, \
+    $(FROZEN_ARRAY_RESULTS)/6_final.spef,make ce_array-gds,$(FROZEN_FLAT_DIR),$(FROZEN_ARRAY_SIGNOFF))
+ECO_FILES = $(call node_files,ce_node_eco,$(ECO_NODE_RESULTS),make eco-node,make eco-node) \
+  $(call array_files,ce_array_eco,$(ECO_ARRAY_GDS),$(ECO_ARRAY_NETLIST),$(ECO_ARRAY_SPEF),make eco-array, \
+    $(ECO_FLAT_DIR),$(ECO_ARRAY_SIGNOFF))
+
+# Resolve the frozen assemblies' constraints
+define frozen_sdc
+	$(call handoff_sdc,ce_node,ce_node,$(FROZEN_NODE_RESULTS)/6_final.odb,$(FROZEN_NODE_RESULTS)/6_final.spef,signoff/ce_node.toml)
+	$(call handoff_sdc,ce_array,ce_array,$(FROZEN_ARRAY_RESULTS)/6_final.odb,$(FROZEN_ARRAY_RESULTS)/6_final.spef,signoff/ce_array.toml)
+endef
+
+# Resolve the ECO assemblies' constraints, the top with the ECO node's views
+define eco_sdc
+	$(call handoff_sdc,ce_node,ce_node_eco,$(ECO_NODE_RESULTS)/6_final.odb,$(ECO_NODE_RESULTS)/6_final.spef,$(ECO_NODE_CONFIG))
+	$(call handoff_sdc,ce_array,ce_array_eco,$(ECO_ARRAY_DB),$(ECO_ARRAY_SPEF),$(ECO_ARRAY_CONFIG),NODE_DIR=$(ECO_NODE_RESULTS)/views)
+endef
+
+# Show the SDC check failing, on the frozen node's files
+handoff_sdc_selftest: FORCE
+	$(MAKE) --no-print-directory LEVEL=ce_node handoff_sdc_selftest HANDOFF_SDC_DIR=$(HANDOFF_WORK)/ce_node \
+	  HANDOFF_DB=$(FROZEN_NODE_RESULTS)/6_final.odb HANDOFF_SPEF=$(FROZEN_NODE_RESULTS)/6_final.spef
+
+# Both assemblies, frozen and ECO
+handoff: ce_node-gds ce_node-views ce_array-gds ce_array-flat_timing eco-node eco-array
+	$(frozen_sdc)
+	$(eco_sdc)
+	$(MAKE) --no-print-directory handoff_eco_flat_timing
+	python3 scripts/handoff.py collect --out $(HANDOFF_DIR) --target handoff --sets ce_node ce_array ce_node_eco ce_array_eco \
+	  --signoff $(FROZEN_ARRAY_SIGNOFF)/report.json --signoff $(ECO_ARRAY_SIGNOFF)/report.json \
+	  $(FROZEN_FILES) $(ECO_FILES)
+
+# The frozen assemblies alone, for use before the ECO is built
+handoff_frozen: ce_node-gds ce_node-views ce_array-gds ce_array-flat_timing
+	$(frozen_sdc)
+	python3 scripts/handoff.py collect --out $(HANDOFF_DIR) --target handoff_frozen --sets ce_node ce_array \
+	  --signoff $(FROZEN_ARRAY_SIGNOFF)/report.json $(FROZEN_FILES)
+
+endif
+
+ifneq ($(LEVEL),)
+
+# Write and check one level's constraints at every corner
+# The caller names the routed database, its SPEF and the sign-off
+# configuration whose modes list the SDC files and their variables.
+HANDOFF_CORNERS := slow typical fast
+handoff_sdc: FORCE
+	@mkdir -p $(HANDOFF_SDC_DIR)
+	python3 scripts/handoff.py modes $(HANDOFF_CONFIG) > $(HANDOFF_SDC_DIR)/modes.tsv
+	@while IFS=$$'\t' read -r mode sdc vars; do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    echo "$(LEVEL): hand-off SDC of $$mode at $$corner from $(HANDOFF_DB)"; \
+	    export HANDOFF_CORNER=$$corner HANDOFF_SDC="$$sdc" HANDOFF_VARS="$$vars" HANDOFF_DB=$(HANDOFF_DB) \
+	      HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_OUT=$(HANDOFF_SDC_DIR)/$(DESIGN_NAME).$$mode.$$corner.sdc; \
+	    { HANDOFF_STEP=write $(call check_script,scripts/handoff_sdc.tcl,$(HANDOFF_SDC_DIR)/$$mode.$$corner.write.log); } || exit 1; \
+	    grep -h '^Hand-off SDC: largest' $(HANDOFF_SDC_DIR)/$$mode.$$corner.write.log; \
+	    { HANDOFF_STEP=check $(call check_script,scripts/handoff_sdc.tcl,$(HANDOFF_SDC_DIR)/$$mode.$$corner.check.log); } || exit 1; \
+	  done; \
+	done < $(HANDOFF_SDC_DIR)/modes.tsv
+
+# Show the check failing on a file with one input delay 5 ps late and on one that keeps its reference pins
+HANDOFF_SELFTEST_DIR = $(HANDOFF_SDC_DIR)/selftest
+HANDOFF_SELFTEST_FROM = $(HANDOFF_SDC_DIR)/$(DESIGN_NAME).func.slow
+handoff_sdc_selftest: FORCE
+	@mkdir -p $(HANDOFF_SELFTEST_DIR)
+	@echo "$(LEVEL): hand-off SDC with one input delay 5 ps late, which must fail"
+	awk '!done && $$1 == "set_input_delay" && / -max / {$$2 = sprintf("%.4f", $$2 + 5); done = 1} 1; END {exit !done}' \
+	  $(HANDOFF_SELFTEST_FROM).sdc > $(HANDOFF_SELFTEST_DIR)/late_input.sdc
+	cp $(HANDOFF_SELFTEST_FROM).slack.tsv $(HANDOFF_SELFTEST_DIR)/late_input.slack.tsv
+	if HANDOFF_STEP=check HANDOFF_CORNER=slow HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=none \
+	    HANDOFF_OUT=$(HANDOFF_SELFTEST_DIR)/late_input.sdc $(call check_script,scripts/handoff_sdc.tcl,$(HANDOFF_SELFTEST_DIR)/late_input.log); \
+	  then echo "$(LEVEL): the check passed a late input delay"; exit 1; fi
+	@echo "$(LEVEL): hand-off SDC that keeps its reference pins, which must fail"
+	cp $(HANDOFF_SELFTEST_FROM).raw.sdc $(HANDOFF_SELFTEST_DIR)/reference_pins.sdc
+	cp $(HANDOFF_SELFTEST_FROM).slack.tsv $(HANDOFF_SELFTEST_DIR)/reference_pins.slack.tsv
+	if HANDOFF_STEP=check HANDOFF_CORNER=slow HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=none \
+	    HANDOFF_OUT=$(HANDOFF_SELFTEST_DIR)/reference_pins.sdc $(call check_script,scripts/handoff_sdc.tcl,$(HANDOFF_SELFTEST_DIR)/reference_pins.log); \
+	  then echo "$(LEVEL): the check passed a reference pin"; exit 1; fi
+
+endif
