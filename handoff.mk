@@ -2,7 +2,7 @@
 
 ifeq ($(LEVEL),)
 
-.PHONY: handoff handoff_frozen handoff_eco_flat_timing handoff_sdc_selftest
+.PHONY: handoff handoff_frozen handoff_eco_flat_timing pin_compare pin_compare_selftest handoff_sdc_selftest
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= build/handoff_work
@@ -67,6 +67,7 @@ FROZEN_FILES = $(call node_files,ce_node,$(FROZEN_NODE_RESULTS),make ce_node-gds
   $(call array_files,ce_array,$(FROZEN_ARRAY_RESULTS)/6_final.gds,$(FROZEN_ARRAY_RESULTS)/6_final.v, \
     $(FROZEN_ARRAY_RESULTS)/6_final.spef,make ce_array-gds,$(FROZEN_FLAT_DIR),$(FROZEN_ARRAY_SIGNOFF))
 ECO_FILES = $(call node_files,ce_node_eco,$(ECO_NODE_RESULTS),make eco-node,make eco-node) \
+  --file ce_node_eco/pin_compare.txt $(PIN_COMPARE_LOG) 'make pin_compare, frozen against ECO node' \
   $(call array_files,ce_array_eco,$(ECO_ARRAY_GDS),$(ECO_ARRAY_NETLIST),$(ECO_ARRAY_SPEF),make eco-array, \
     $(ECO_FLAT_DIR),$(ECO_ARRAY_SIGNOFF))
 
@@ -82,6 +83,42 @@ define eco_sdc
 	$(call handoff_sdc,ce_array,ce_array_eco,$(ECO_ARRAY_DB),$(ECO_ARRAY_SPEF),$(ECO_ARRAY_CONFIG),NODE_DIR=$(ECO_NODE_RESULTS)/views)
 endef
 
+# Pins of the frozen and the ECO node, in the abstract and every timing model
+PIN_COMPARE_FROM ?= $(FROZEN_NODE_RESULTS)/views
+PIN_COMPARE_TO ?= $(ECO_NODE_RESULTS)/views
+PIN_COMPARE_LOG := $(HANDOFF_WORK)/pin_compare.txt
+# $(call compare_pins,FIRST_DIR,SECOND_DIR,FIRST_LEF,SECOND_LEF)
+compare_pins = python3 scripts/compare_pins.py --macro ce_node --lef $(3) $(4) \
+  $(foreach corner,slow typical fast,--liberty $(corner) $(1)/ce_node_$(corner).lib $(2)/ce_node_$(corner).lib)
+pin_compare: FORCE
+	@echo "pin_compare: $(PIN_COMPARE_FROM) against $(PIN_COMPARE_TO)"
+	@mkdir -p $(HANDOFF_WORK)
+	$(call compare_pins,$(PIN_COMPARE_FROM),$(PIN_COMPARE_TO),$(PIN_COMPARE_FROM)/ce_node.lef,$(PIN_COMPARE_TO)/ce_node.lef) \
+	  > $(PIN_COMPARE_LOG).part; status=$$?; cat $(PIN_COMPARE_LOG).part; test $$status -eq 0
+	mv $(PIN_COMPARE_LOG).part $(PIN_COMPARE_LOG)
+
+# Show the comparison passing the frozen node against itself and failing on a moved pin and an unread line
+PIN_SELFTEST_DIR := $(HANDOFF_WORK)/pin_compare_selftest
+PIN_SELFTEST_PIN := chain_in_valid
+PIN_SELFTEST_SHIFT := 0.096
+pin_compare_selftest: FORCE
+	@mkdir -p $(PIN_SELFTEST_DIR)
+	@echo "pin_compare: frozen node against itself, which must pass"
+	$(call compare_pins,$(PIN_COMPARE_FROM),$(PIN_COMPARE_FROM),$(PIN_COMPARE_FROM)/ce_node.lef,$(PIN_COMPARE_FROM)/ce_node.lef) \
+	  > $(PIN_SELFTEST_DIR)/same.log; status=$$?; tail -1 $(PIN_SELFTEST_DIR)/same.log; test $$status -eq 0
+	@echo "pin_compare: $(PIN_SELFTEST_PIN) moved up by $(PIN_SELFTEST_SHIFT) um, which must fail"
+	awk -v name=$(PIN_SELFTEST_PIN) -v shift=$(PIN_SELFTEST_SHIFT) '$$1 == "PIN" {inside = ($$2 == name)} \
+	  inside && $$1 == "RECT" {$$3 += shift; $$5 += shift; moved++} 1; END {exit !moved}' \
+	  $(PIN_COMPARE_FROM)/ce_node.lef > $(PIN_SELFTEST_DIR)/moved_pin.lef
+	if $(call compare_pins,$(PIN_COMPARE_FROM),$(PIN_COMPARE_FROM),$(PIN_COMPARE_FROM)/ce_node.lef,$(PIN_SELFTEST_DIR)/moved_pin.lef) \
+	    > $(PIN_SELFTEST_DIR)/moved_pin.log; then echo "pin_compare: the comparison passed a moved pin"; exit 1; fi
+	grep '^  pin $(PIN_SELFTEST_PIN):\|^FAIL' $(PIN_SELFTEST_DIR)/moved_pin.log
+	@echo "pin_compare: a line that the reader does not know, which must fail"
+	sed '0,/^    USE SIGNAL ;$$/s//    USE SIGNAL ;\n    WIDTH 0.1 ;/' $(PIN_COMPARE_FROM)/ce_node.lef > $(PIN_SELFTEST_DIR)/unread_line.lef
+	if $(call compare_pins,$(PIN_COMPARE_FROM),$(PIN_COMPARE_FROM),$(PIN_COMPARE_FROM)/ce_node.lef,$(PIN_SELFTEST_DIR)/unread_line.lef) \
+	    > $(PIN_SELFTEST_DIR)/unread_line.log; then echo "pin_compare: the comparison passed an unread line"; exit 1; fi
+	grep '^FAIL' $(PIN_SELFTEST_DIR)/unread_line.log
+
 # Show the SDC check failing, on the frozen node's files
 handoff_sdc_selftest: FORCE
 	$(MAKE) --no-print-directory LEVEL=ce_node handoff_sdc_selftest HANDOFF_SDC_DIR=$(HANDOFF_WORK)/ce_node \
@@ -91,7 +128,7 @@ handoff_sdc_selftest: FORCE
 handoff: ce_node-gds ce_node-views ce_array-gds ce_array-flat_timing eco-node eco-array
 	$(frozen_sdc)
 	$(eco_sdc)
-	$(MAKE) --no-print-directory handoff_eco_flat_timing
+	$(MAKE) --no-print-directory handoff_eco_flat_timing pin_compare
 	python3 scripts/handoff.py collect --out $(HANDOFF_DIR) --target handoff --sets ce_node ce_array ce_node_eco ce_array_eco \
 	  --signoff $(FROZEN_ARRAY_SIGNOFF)/report.json --signoff $(ECO_ARRAY_SIGNOFF)/report.json \
 	  $(FROZEN_FILES) $(ECO_FILES)
