@@ -11,47 +11,124 @@ for each corner and the port budgets that it was closed to. The ports, registers
 Hand-off views
 ==============
 
-Every view is built by make from a clean checkout. A level's target is the level name followed by the stage, and
-each stage first brings the stages before it up to date. Results go to ``build/flow/LEVEL/results`` (``FLOW_BUILD``
-moves the ``build/flow`` part). The top's targets first build the routed node's views, which the top reads.
+``make handoff`` builds both levels from a clean checkout, the ECO node and its reassembled top included, and collects
+every view that you need into ``build/handoff``. It depends on ``ce_node-gds``, ``ce_node-views``, ``ce_array-gds``,
+``ce_array-flat_timing``, ``eco-node`` and ``eco-array``, and reads the IR reports of the top's sign-off runs, so
+you run it after ``make signoff``. ``make handoff_frozen`` collects the frozen node and top alone. Either fails when a
+file is missing, and when a file differs from the one that the top's sign-off run judged.
+
+The folder holds one subfolder for each assembly: ``ce_node`` and ``ce_array`` for the frozen design,
+``ce_node_eco`` and ``ce_array_eco`` for the late change. ``MANIFEST`` lists every file with its SHA-256, its source
+in the build and the run that made it, and it records the commit of the checkout and the verdict of each sign-off
+run that it read. The figures that these views gave are in the table of runs in ``runs/``, under the runs of
+``make signoff`` at the same commit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 52
+   :widths: 24 22 54
 
    * - View
-     - Target
-     - File in the results folder
-   * - netlist
-     - ``LEVEL-final``
-     - ``6_final.v``, written after fill
-   * - SPEF
-     - ``LEVEL-final``
-     - ``6_final.spef``, extracted from the routed wires
-   * - DEF and database
-     - ``LEVEL-final``
-     - ``6_final.def``, ``6_final.odb``
+     - Files
+     - Made by
    * - GDS
-     - ``LEVEL-gds``
-     - ``6_final.gds``, merged with the standard cells' layouts
+     - ``ce_node.gds``, ``ce_array.gds``
+     - ``LEVEL-gds``, merged with the standard cells' layouts. The ECO top's GDS is the frozen top re-merged with the
+       ECO node's GDS (``eco-array``).
    * - LEF abstract
-     - ``ce_node-views``
-     - ``views/ce_node.lef``
+     - ``ce_node.lef``
+     - ``ce_node-views``, from the routed node
    * - Liberty
-     - ``ce_node-views``
-     - ``views/ce_node_slow.lib`` (SS, 0.63 V, 100 C), ``views/ce_node_typical.lib``, ``views/ce_node_fast.lib``
-   * - early abstract and Liberty
-     - ``ce_node-abstract``
-     - ``ce_node.lef`` and ``ce_node_CORNER.lib`` from the placed node on estimated wires
+     - ``ce_node_slow.lib`` (SS, 0.63 V, 100 C), ``ce_node_typical.lib``, ``ce_node_fast.lib``
+     - ``ce_node-views``, one session a corner, on the routed tree and extracted wires
+   * - netlist
+     - ``ce_node.v``, ``ce_array.v``
+     - ``LEVEL-final``, written after fill
+   * - SPEF
+     - ``ce_node.spef``, ``ce_array.spef``
+     - ``LEVEL-final``, extracted from the routed wires (ASAP7 has one RC set)
    * - SDC
-     - none, kept in the repository
-     - ``constraints/LEVEL.func.sdc`` and ``constraints/LEVEL.shift.sdc``, one a mode, both sourcing
-       ``constraints/LEVEL.common.sdc``
+     - ``DESIGN.MODE.CORNER.sdc`` for the modes ``func`` and ``shift`` at every corner
+     - ``scripts/handoff_sdc.tcl`` on the routed database, as described below
+   * - flat timing
+     - ``ce_array/flat/timing_MODE_CORNER.log`` at SS and FF
+     - ``ce_array-flat_timing`` over the top and the four nodes with their own netlists and SPEF
+   * - IR drop
+     - ``ce_array/ir/VDD.log``, ``VSS.log`` and the voltage at every pin in ``NET.voltage.csv``
+     - the top's sign-off run (``build/signoff/ce_array`` for the frozen top)
+   * - pin comparison
+     - ``ce_node_eco/pin_compare.txt``
+     - ``make pin_compare``, frozen node against ECO node
+
+The ECO top keeps the frozen top's netlist, wires and database, so its ``ce_array.v`` and ``ce_array.spef`` are the
+frozen top's. Its flat timing is run again on the ECO node's netlist and SPEF. The make variables ``ECO_NODE_RESULTS``,
+``ECO_ARRAY_GDS``, ``ECO_ARRAY_SIGNOFF``, ``ECO_NODE_CONFIG`` and ``ECO_ARRAY_CONFIG`` in ``handoff.mk`` point to the
+ECO's results and sign-off configurations.
 
 The node's Liberty views are timed on its routed clock tree and extracted wires, one corner a session, at the
 functional period and without port drivers, because the top's own drivers and clock trunk stand in for them. The
-SRAM macros of the kit have no layout, so they stay empty cells in the GDS, and their timing views are typical only.
-Every timing figure on a path through an SRAM, and every power and IR figure, is therefore an estimate.
+SRAM macros of the kit have no layout, so they stay empty cells in the GDS.
+
+Constraints
+-----------
+
+The committed constraints count every port delay from the mean clock arrival at the registers, through a helper of
+the sign-off tool that your tools do not have. The hand-off SDCs hold the same constraints with each port delay as a
+number, so you read them with any timer. For each mode of the level's sign-off configuration and each corner, the
+script loads the routed database with its SPEF at that corner, reads the mode's SDC against the propagated tree and
+writes it out again. Each delay that counted from a reference register then takes that register's clock arrival at
+that corner. An input's maximum delay and an output's minimum delay take the late arrival, and the other two take
+the early one, as the timer does. The arrival is different at every corner (the node's reference register sees
+178.4 to 209.5 ps at SS and 105.5 to 123.4 ps at FF), so there is one file for each corner, and its title names the
+register and its two arrivals.
+
+The numbers count from the clock edge at the clock port, so you must time these files with the clock propagated
+through the routed tree, which the files set. The written reasons for the exceptions are only in the committed
+constraints.
+
+The script then reads the written file alone, with no helper loaded, and compares the setup and hold slack of every
+port with the original constraints. It fails on any difference above 0.01 ps, and on a file that still holds a
+reference pin, a variable, ``source`` or the helper's commands. The comparison is made without clock reconvergence
+pessimism removal. With a reference pin the timer credits an output path with the part of the clock tree that its
+launching register shares with the reference register, and a number can't carry that credit. The hand-off SDCs are
+therefore stricter at the outputs by that credit, which is largest on ``chain_out_data`` at SS (31.2 ps at the
+node) and on ``scan_out`` at the top (34.9 ps). The frozen node still meets every port delay of these files, with at
+least 28.7 ps of setup slack at SS and 7.1 ps of hold slack at FF on any port.
+
+Port budgets
+------------
+
+The node's port budgets are derived in *Node port budgets* and are judged by the port entries of the node's sign-off
+configuration, ``signoff/ce_node.toml``. Take them from there, counted from the mean register arrival given under
+*Clock latency*. The hand-off SDCs of the node are the same budgets as numbers at each corner. The top keeps the same
+budgets for the ECO node. Its constraints set ``chain_reserve`` to 0, which gives the 80 ps chain reserve to the
+saturating adder, and its hand-off SDCs follow the modes of the ECO's own sign-off configuration.
+
+Estimates from the SRAM models
+------------------------------
+
+The kit's SRAM models (``fakeram_256x128``, ``fakeram_256x64`` and ``fakeram7_256x256``) have one Liberty corner,
+typical. The slow and fast corners use it with a 10% derate on the macros, early and late, which the constraints of
+both levels and the flat timing set. The following figures rest on it and are estimates:
+
+- setup and hold on every path that ends or starts at an SRAM pin, at every level and in flat timing. The worst flat
+  setup slack at SS (17.5 ps, into ``u_pmem.u_macro/wd_in[14]``) and the worst flat hold slack at FF (6.4 ps, into a
+  pilot buffer's ``wd_in[9]``) are such paths.
+- every power figure and both IR reports, which take the SRAMs' power from these models and the specification's
+  figures for each macro.
+
+The node's Liberty views, its port budgets and the hand-off SDCs do not rest on them. Every SRAM of the node has
+registers on both sides, so no port path of the node passes through one, and the mean clock arrival leaves the
+macros out.
+
+Pin comparison
+--------------
+
+``make pin_compare`` compares the frozen and the ECO node's abstracts and timing models with
+``scripts/compare_pins.py``. It prints every difference in a pin's name, direction, use, layer, shapes and places,
+in the outline and the obstructions, and in the direction and capacitances of every pin at each corner. It fails on
+any difference, on a missing view and on a line that it can't read. ``PIN_COMPARE_FROM`` and ``PIN_COMPARE_TO`` name
+the two views folders. ``make pin_compare_selftest`` shows it passing the frozen node against itself and failing on
+a copy of the abstract with ``chain_in_valid`` moved by one track pair (0.096 um).
 
 Node abstract
 =============
@@ -176,15 +253,3 @@ outline and pins unchanged. The chain adder is the module ``ce_chain_adder`` and
 ``chain_in``, so the frozen node's worst setup slack (+30.8 ps, ``chain_in_data`` into the chain register) comes on
 top of that reserve. 535 spare cells (2.0% of the node's cells) with 134 tie cells sit near the chain adder and the
 residual logic.
-
-Not yet delivered
-=================
-
-.. note::
-
-   The top level is placed but not yet routed or signed off, and the node has not passed a whole sign-off run. The
-   README gives the current status of both levels.
-
-The top's clock tree, routing, flat timing over both levels, IR drop and GDS are still to come, and so are the ECO
-node, its reassembled top and the pin comparison of the frozen and ECO nodes. The RTL is not yet frozen, so the
-node's outline may still change.

@@ -74,11 +74,12 @@ example under /var/cache) so that a run begins empty; every stage is redone when
 | `make ce_array-flat_timing ce_array-flat_clock_check` | flat timing, and clock insertion, skew and the top's share of it, over both levels |
 | `make xcheck scan_check` | the four-state reset check and the node's scan shift check |
 | `make signoff` | every level to GDS, the own checks, then the node's and the top's whole sign-off, which record their figures in `runs/signoff.csv` |
+| `make handoff` | the hand-off views of both assemblies, SDCs with numeric port delays and the pin comparison, in `build/handoff/` |
 | `signoff run signoff/ce_node.toml` | the node's sign-off (then the same for `signoff/ce_array.toml`) |
 
-`make help` lists every stage. The hand-off views are under `build/flow/LEVEL/results/` (GDS, DEF, netlist, SPEF,
-and `views/` for the node's LEF and Liberty); the SDCs are the committed `constraints/LEVEL.func.sdc` and
-`constraints/LEVEL.shift.sdc`.
+`make help` lists every stage. Each level's results are under `build/flow/LEVEL/results/` (GDS, DEF, netlist, SPEF,
+and `views/` for the node's LEF and Liberty). `make handoff`, after `make signoff`, collects the views of the frozen
+and the ECO assemblies into `build/handoff/` with a manifest, as *Integration notes* describes.
 
 ## Where things are
 
