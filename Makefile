@@ -47,6 +47,7 @@ FORCE:
 
 include ci.mk
 include eco.mk
+include handoff.mk
 
 # Reset and scan checks in simulation
 ifeq ($(LEVEL),)
