@@ -22,15 +22,27 @@ help:
 # Run the node through global placement and prove its netlist
 ci-flow: ce_node-check ce_node-check_selftest ce_node-report ce_node-equivalence
 
-# Build every level to GDS, then run the own checks and each level's sign-off
-# The node's sign-off comes first, because the top's level check reads its verdict.
-# Both runs write their figures to runs/signoff.csv.
-.PHONY: signoff
-signoff: ce_node-gds ce_node-views ce_array-gds
+# Build both assemblies to GDS, then run the own checks and the sign-off of
+# all four configurations: the node and the top, frozen and after the late
+# change. A node's sign-off comes before its top's, because the top's level
+# check reads the node's verdict. Every run applies the release bars and writes
+# its figures to runs/signoff.csv. All four run even when one fails, and the
+# target then fails at the end.
+SIGNOFF_FLAGS ?= --release --record
+SIGNOFF_CONFIGS := ce_node ce_array ce_node_eco ce_array_eco
+.PHONY: signoff signoff-checks signoff-eco-checks
+signoff: signoff-checks signoff-eco-checks
+	@status=0; for config in $(SIGNOFF_CONFIGS); do \
+	  echo "signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_FLAGS)"; \
+	  signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_FLAGS) || { status=1; echo "signoff: $$config failed"; }; \
+	done; exit $$status
+signoff-checks: ce_node-gds ce_node-views ce_array-gds
 	$(MAKE) --no-print-directory ce_node-clock_check ce_node-slvt_check xcheck scan_check bench_checks
 	$(MAKE) --no-print-directory ce_array-power_sources_check ce_array-flat_timing ce_array-flat_clock_check ce_array-slvt_check scan_check_top
-	signoff run signoff/ce_node.toml -j $(THREADS) --record
-	signoff run signoff/ce_array.toml -j $(THREADS) --record
+signoff-eco-checks: signoff-checks
+	$(MAKE) --no-print-directory eco-node-checks eco-node-except_check eco-node-except_selftest
+	$(MAKE) --no-print-directory eco-array eco-array-flat_timing eco-array-chain_hops eco-array-slvt_check
+	$(MAKE) --no-print-directory pin_compare pin_compare_selftest
 
 # Hand each level's targets to a run with its own settings
 # LEVEL-STAGE runs that level up to that stage, as ce_node-place does through

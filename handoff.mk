@@ -2,7 +2,7 @@
 
 ifeq ($(LEVEL),)
 
-.PHONY: handoff handoff_frozen handoff_eco_flat_timing pin_compare pin_compare_selftest handoff_sdc_selftest
+.PHONY: handoff handoff_frozen pin_compare pin_compare_selftest handoff_sdc_selftest
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= build/handoff_work
@@ -16,15 +16,16 @@ FROZEN_ARRAY_SIGNOFF ?= build/signoff/ce_array
 # ECO node and the reassembled top
 # The reassembled top keeps the frozen top's netlist, wires and database,
 # so only its GDS and the node inside it are its own.
-ECO_NODE_RESULTS ?= build/eco/flow/ce_node/results
+ECO_NODE_RESULTS ?= $(ECO_FLOW_BUILD)/ce_node/results
 ECO_NODE_CONFIG ?= signoff/ce_node_eco.toml
 ECO_ARRAY_CONFIG ?= signoff/ce_array_eco.toml
-ECO_ARRAY_GDS ?= build/eco/flow/ce_array/results/6_final.gds
-ECO_ARRAY_NETLIST ?= $(FROZEN_ARRAY_RESULTS)/6_final.v
-ECO_ARRAY_SPEF ?= $(FROZEN_ARRAY_RESULTS)/6_final.spef
+ECO_ARRAY_DIR ?= $(ECO_FLOW_BUILD)/ce_array/reassembled
+ECO_ARRAY_GDS ?= $(ECO_ARRAY_DIR)/6_final.gds
+ECO_ARRAY_NETLIST ?= $(ECO_ARRAY_DIR)/6_final.v
+ECO_ARRAY_SPEF ?= $(ECO_ARRAY_DIR)/6_final.spef
 ECO_ARRAY_DB ?= $(FROZEN_ARRAY_RESULTS)/6_final.odb
-ECO_ARRAY_SIGNOFF ?= build/signoff_eco_top
-ECO_FLAT_DIR ?= $(HANDOFF_WORK)/ce_array_eco/flat
+ECO_ARRAY_SIGNOFF ?= build/signoff/ce_array_eco
+ECO_ARRAY_FLAT_DIR ?= $(ECO_FLOW_BUILD)/ce_array/flat
 
 # Constraints with port delays as numbers, one file a mode and corner
 # $(call handoff_sdc,LEVEL,SET,DATABASE,SPEF,CONFIG,MORE_SETTINGS)
@@ -32,12 +33,6 @@ define handoff_sdc
 	$(MAKE) --no-print-directory LEVEL=$(1) handoff_sdc HANDOFF_SDC_DIR=$(HANDOFF_WORK)/$(2) \
 	  HANDOFF_DB=$(3) HANDOFF_SPEF=$(4) HANDOFF_CONFIG=$(5) $(6)
 endef
-
-# Flat timing of the reassembled top, on the ECO node's netlist and wires
-handoff_eco_flat_timing: FORCE
-	@echo "handoff: flat timing of the reassembled top"
-	$(MAKE) --no-print-directory LEVEL=ce_array flat_timing FLAT_DIR=$(ECO_FLAT_DIR) \
-	  FLAT_NODE_NETLIST=$(ECO_NODE_RESULTS)/6_final.v FLAT_NODE_SPEF=$(ECO_NODE_RESULTS)/6_final.spef
 
 # Files of each assembly: destination, source and the run that made it
 # $(call node_files,SET,RESULTS,LAYOUT_RUN,VIEWS_RUN)
@@ -69,7 +64,7 @@ FROZEN_FILES = $(call node_files,ce_node,$(FROZEN_NODE_RESULTS),make ce_node-gds
 ECO_FILES = $(call node_files,ce_node_eco,$(ECO_NODE_RESULTS),make eco-node,make eco-node) \
   --file ce_node_eco/pin_compare.txt $(PIN_COMPARE_LOG) 'make pin_compare, frozen against ECO node' \
   $(call array_files,ce_array_eco,$(ECO_ARRAY_GDS),$(ECO_ARRAY_NETLIST),$(ECO_ARRAY_SPEF),make eco-array, \
-    $(ECO_FLAT_DIR),$(ECO_ARRAY_SIGNOFF))
+    $(ECO_ARRAY_FLAT_DIR),$(ECO_ARRAY_SIGNOFF))
 
 # Resolve the frozen assemblies' constraints
 define frozen_sdc
@@ -128,7 +123,7 @@ handoff_sdc_selftest: FORCE
 handoff: ce_node-gds ce_node-views ce_array-gds ce_array-flat_timing eco-node eco-array
 	$(frozen_sdc)
 	$(eco_sdc)
-	$(MAKE) --no-print-directory handoff_eco_flat_timing pin_compare
+	$(MAKE) --no-print-directory eco-array-flat_timing pin_compare
 	python3 scripts/handoff.py collect --out $(HANDOFF_DIR) --target handoff --sets ce_node ce_array ce_node_eco ce_array_eco \
 	  --signoff $(FROZEN_ARRAY_SIGNOFF)/report.json --signoff $(ECO_ARRAY_SIGNOFF)/report.json \
 	  $(FROZEN_FILES) $(ECO_FILES)

@@ -72,7 +72,7 @@ name = "ce_node"
 lef = "$node_views/ce_node.lef"
 gds = "build/eco/flow/ce_node/results/6_final.gds"
 lib = { slow = "$node_views/ce_node_slow.lib", typical = "$node_views/ce_node_typical.lib", fast = "$node_views/ce_node_fast.lib" }
-report = "build/signoff_eco_node/report.json"
+report = "build/signoff/ce_node_eco/report.json"
 
 # Crossings between hclk and clk
 [[crossing]]
