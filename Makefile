@@ -25,10 +25,11 @@ ci-flow: ce_node-check ce_node-check_selftest ce_node-report ce_node-equivalence
 # Build both assemblies to GDS, then run the own checks and the sign-off of
 # all four configurations: the node and the top, frozen and after the late
 # change. A node's sign-off comes before its top's, because the top's level
-# check reads the node's verdict. Every run applies the release bars and writes
-# its figures to runs/signoff.csv. All four run even when one fails, and the
+# check reads the node's verdict. All four run even when one fails, and the
 # target then fails at the end.
-SIGNOFF_FLAGS ?= --release --record
+# The release bars compare every figure with runs/signoff.csv, which a run of
+# its own writes first (make signoff SIGNOFF_FLAGS=--record).
+SIGNOFF_FLAGS ?= --release
 SIGNOFF_CONFIGS := ce_node ce_array ce_node_eco ce_array_eco
 .PHONY: signoff signoff-checks signoff-eco-checks
 signoff: signoff-checks signoff-eco-checks
@@ -37,8 +38,8 @@ signoff: signoff-checks signoff-eco-checks
 	  signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_FLAGS) || { status=1; echo "signoff: $$config failed"; }; \
 	done; exit $$status
 signoff-checks: ce_node-gds ce_node-views ce_array-gds
-	$(MAKE) --no-print-directory ce_node-clock_check ce_node-slvt_check xcheck scan_check bench_checks
-	$(MAKE) --no-print-directory ce_array-power_sources_check ce_array-flat_timing ce_array-flat_clock_check ce_array-slvt_check scan_check_top
+	$(MAKE) --no-print-directory ce_node-clock_check ce_node-slvt_check ce_node-count_cells xcheck scan_check bench_checks
+	$(MAKE) --no-print-directory ce_array-power_sources_check ce_array-flat_timing ce_array-flat_clock_check ce_array-slvt_check ce_array-count_cells scan_check_top
 signoff-eco-checks: signoff-checks
 	$(MAKE) --no-print-directory eco-node-checks eco-node-except_check eco-node-except_selftest
 	$(MAKE) --no-print-directory eco-array eco-array-flat_timing eco-array-chain_hops eco-array-slvt_check
