@@ -80,7 +80,7 @@ of their registers by name, and the operand selection ahead of each multiplier c
      - 33,985
 
 Every cell of a routed layout is counted by the step that made it, which its name and master show. The table gives
-the layouts of ``make signoff`` at commit 7e9241b. You print it for a level with ``make LEVEL-count_cells``, which
+the layouts of ``make signoff`` at commit 4e28663. You print it for a level with ``make LEVEL-count_cells``, which
 also writes it as this list table to ``build/flow/LEVEL/cell_count.rst``, so that it can be replaced after the next
 layout of the top. Each node's cells count four times in the total.
 
@@ -92,58 +92,60 @@ layout of the top. Each node's cells count four times in the total.
      - Each node
      - Total
    * - logic from synthesis
-     - 27,199
+     - 27,539
      - 16,522
-     - 93,287
+     - 93,627
    * - clock gates
      - 1
      - 13
      - 53
    * - scan flops
-     - 6,785
+     - 6,786
      - 7,242
-     - 35,753
+     - 35,754
    * - scan port buffers and inverters
-     - 6
      - 8
-     - 38
+     - 8
+     - 40
    * - clock tree buffers
-     - 269
+     - 270
      - 312
-     - 1,517
+     - 1,518
    * - hold buffers
-     - 4,340
+     - 1,712
      - 4,726
-     - 23,244
+     - 20,616
    * - other repair cells
-     - 10,189
+     - 11,592
      - 1,419
-     - 15,865
+     - 17,268
    * - port buffers
-     - 616
+     - 619
      - 1,695
-     - 7,396
+     - 7,399
    * - spare cells and their ties
      - 0
      - 669
      - 2,676
    * - cells as placed, without taps and fill
-     - 49,405
+     - 48,527
      - 32,606
-     - 179,829
+     - 178,951
    * - taps and end caps
      - 4,853
      - 3,975
      - 20,753
    * - fill
-     - 648,419
+     - 649,471
      - 279,623
-     - 1,766,911
+     - 1,767,963
 
-The 179,829 cells as placed are half again the estimate. The cells that synthesis made come to 129,093
-(4 x 23,777 in the nodes and 33,985 in the spine). The layout adds 50,736 more, most of them hold buffers (23,244),
-other repair (15,865, of which 9,046 are rebuffers of setup repair at the top) and port buffers (7,396). The 25 SRAM
-macros are not counted as cells.
+The 178,951 cells as placed are half again the estimate. The layout adds most of the difference as hold buffers
+(20,616), other repair cells (17,268) and port buffers (7,399). The 25 SRAM macros are not counted as cells. Against
+the layouts of commit 7e9241b, the nodes are unchanged, and the top's own hold buffers fell from 4,340 to 1,712 while
+its other repair cells rose from 10,189 to 11,592. The top was laid out again in between with the register-file change
+of finding T1, the shift-period bound on the test controls in the flow's constraints, and the AHB-Lite pins moved to
+the west channel.
 
 The node's 4,726 hold buffers were traced through their buffer chains to the pins that they serve, as ``make
 ce_node-count_cells`` prints them.
