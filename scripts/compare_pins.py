@@ -284,9 +284,15 @@ def same_value(first, second, tolerance):
         return first == second
 
 
+# Loads and limits that a rerouted node may change, which the top's timing judges
+ELECTRICAL = {"capacitance", "rise_capacitance", "fall_capacitance", "rise_capacitance_range",
+              "fall_capacitance_range", "max_capacitance", "min_capacitance", "max_transition"}
+
+
 def compare_liberty(first, second, names, tolerance):
-    """Every difference in the pins and their capacitances of two timing models."""
+    """Every difference in the pins of two timing models, and every change of a load or limit."""
     differences = []
+    changes = []
     for pin in sorted(set(first) | set(second)):
         if pin not in second:
             differences.append(f"pin {pin}: only in {names[0]}")
@@ -297,8 +303,9 @@ def compare_liberty(first, second, names, tolerance):
         for key in sorted(set(first[pin]) | set(second[pin])):
             values = [pins[pin].get(key, "(none)") for pins in (first, second)]
             if not same_value(values[0], values[1], tolerance):
-                differences.append(f"pin {pin} {key}: {values[0]} in {names[0]}, {values[1]} in {names[1]}")
-    return differences
+                line = f"pin {pin} {key}: {values[0]} in {names[0]}, {values[1]} in {names[1]}"
+                (changes if key in ELECTRICAL and "(none)" not in values else differences).append(line)
+    return differences, changes
 
 
 def main():
@@ -319,6 +326,7 @@ def main():
         sys.exit(1)
 
     differences = 0
+    changes = 0
     try:
         print(f"Pin comparison: LEF, first {args.lef[0]}, second {args.lef[1]}")
         found = compare_lef(read_lef(args.lef[0], args.macro), read_lef(args.lef[1], args.macro), LABELS)
@@ -330,18 +338,22 @@ def main():
         for corner, first, second in args.liberty:
             print(f"Pin comparison: Liberty at {corner}, first {first}, second {second}")
             first_pins = liberty_pins(first, args.macro)
-            found = compare_liberty(first_pins, liberty_pins(second, args.macro), LABELS, args.tolerance)
+            found, changed = compare_liberty(first_pins, liberty_pins(second, args.macro), LABELS, args.tolerance)
             for line in found:
                 print(f"  {line}")
-            print(f"Pin comparison: {len(first_pins)} Liberty pins at {corner}, {len(found)} differences")
+            for line in changed:
+                print(f"  changed {line}")
+            print(f"Pin comparison: {len(first_pins)} Liberty pins at {corner}, {len(found)} differences, "
+                  f"{len(changed)} changed loads and limits")
             differences += len(found)
+            changes += len(changed)
     except Unparsed as error:
         print(f"FAIL: unparsed: {error}")
         sys.exit(1)
     if differences:
         print(f"FAIL: {differences} differences")
         sys.exit(1)
-    print("PASS: pins, shapes, places and capacitances are the same")
+    print(f"PASS: pins, shapes, places and directions are the same; {changes} changed loads and limits are listed")
 
 
 if __name__ == "__main__":
