@@ -24,18 +24,31 @@ ci-flow: ce_node-check ce_node-check_selftest ce_node-report ce_node-equivalence
 
 # Build both assemblies to GDS, then run the own checks and the sign-off of
 # all four configurations: the node and the top, frozen and after the late
-# change. A node's sign-off comes before its top's, because the top's level
-# check reads the node's verdict. All four run even when one fails, and the
-# target then fails at the end.
+# change. The nodes' sign-off comes before the tops', because a top's level
+# check reads its node's verdict. The frozen and the ECO run of a level go side
+# by side, each with its log in build/signoff_logs, except when they record,
+# since both would write runs/signoff.csv. All four run even when one fails,
+# and the target then fails at the end.
 # The release bars compare every figure with runs/signoff.csv, which a run of
 # its own writes first (make signoff SIGNOFF_FLAGS=--record).
 SIGNOFF_FLAGS ?= --release
-SIGNOFF_CONFIGS := ce_node ce_array ce_node_eco ce_array_eco
+SIGNOFF_LOGS := build/signoff_logs
+SIGNOFF_ORDER := "ce_node ce_node_eco" "ce_array ce_array_eco"
 .PHONY: signoff signoff-checks signoff-eco-checks
 signoff: signoff-checks signoff-eco-checks
-	@status=0; for config in $(SIGNOFF_CONFIGS); do \
-	  echo "signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_FLAGS)"; \
-	  signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_FLAGS) || { status=1; echo "signoff: $$config failed"; }; \
+	@mkdir -p $(SIGNOFF_LOGS)
+	@status=0; for level in $(SIGNOFF_ORDER); do \
+	  runs=""; \
+	  for config in $$level; do \
+	    echo "signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_FLAGS)"; \
+	    signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$$config.log 2>&1 & \
+	    runs="$$runs $$!:$$config"; \
+	    if test -n "$(filter --record,$(SIGNOFF_FLAGS))"; then wait $$!; fi; \
+	  done; \
+	  for run in $$runs; do \
+	    wait $${run%%:*} || { status=1; echo "signoff: $${run#*:} failed"; }; \
+	    cat $(SIGNOFF_LOGS)/$${run#*:}.log; \
+	  done; \
 	done; exit $$status
 signoff-checks: ce_node-gds ce_node-views ce_array-gds
 	$(MAKE) --no-print-directory ce_node-clock_check ce_node-slvt_check ce_node-count_cells xcheck scan_check bench_checks
