@@ -55,7 +55,7 @@ signoff-checks: ce_node-gds ce_node-views ce_array-gds
 	$(MAKE) --no-print-directory ce_array-power_sources_check ce_array-flat_timing ce_array-flat_clock_check ce_array-slvt_check ce_array-count_cells scan_check_top
 signoff-eco-checks: signoff-checks
 	$(MAKE) --no-print-directory eco-node-checks eco-node-except_check eco-node-except_selftest
-	$(MAKE) --no-print-directory eco-array eco-array-flat_timing eco-array-chain_hops eco-array-slvt_check
+	$(MAKE) --no-print-directory eco-array eco-array-flat_timing eco-array-flat_clock_check eco-array-chain_hops eco-array-slvt_check
 	$(MAKE) --no-print-directory pin_compare pin_compare_selftest
 
 # Hand each level's targets to a run with its own settings

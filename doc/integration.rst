@@ -60,9 +60,12 @@ run that it read. The figures that these views gave are in the table of runs in 
      - ``make pin_compare``, frozen node against ECO node
 
 The ECO top keeps the frozen top's netlist, wires and database, so its ``ce_array.v`` and ``ce_array.spef`` are the
-frozen top's. Its flat timing is run again on the ECO node's netlist and SPEF. The make variables ``ECO_NODE_RESULTS``,
-``ECO_ARRAY_GDS``, ``ECO_ARRAY_SIGNOFF``, ``ECO_NODE_CONFIG`` and ``ECO_ARRAY_CONFIG`` in ``handoff.mk`` point to the
-ECO's results and sign-off configurations.
+frozen top's. Its flat timing (``eco-array-flat_timing``) is run again on the ECO node's netlist and SPEF. The make
+variables ``ECO_NODE_RESULTS``, ``ECO_ARRAY_DIR``, ``ECO_ARRAY_FLAT_DIR``, ``ECO_ARRAY_SIGNOFF``, ``ECO_NODE_CONFIG``
+and ``ECO_ARRAY_CONFIG`` in ``handoff.mk`` point to the ECO's results, its flat timing and its sign-off.
+
+The views of release 1.0 come from ``make signoff`` and then ``make handoff`` on a clean checkout of commit 8e7b5be.
+The manifest names the make target behind each file.
 
 The node's Liberty views are timed on its routed clock tree and extracted wires, one corner a session, at the
 functional period and without port drivers, because the top's own drivers and clock trunk stand in for them. The
@@ -110,9 +113,8 @@ The kit's SRAM models (``fakeram_256x128``, ``fakeram_256x64`` and ``fakeram7_25
 typical. The slow and fast corners use it with a 10% derate on the macros, early and late, which the constraints of
 both levels and the flat timing set. The following figures rest on it and are estimates:
 
-- setup and hold on every path that ends or starts at an SRAM pin, at every level and in flat timing. The worst flat
-  setup slack at SS (17.5 ps, into ``u_pmem.u_macro/wd_in[14]``) and the worst flat hold slack at FF (6.4 ps, into a
-  pilot buffer's ``wd_in[9]``) are such paths.
+- setup and hold on every path that ends or starts at an SRAM pin, at every level and in flat timing. The frozen
+  array's worst flat hold slack at FF (6.4 ps, into a pilot buffer's ``wd_in[9]``) is such a path.
 - every power figure and both IR reports, which take the SRAMs' power from these models and the specification's
   figures for each macro.
 
@@ -125,10 +127,16 @@ Pin comparison
 
 ``make pin_compare`` compares the frozen and the ECO node's abstracts and timing models with
 ``scripts/compare_pins.py``. It prints every difference in a pin's name, direction, use, layer, shapes and places,
-in the outline and the obstructions, and in the direction and capacitances of every pin at each corner. It fails on
-any difference, on a missing view and on a line that it can't read. ``PIN_COMPARE_FROM`` and ``PIN_COMPARE_TO`` name
+in the outline and the obstructions, and in the pins and their directions at each corner, and fails on any of them,
+on a missing view and on a line that it can't read. It also lists every changed capacitance and transition limit,
+which the top's timing judges, without failing on them. ``PIN_COMPARE_FROM`` and ``PIN_COMPARE_TO`` name
 the two views folders. ``make pin_compare_selftest`` shows it passing the frozen node against itself and failing on
 a copy of the abstract with ``chain_in_valid`` moved by one track pair (0.096 um).
+
+For release 1.0 the two abstracts are identical, and so are the pins and directions of the timing models. The
+comparison lists 19,906 changed loads and limits over the three corners. The largest are on ``chain_in_data``
+(-0.76 to +0.94 fF at SS), which now feeds the saturating adder, and on ``slot_subband[1]`` (up to 2.3 fF), whose
+input wire was rerouted. *Node ECO* in ``runs/`` gives the rest.
 
 Node abstract
 =============
@@ -187,9 +195,10 @@ node, at the cost of about 4,700 hold buffers at its inputs and SRAM inputs.
 
 The top's clock pin ``clk`` is on the south edge at the southwest corner, beside ``rst_n``. The clock insertion from
 that pin to every flop and macro of the top and the four nodes must stay within 595 ps, with the 5% late derate and
-the clock port's driver, and the skew within 100 ps across both levels. The routed top has 445.1 ps of insertion and
-42.0 ps of skew at SS, flat over both levels, and its own share, from the pin to a node's clock pin before the derate,
-is 203 to 211 ps of its 230 ps. ``hclk`` enters on the west edge with the AHB-Lite pins.
+the clock port's driver, and the skew within 100 ps across both levels. The routed top has 433.1 ps of insertion and
+44.8 ps of skew at SS, flat over both levels, and its own share, from the pin to a node's clock pin before the derate,
+is at most 205.9 ps of its 230 ps (``make ce_array-flat_clock_check`` in ``make signoff`` at commit 8e7b5be). The ECO
+node's tree is the frozen one, so the reassembled array has the same figures. ``hclk`` enters on the west edge with the AHB-Lite pins.
 
 Scan
 ====
@@ -247,9 +256,10 @@ The 3% static drop per rail is shared out between the levels, because their drop
 Late change
 ===========
 
-The chain add will saturate and the residual will round to nearest, as an ECO on the closed node database with the
-outline and pins unchanged. The chain adder is the module ``ce_chain_adder`` and the residual scaling
-``ce_residual_scale``. The node keeps 80 ps of setup on the chain path in reserve inside the input delay of
-``chain_in``, so the frozen node's worst setup slack (+30.8 ps, ``chain_in_data`` into the chain register) comes on
-top of that reserve. 535 spare cells (2.0% of the node's cells) with 134 tie cells sit near the chain adder and the
-residual logic.
+The chain add saturates and the residual rounds to nearest in the ECO node, which was made on the closed node
+database with the outline, pins and clock tree unchanged. The frozen node kept 80 ps of setup on the chain path in
+reserve inside the input delay of ``chain_in``. The ECO's sign-off configuration gives that reserve to the saturating
+adder (a ``chain_in`` input budget of 335 ps in place of 415 ps), and the chain input keeps 27.2 ps of setup at SS
+against it. Flat, with the ECO node in all four copies, the worst chain hop into a node has 98.7 ps of setup at SS
+(167.6 ps with the frozen node), so every hop still holds more than the 80 ps reserve. Use the ECO node's own views,
+and its hand-off SDCs, which carry the 335 ps budget, with the reassembled array.

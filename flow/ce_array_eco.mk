@@ -62,3 +62,17 @@ eco_slvt_check: $(ECO_FROZEN_TOP_RESULTS)/6_final.def $(NODE_RESULTS)/6_final.de
 	@mkdir -p $(LOGS)
 	python3 scripts/check_slvt.py $(ECO_FROZEN_TOP_RESULTS)/6_final.def --max-share $(SLVT_MAX_SHARE) \
 	  $(addprefix --block ,$(SLVT_BLOCKS)) 2>&1 | tee $(LOGS)/eco_slvt_check.log; test $${PIPESTATUS[0]} -eq 0
+
+# Clock insertion, skew and the top's share, flat, with the ECO node in each copy
+# The node's tree keeps its cells and places, but the ECO's route may move its
+# wires, so the flat figures are measured again.
+define eco_clock_run
+	@echo "$(LEVEL): flat clock insertion and skew of the reassembled array at $(1)"
+	$(call flat_settings,$(1),func,$(ECO_FROZEN_TOP_RESULTS)/6_final.spef,$(FLAT_NODE_SPEF)) $(ECO_FLAT_SETTINGS) \
+	  CLOCK_CHECK_REPORT=$(ECO_FLAT_DIR)/clock_$(1).tsv CLOCK_SHARE_REPORT=$(ECO_FLAT_DIR)/clock_share_$(1).tsv \
+	  $(call check_script,scripts/flat_clock_tree.tcl,$(ECO_FLAT_DIR)/clock_$(1).log)
+
+endef
+eco_flat_clock_check: $(ECO_FROZEN_TOP_RESULTS)/6_final.v $(FLAT_NODE_NETLIST) FORCE
+	@mkdir -p $(ECO_FLAT_DIR)
+	$(foreach corner,slow fast,$(call eco_clock_run,$(corner)))

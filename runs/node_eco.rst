@@ -179,24 +179,150 @@ moves neighbours' wires, which the estimate now counts, and the goal is 6,600.
 Reassembled array
 =================
 
-``make eco-array`` merged the frozen array's DEF with the ECO node's GDS, and ``make eco-array-flat_timing`` passed
-in both modes at both corners, with the frozen array's netlist and extraction and the ECO node's in every copy::
+``make eco-array`` copies the frozen array's DEF, netlist and extraction and merges the DEF again with the ECO
+node's GDS. The array's own layout is not touched, and its sign-off reads the ECO node's abstract, timing models,
+netlist and GDS. Its first sign-off run, at commit a2b6614, passed 25 checks and failed on five:
 
-   Flat timing: func slow setup worst slack 25.6 ps at u_node_sw/g_lane[0].u_lane.u_mult.im_re_low[16]$_DFF_P_/D
-   Flat timing: func fast hold worst slack 10.2 ps at u_spine.u_regs.write_address[0]$_SDFFE_PP0P_/D
-
-The array's SLVT share is 0% of 179,295 cells. The first sign-off run of ``signoff/ce_array_eco.toml`` passed 25
-checks, DRC and the testbench with the patched model among them, and failed on five:
-
-- frozen: the start and the layout were the same file, which the check refuses. The reassembled folder now holds its
-  own copy of the frozen array's DEF, netlist and extraction.
-- rtl: 96 registers of ``u_spine.u_regs`` differed from the RTL, and the netlist has ``u_spine.u_regs.enable_last``
-  with no partner. The frozen array that was copied was built with the spine's hresetn fix, which this branch did
-  not yet have. The fix has since been merged.
-- levels: the node's sign-off report no longer matched the RTL, because that merge changed the patched sources
-  during the run.
+- frozen: the start and the layout were the same file, which the check refuses.
+- rtl: the copied frozen array had the spine's ``hresetn`` fix, which that branch did not yet have.
+- levels: the node's sign-off report no longer matched the RTL, because that merge changed the patched sources during
+  the run.
 - goals: the ECO figures come from the frozen check, which did not run.
 - record: the run had no ``--record``.
 
-The node's sign-off was run again on the merged sources at commit 6a7908c and passed again (28 checks). The array's sign-off has not been run again after these
-fixes, so the reassembled array is not signed off.
+The second run, at commit 3e9095a on the merged sources, passed 28 checks and failed on frozen and goals again. The
+copied DEF is the frozen final DEF byte for byte, and the check refuses a start with the final layout's content as
+well as its path::
+
+   ERROR frozen       0 of 1 items passed
+           error run: frozen.start is the final layout itself
+
+The start is now the frozen array's routed database before fill (``5_3_eco.def``), from which the final stage only
+adds fill. On it the check reads every kept item unchanged and gives the ECO figures, all 0 (fill cells are not
+counted)::
+
+   PASS  frozen       7 of 7 items passed
+   ports, pins, pin_order, outline, clock_tree, placement, netlist: 0 changes
+
+That run wrote the figures that the release bars compare with. ``make signoff`` at commit 8e7b5be then signed off
+all four configurations (see *Release 1.0*).
+
+Sign-off slack at each corner
+=============================
+
+Worst slack in the functional mode from the sign-off runs of ``make signoff`` at commit 8e7b5be, in ps. The top's
+runs time the node by its timing models, so the reassembled array's slack changes only where a node pin's load
+changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Configuration
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - frozen node
+     - 30.8
+     - 132.8
+     - 165.4
+     - 23.0
+     - 12.5
+     - 5.7
+   * - ECO node
+     - 35.2
+     - 130.0
+     - 164.2
+     - 29.5
+     - 16.1
+     - 10.1
+   * - frozen array
+     - 51.0
+     - 156.0
+     - 209.2
+     - 35.7
+     - 19.4
+     - 11.2
+   * - reassembled array
+     - 51.0
+     - 156.0
+     - 209.2
+     - 35.7
+     - 19.4
+     - 11.2
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - [frozen] figure
+     - Node goal
+     - ECO node
+     - Array goal
+     - Reassembled array
+   * - cells added
+     - 2,700
+     - 2,253
+     - 0
+     - 0
+   * - cells removed
+     - 2,475
+     - 2,167
+     - 0
+     - 0
+   * - cells resized
+     - 275
+     - 9
+     - -
+     - 0
+   * - cells moved
+     - -
+     - 0
+     - -
+     - 0
+   * - nets rerouted
+     - 6,600
+     - 6,033
+     - 0
+     - 0
+
+Flat timing of both assemblies
+==============================
+
+``make ce_array-flat_timing`` and ``make eco-array-flat_timing`` time the top's netlist and extraction with the
+frozen or the ECO node's own netlist and extraction in all four copies. Both pass in both modes at both corners::
+
+   frozen:      func slow setup worst slack 25.6 ps at u_node_se/g_lane[0].u_lane.u_mult.im_re_low[16]$_DFF_P_/D
+   frozen:      func fast hold worst slack 6.4 ps at u_node_se/u_memory.g_pilot[1].u_buffer.u_macro/wd_in[9]
+   frozen:      shift slow setup worst slack 7341.6 ps at scan_out[3]
+   reassembled: func slow setup worst slack 25.6 ps at u_node_sw/g_lane[0].u_lane.u_mult.im_re_low[16]$_DFF_P_/D
+   reassembled: func fast hold worst slack 10.2 ps at u_spine.u_regs.write_address[0]$_SDFFE_PP0P_/D
+   reassembled: shift slow setup worst slack 7348.7 ps at scan_out[2]
+
+The frozen array's worst flat hold is inside a node, at a pilot buffer's write data. The ECO's hold repair, at the
+node's own 6 ps margin, mended that path, so the reassembled array's worst hold is in the spine.
+
+Static IR drop of both assemblies
+=================================
+
+From the top's sign-off runs, with the chip grid's feed points on the M7 straps, and from the nodes' runs with ideal
+supplies at their M6 pins. The limits are the specification's 2% at the top and 1% in the node::
+
+   frozen array:       drop/VDD 1.6059 % (at most 2), 11.2 mV at clkbuf_leaf_99_clk_spine14287 (149.904, 441.45)
+                       drop/VSS 1.5277 % (at most 2), 10.7 mV at _41729_ (133.92, 440.64)
+   reassembled array:  drop/VDD 1.606 % (at most 2), 11.2 mV at clkbuf_leaf_99_clk_spine14287 (149.904, 441.45)
+                       drop/VSS 1.5277 % (at most 2), 10.7 mV at _41729_ (133.92, 440.64)
+   frozen node:        drop/VDD 0.28629 % (at most 1), drop/VSS 0.34786 % (at most 1)
+   ECO node:           drop/VDD 0.28629 % (at most 1), drop/VSS 0.34814 % (at most 1)
+
+Pin comparison
+==============
+
+``make pin_compare`` finds the two abstracts identical (1,711 pins) and every timing model pin the same in name and
+direction. It lists 19,906 changed loads and limits over the three corners. At the slow corner the input
+capacitance of ``chain_in_data`` changes by -0.76 to +0.94 fF, where the new saturating adder loads it, and that of
+``slot_subband[1]`` by up to 2.3 fF, whose input wire the incremental route laid out anew. Most of the rest are under
+0.01 fF and come from rerouted neighbours. The reassembled array's sign-off and flat timing judge these loads.
