@@ -64,7 +64,7 @@ frozen top's. Its flat timing (``eco-array-flat_timing``) is run again on the EC
 variables ``ECO_NODE_RESULTS``, ``ECO_ARRAY_DIR``, ``ECO_ARRAY_FLAT_DIR``, ``ECO_ARRAY_SIGNOFF``, ``ECO_NODE_CONFIG``
 and ``ECO_ARRAY_CONFIG`` in ``handoff.mk`` point to the ECO's results, its flat timing and its sign-off.
 
-The views of release 1.0 come from ``make signoff`` and then ``make handoff`` on a clean checkout of commit 8e7b5be.
+The views of release 1.0 come from ``make signoff`` and then ``make handoff`` on a clean checkout of commit 8111d9e.
 The manifest names the make target behind each file.
 
 The node's Liberty views are timed on its routed clock tree and extracted wires, one corner a session, at the
@@ -74,7 +74,7 @@ SRAM macros of the kit have no layout, so they stay empty cells in the GDS.
 Constraints
 -----------
 
-The committed constraints count every port delay from the mean clock arrival at the registers, through a helper of
+The committed constraints count every port delay from the mean clock arrival at the registers, through a procedure of
 the sign-off tool that your tools do not have. The hand-off SDCs hold the same constraints with each port delay as a
 number, so you read them with any timer. For each mode of the level's sign-off configuration and each corner, the
 script loads the routed database with its SPEF at that corner, reads the mode's SDC against the propagated tree and
@@ -88,9 +88,9 @@ The numbers count from the clock edge at the clock port, so you must time these 
 through the routed tree, which the files set. The written reasons for the exceptions are only in the committed
 constraints.
 
-The script then reads the written file alone, with no helper loaded, and compares the setup and hold slack of every
+The script then reads the written file alone, with no such procedure loaded, and compares the setup and hold slack of every
 port with the original constraints. It fails on any difference above 0.01 ps, and on a file that still holds a
-reference pin, a variable, ``source`` or the helper's commands. The comparison is made without clock reconvergence
+reference pin, a variable, ``source`` or the procedure's commands. The comparison is made without clock reconvergence
 pessimism removal. With a reference pin the timer credits an output path with the part of the clock tree that its
 launching register shares with the reference register, and a number can't carry that credit. The hand-off SDCs are
 therefore stricter at the outputs by that credit, which is largest on ``chain_out_data`` at SS (31.2 ps at the
@@ -197,7 +197,7 @@ The top's clock pin ``clk`` is on the south edge at the southwest corner, beside
 that pin to every flop and macro of the top and the four nodes must stay within 595 ps, with the 5% late derate and
 the clock port's driver, and the skew within 100 ps across both levels. The routed top has 433.1 ps of insertion and
 44.8 ps of skew at SS, flat over both levels, and its own share, from the pin to a node's clock pin before the derate,
-is at most 205.9 ps of its 230 ps (``make ce_array-flat_clock_check`` in ``make signoff`` at commit 8e7b5be). The ECO
+is at most 205.9 ps of its 230 ps (``make ce_array-flat_clock_check`` in ``make signoff`` at commit 8111d9e). The ECO
 node's tree is the frozen one, so the reassembled array has the same figures. ``hclk`` enters on the west edge with the AHB-Lite pins.
 
 Scan

@@ -164,7 +164,7 @@ if {$step eq "write"} {
 
 } elseif {$step eq "check"} {
 
-  # Check the text for anything that needs the helper or a variable
+  # Check the text for anything that needs the sign-off procedures or a variable
   set failures 0
   set source [open $output]
   set text [read $source]
