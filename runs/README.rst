@@ -343,6 +343,36 @@ clock tree. A dash marks a figure that the run did not report.
      - 0
      - 0
      - 124,429 um2 die
+   * - make signoff on a clean checkout, top laid out again with the T1 change
+     - 4e28663
+     - both
+     - sign-off, PASS at both levels
+     - +30.8 node, +51.0 top
+     - 0
+     - +5.75 node, +11.2 top (FF)
+     - 0
+     - 0
+     - 124,429 um2 die
+   * - reassembled array, second sign-off
+     - 3e9095a
+     - top
+     - sign-off, FAIL (frozen, goals)
+     - +51.0
+     - 0
+     - +11.2 (FF)
+     - 0
+     - 0
+     - 124,429 um2 die
+   * - release 1.0, make signoff on a clean checkout, all four configurations
+     - 8111d9e
+     - both
+     - sign-off with the release bars, PASS at all four
+     - +30.8 node, +35.2 ECO node, +51.0 both tops
+     - 0
+     - +5.75 node, +10.1 ECO node, +11.2 both tops (FF)
+     - 0
+     - 0
+     - 124,429 um2 die
 
 The top's area counts the node macros, and its utilization is over the whole core. The records below give the
 cause and fix behind each decision:
@@ -355,6 +385,8 @@ cause and fix behind each decision:
 - *Top sign-off*: the gate-level fault in the testbench, the unread AHB bit and the passing whole run.
 - *Top clock trunk*: the wide trunk, the repeater's place, the balance tolerance and the ECO's timing.
 - *Clean rebuild and sign-off*: ``make signoff`` from a clean checkout, which passes at both levels.
-- *Node ECO*: the late change on the frozen node's routed database, its hold margin, the ECO node's sign-off and
-  the reassembled array's first sign-off run.
+- *Node ECO*: the late change on the frozen node's routed database, its hold margin, the ECO node's sign-off, the
+  reassembled array's sign-off runs, slack at each corner, flat timing and IR drop of both assemblies, and the pin
+  comparison.
+- *Release 1.0*: the top's re-closure with the T1 change, and the release run of all four configurations.
 

@@ -5,7 +5,8 @@ Node ECO
 The late change (the chain add saturates, the residual rounds to nearest) was taken on a copy of the frozen node's
 routed database ``5_2_route`` with ``make eco-node``, and the ECO node was signed off with
 ``signoff/ce_node_eco.toml`` at commit d6f15c6 plus the merged testbench patch. The whole run gave SIGNOFF PASS, with
-28 checks passed.
+28 checks passed. In release 1.0 (``make signoff`` at commit 8111d9e) the ECO node passed again with the release
+bars (30 checks), and so did the reassembled array (31 checks).
 
 .. image:: images/ce_node_eco_route.png
    :width: 30%
@@ -204,13 +205,13 @@ counted)::
    PASS  frozen       7 of 7 items passed
    ports, pins, pin_order, outline, clock_tree, placement, netlist: 0 changes
 
-That run wrote the figures that the release bars compare with. ``make signoff`` at commit 8e7b5be then signed off
+That run wrote the figures that the release bars compare with. ``make signoff`` at commit 8111d9e then signed off
 all four configurations (see *Release 1.0*).
 
 Sign-off slack at each corner
 =============================
 
-Worst slack in the functional mode from the sign-off runs of ``make signoff`` at commit 8e7b5be, in ps. The top's
+Worst slack in the functional mode from the sign-off runs of ``make signoff`` at commit 8111d9e, in ps. The top's
 runs time the node by its timing models, so the reassembled array's slack changes only where a node pin's load
 changed.
 

@@ -7,66 +7,81 @@ hardened node (`ce_node`: 16 antennas, two complex MAC lanes, six SRAMs) placed 
 top level's own logic (`ce_array`: gain engine, slot scheduler, pilot input, basis merge, AHB-Lite register file and
 the 256x256 SRAM for the inverse-correlation matrices).
 
-<img src="runs/images/ce_array_route.png" alt="routed top" height="300"> <img src="runs/images/ce_node_route.png" alt="routed node" height="300">
+<img src="runs/images/ce_array_route.png" alt="routed top" height="300"> <img src="runs/images/ce_node_route.png" alt="routed node" height="300"> <img src="runs/images/ce_node_eco_route.png" alt="routed ECO node" height="300">
 
-The routed top (left) and node (right), from `make signoff` at commit 4e28663.
+The routed top (left), the frozen node (middle) and the ECO node (right).
 
 ## Status
 
-Both levels are signed off. `make signoff` on a clean checkout of commit 4e28663 rebuilt both levels to GDS, passed
-the project's own checks (the bench assertions, reset, scan, flat timing, flat clock and SLVT checks and the power
-feed points), and gave **SIGNOFF PASS** for the node (28 checks passed) and for the top (29 checks passed), with the
-outline goals met at both levels and the figures in `runs/signoff.csv`. The node's GDS is byte-identical to that of
-7e9241b. The top was laid out again for the register-file change of design-review finding T1 (the configuration
-now survives `hresetn` until the copy is safe), with the test controls bounded by the shift period in the flow's
-constraints and the AHB-Lite pins at the west channel's mouth. The RTL is frozen at ababbf0, with the T1 change to
-`rtl/ce_ahb_regs.sv` as the one named exception (see "RTL freeze" in the plan).
+**Release 1.0.** `make signoff` on a clean checkout of commit 8111d9e rebuilt both assemblies to GDS, passed the
+project's own checks, and gave **SIGNOFF PASS** with the release bars (`--release`, every figure compared with
+`runs/signoff.csv` and nothing open) for all four configurations:
 
-Closed: specification, reference model, RTL at `LANES` = 2, the testbench with coverage and mutants at both levels,
-assertions that every clock gate is open in its reset and that the configuration copy is never cut (`make
-bench_checks`), constraints by mode, the flow from RTL to GDS at both levels, sign-off of both levels, flat timing and
-flat clock insertion over both levels, the four-state reset check, the scan shift checks, the SLVT share, generated
-power feed points and the cell count as placed. The late change's RTL, model and testbench patches in `eco/` pass the
-bench, coverage and mutant checks on the patched sources (CI runs them).
+| Configuration | Sign-off | Checks passed |
+|---|---|---|
+| frozen node (`signoff/ce_node.toml`) | SIGNOFF PASS | 29 |
+| frozen top (`signoff/ce_array.toml`) | SIGNOFF PASS | 30 |
+| ECO node (`signoff/ce_node_eco.toml`) | SIGNOFF PASS | 30 |
+| reassembled top with the ECO node (`signoff/ce_array_eco.toml`) | SIGNOFF PASS | 31 |
 
-Open:
+The frozen design is the RTL frozen at ababbf0 with the register-file change of design-review finding T1 (see "RTL
+freeze" in the plan). The late change (the chain add saturates, the residual rounds to nearest) is an ECO on the
+frozen node's routed database, with the outline, pins and clock tree unchanged. Its RTL, model and testbench changes
+are patches in `eco/` that make applies to a copy of the sources. The reassembled top keeps the frozen top's layout
+and takes the ECO node's views and GDS. `signoff/pending` holds no rows.
 
-- the late change's layout ECO on the node database, its sign-off (`signoff/ce_node_eco.toml`), the reassembled top's
-  sign-off (`signoff/ce_array_eco.toml`, not yet complete) and `make handoff` are not finished, so release 1.0 is not
-  made; `make signoff` covers the frozen design only;
-- three mutants survive at the top and four at the node; *Verification* in `doc/` gives why each survives;
+Closed: specification, reference model, RTL at `LANES` = 2, the testbench with coverage and mutants at both levels
+for both designs, the bench assertions (`make bench_checks`), constraints by mode, the flow from RTL to GDS at both
+levels, the node ECO as scripted stages, sign-off of all four configurations, flat timing and flat clock insertion
+over both levels for both assemblies, the four-state reset check, the scan shift checks, the SLVT share, generated
+power feed points, the cell count as placed, the hand-off views (`make handoff`) and the pin comparison of the two
+nodes.
+
+Open, none of which fails a check:
+
+- one mutant survives at the node (29 of 30) and three of the control set (17 of 20), and three at the top (27 of
+  30); *Verification* in `doc/` gives why each survives;
 - finding T2 is settled in the specification: a deeply faded subband does not recover by itself, and software issues
   an init when its power returns;
-- the sign-off's routing check holds non-default-rule nets to the LEF's spacing only (its own note); DRC passes.
+- the sign-off's routing check holds non-default-rule nets to the LEF's spacing only (its own note); DRC passes;
+- the SRAM macros have a typical timing view only, so every SRAM path, the power and the IR figures are estimates
+  (see *Integration notes*);
+- lane 1's bank-0 row select is never used and is listed for the next node revision.
 
 ## Targets and results
 
-Rows that name commit 7e9241b were measured on the previous layout of the top and were not measured again.
+Every figure comes from `make signoff` at commit 8111d9e. Slack is the sign-off's worst in the functional mode,
+setup at SS (0.63 V, 100 C) and hold at FF. The top's sign-off times the nodes by their timing models. Flat figures
+time the top with the node's own netlist and SPEF in all four copies.
 
-| Target | Limit | Measured | Run | Commit |
+| Target | Limit | Frozen design | ECO design | Check |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 941 ps | node setup +30.8 ps; top setup +51.0 ps (sign-off, node by its Liberty), flat +25.6 ps | make signoff; flat timing | 4e28663 |
-| Hold at FF | >= 0 | node +5.75 ps; top +11.2 ps, flat +6.4 ps | as above | 4e28663 |
-| Shift mode, 100 MHz | >= 0 | top flat setup +7.3 ns, hold +6.4 ps | flat timing in make signoff | 4e28663 |
-| Uncertainty setup / hold | 28 (hclk 60) / 8 ps | in the SDCs, judged by the sdc check | make signoff | 7e9241b |
-| Pilot / basis / AHB port budgets | 376 / 518 / 1000 ps | met, from the mean clock arrival | top sign-off sdc and slack in make signoff | 7e9241b |
-| Clock insertion, flat | <= 595 ps | 433.1 ps at SS | flat clock check in make signoff | 4e28663 |
-| Top's share, pin to node clock pin, before derate | 230 ps | at most 205.9 ps at SS, the port's driver included | flat clock check in make signoff | 4e28663 |
-| Skew across both levels | <= 100 ps | 44.8 ps at SS | flat clock check in make signoff | 4e28663 |
-| SLVT share | <= 28% | node 0.00% of 32,606 cells; top 0.00% of 179,829 cells, the nodes' included | SLVT check in make signoff | 7e9241b |
-| Node starting utilization | 53% | 52.99% | node placement | dfc9bdd |
-| Channel between nodes | <= 10 um | 7.56 um | top floorplan check | c99a53f |
-| Static IR drop | node 1.0%, top 2.0% | node 0.348%; top 1.57% (VDD), 1.47% (VSS) | make signoff | 7e9241b |
-| Throughput (`subband_cycles`) | <= 208 | 208 | bench workload run in make signoff | 7e9241b |
-| Node cells (estimate 25,000) | - | 23,878 at two lanes (32,477 at three) | first synthesis | 53a26f7 |
-| Spine cells (estimate 18,000) | - | about 30,300 at synthesis | spine synthesis | 8ac4db1 |
-| Cells as placed (estimate about 118,000) | - | 179,829: 4 x 32,606 in the nodes and 49,405 in the spine, taps and fill apart | cell count on the layouts of make signoff (`make ce_array-count_cells`) | 7e9241b |
-| Coverage, lines and branches | 90% | top 99.85% / 99.83%, node 99.50% / 99.45% | coverage in make signoff | 7e9241b |
-| Mutants | 26 of 30, 14 of 20 | top 27 / 20, node 29 / 17 | mutants in make signoff | 7e9241b |
-| Power on the workload, TT | - | top 219.8 mW, node 48.2 mW | power in make signoff | 4e28663 |
+| Core clock at SS | 941 ps | node +30.8 ps; top +51.0 ps, flat +25.6 ps | node +35.2 ps; top +51.0 ps, flat +25.6 ps | slack; flat timing |
+| Hold at FF | >= 0 | node +5.7 ps; top +11.2 ps, flat +6.4 ps | node +10.1 ps; top +11.2 ps, flat +10.2 ps | slack; flat timing |
+| Shift mode, 100 MHz, flat | >= 0 | setup +7.34 ns, hold +6.4 ps | setup +7.35 ns, hold +10.2 ps | flat timing |
+| Chain hop into a node, flat setup at SS | 80 ps reserve | 167.6 ps | 98.7 ps, the reserve given to the saturating adder | chain hops |
+| Clock insertion, flat | <= 595 ps | 433.1 ps | 433.2 ps | flat clock check |
+| Top's share, pin to node clock pin | 230 ps | at most 205.9 ps | at most 205.9 ps | flat clock check |
+| Skew across both levels | <= 100 ps | 44.8 ps | 44.8 ps | flat clock check |
+| Node insertion, skew at SS | 290, 100 ps | 219.4, 22.4 ps | 219.5, 22.5 ps | node clock check |
+| Static IR drop, node | 1.0% | 0.348% (VSS) | 0.348% (VSS) | ir |
+| Static IR drop, top | 2.0% | 1.606% (VDD), 1.528% (VSS) | 1.606% (VDD), 1.528% (VSS) | ir |
+| Die area, node | goal <= 23,100 um2 | 23,093 um2 | 23,093 um2 | goals |
+| Die area, top | goal <= 124,500 um2 | 124,429 um2 | 124,429 um2 | goals |
+| Throughput (`subband_cycles`) | <= 208 | 208 | 208 | bench |
+| Coverage, lines and branches | 90% | node 99.50 / 99.45%, top 99.85 / 99.84% | node 99.50 / 99.45%, top 99.85 / 99.84% | coverage |
+| Mutants, all and control | 85%, 70% | node 96.7 / 85%, top 90 / 100% | node 96.7 / 85%, top 90 / 100% | mutants |
+| SLVT share | <= 28% | 0% of 178,951 cells | 0% of 179,295 cells | SLVT check |
+| ECO cells added, removed, resized | goals 2,700, 2,475, 275 | - | 2,253, 2,167, 9 (none moved) | frozen |
+| ECO nets rerouted | goal 6,600 | - | 6,033 | frozen |
+| Top's own layout changed by the ECO | goal 0 | - | 0 cells, 0 nets | frozen |
+| Power on the workload, TT | - | node 48.2 mW, top 219.8 mW | node 48.3 mW, top 219.9 mW | power |
+| Cells as placed (estimate about 118,000) | - | 178,951: 4 x 32,606 in the nodes and 48,527 in the spine, taps and fill apart | nodes 32,692 each | cell count |
+| Node cells (estimate 25,000) | - | 23,872 | 24,484 | synthesis |
+| Spine cells (estimate 18,000) | - | 34,621 at synthesis | the same | synthesis |
 
-The spine is larger than its estimate, mostly in the gain engine's four pipelined multipliers; nothing was cut or
-padded to move the count.
+The spine is larger than its estimate, mostly in the gain engine's four pipelined multipliers. The plan's "Cell
+count" gives the split, and *Node ECO* in `runs/` the ECO's cells, slack at each corner and pin comparison.
 
 ## Building and testing
 
@@ -82,9 +97,10 @@ example under /var/cache) so that a run begins empty; every stage is redone when
 | `make ce_array-gds` | the top to GDS on the node's views |
 | `make ce_array-flat_timing ce_array-flat_clock_check` | flat timing, and clock insertion, skew and the top's share of it, over both levels |
 | `make xcheck scan_check` | the four-state reset check and the node's scan shift check |
-| `make signoff` | every level to GDS, the own checks, then the node's and the top's whole sign-off, which record their figures in `runs/signoff.csv` |
-| `make handoff` | the hand-off views of both assemblies, SDCs with numeric port delays and the pin comparison, in `build/handoff/` |
-| `signoff run signoff/ce_node.toml` | the node's sign-off (then the same for `signoff/ce_array.toml`) |
+| `make eco-node`, `make eco-array` | the node ECO on the frozen node's routed database, and the reassembled top's GDS |
+| `make signoff` | both assemblies to GDS, the own checks, then the sign-off of all four configurations with the release bars (`make signoff SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` instead) |
+| `make handoff` | after `make signoff`, the hand-off views of both assemblies, SDCs with numeric port delays and the pin comparison, in `build/handoff/` |
+| `signoff run signoff/ce_node.toml` | the frozen node's sign-off (then `ce_array`, `ce_node_eco` and `ce_array_eco`) |
 
 `make help` lists every stage. Each level's results are under `build/flow/LEVEL/results/` (GDS, DEF, netlist, SPEF,
 and `views/` for the node's LEF and Liberty). `make handoff`, after `make signoff`, collects the views of the frozen
@@ -96,6 +112,7 @@ and the ECO assemblies into `build/handoff/` with a manifest, as *Integration no
 |---|---|
 | `doc/` | the specification (`plan.rst`), interface, slot schedule, node port budgets, design review, verification, integration notes |
 | `rtl/` | the SystemVerilog RTL, one module per file |
+| `eco/` | the late change's patches to the RTL, model and testbench |
 | `model/` | the bit-exact reference model |
 | `tb/` | the testbench, the reset and scan checks, behavioural macro models |
 | `constraints/` | SDC by level and mode |
