@@ -125,7 +125,10 @@ checks, the except list and the pin comparison, failed on their bad inputs as th
    pin_compare: chain_in_valid moved up by 0.096 um, which must fail
    FAIL: 2 differences
 
-The other checks' self-tests are not part of ``make signoff``; CI and their own targets run them. ``make handoff`` then collected the views of both assemblies from the same build (see *Integration notes*).
+The other checks' self-tests are not part of ``make signoff``. They run from their own targets, and some in CI.
+``make handoff`` then collected the views of both assemblies from the same build into 61 files with a
+``MANIFEST``, which names commit 8111d9e and both top sign-off runs as PASS (see *Integration notes*). The frozen
+and the ECO node's abstracts have the same SHA-256 there.
 
 ``make signoff`` measures the chain hops of the reassembled array only. The frozen array's figure was measured on the
 release build after the run, with the same target pointed at the frozen node (``make LEVEL=ce_array
