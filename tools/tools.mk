@@ -32,6 +32,12 @@ export CTS_TOOL_OPTIONS = -max_skew $(CTS_MAX_SKEW)
 # many nets did not converge.
 export ECO_TOOL_OPTIONS := -few_cells
 
+# Setup repair on global routes sized some 3,000 cells of the node for 14
+# failing ends, most on paths that met, and the hold repair after it then
+# spent 867 buffers on the paths that it had made faster; the same option
+# keeps it to the cells of failing paths.
+export GRT_TOOL_OPTIONS := -few_cells
+
 # Its repair also moves cells that it did not change, for shorter wires,
 # unless told not to, and the node ECO must leave every unchanged cell where
 # the frozen node has it.
