@@ -200,9 +200,9 @@ xcheck_netlist: $(NODE_RESULTS)/6_final.v $(CELL_MODELS) FORCE
 	  $(call simulation_result,$(XCHECK_DIR)/netlist.log)
 
 # Scan shift through every chain of the routed node
-# Each chain's length comes from the stitching record.
+# Each chain's length comes from the record of the order by clock leaf.
 SCAN_DIR := $(CHECKS_BUILD)/scan_check
-SCAN_CHAINS := $(NODE_RESULTS)/3_2_scan_chains.txt
+SCAN_CHAINS := $(NODE_RESULTS)/4_1_scan_chains.txt
 scan_lengths = $(shell awk '/^chain / {printf "+chain_length_%s=%s ", $$2, $$5}' $(SCAN_CHAINS))
 SCAN_MODELS := $(CELL_MODELS) tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
 scan_check: $(NODE_RESULTS)/6_final.v $(SCAN_CHAINS) $(CELL_MODELS) FORCE
@@ -415,28 +415,35 @@ check_selftest: $(R)/3_4_place.odb
 	  else grep -m1 FAIL $(LOGS)/check_selftest.log; fi
 
 # Feed points of the drop analysis, derived from the power grid's settings
-# power_sources rewrites them in the level's sign-off configuration, and
-# power_sources_check fails when the configuration holds others.
+# power_sources rewrites them in every sign-off configuration of the level
+# (the top and the reassembled top), and power_sources_check fails when any of
+# them holds others.
 ifneq ($(CHIP_GRID_PITCH),)
-POWER_SOURCES_TOML := signoff/$(LEVEL).toml
+POWER_SOURCES_TOML := $(wildcard signoff/$(LEVEL).toml signoff/$(LEVEL)_eco.toml)
 power_sources: $(R)/2_1_floorplan.odb
 	@echo "$(LEVEL): write the feed points"
-	python3 scripts/power_sources.py $(R)/2_1_floorplan.def $(POWER_SOURCES_TOML) --write
+	for toml in $(POWER_SOURCES_TOML); do \
+	  python3 scripts/power_sources.py $(R)/2_1_floorplan.def $$toml --write || exit 1; \
+	done
 power_sources_check: $(R)/2_1_floorplan.odb
-	@echo "$(LEVEL): feed points against the power grid's settings"
-	python3 scripts/power_sources.py $(R)/2_1_floorplan.def $(POWER_SOURCES_TOML)
+	@echo "$(LEVEL): feed points of $(POWER_SOURCES_TOML) against the power grid's settings"
+	for toml in $(POWER_SOURCES_TOML); do \
+	  python3 scripts/power_sources.py $(R)/2_1_floorplan.def $$toml || exit 1; \
+	done
 
-# Show the check failing on a configuration with one point moved
-POWER_SOURCES_BAD := $(LEVEL_DIR)/power_sources_selftest/moved_point.toml
+# Show the check failing on each configuration with one point moved
+POWER_SOURCES_BAD_DIR := $(LEVEL_DIR)/power_sources_selftest
 power_sources_selftest: $(R)/2_1_floorplan.odb
-	@echo "$(LEVEL): feed point check with the first VDD point moved to y = 999.999, which must fail"
-	@mkdir -p $(dir $(POWER_SOURCES_BAD))
-	sed 's/^\(sources\.VDD = \[\["M7", [0-9.]*, \)[0-9.]*\]/\1999.999]/' $(POWER_SOURCES_TOML) > $(POWER_SOURCES_BAD)
-	! cmp -s $(POWER_SOURCES_TOML) $(POWER_SOURCES_BAD)
-	if python3 scripts/power_sources.py $(R)/2_1_floorplan.def $(POWER_SOURCES_BAD) \
-	    > $(LOGS)/power_sources_selftest.log 2>&1; \
-	  then echo "$(LEVEL): the check passed a moved point"; exit 1; \
-	  else grep -E '^(Power sources: VDD|FAIL)' $(LOGS)/power_sources_selftest.log; fi
+	@mkdir -p $(POWER_SOURCES_BAD_DIR)
+	for toml in $(POWER_SOURCES_TOML); do \
+	  echo "$(LEVEL): feed point check of $$toml with the first VDD point moved to y = 999.999, which must fail"; \
+	  bad=$(POWER_SOURCES_BAD_DIR)/$$(basename $$toml); \
+	  sed 's/^\(sources\.VDD = \[\["M7", [0-9.]*, \)[0-9.]*\]/\1999.999]/' $$toml > $$bad; \
+	  ! cmp -s $$toml $$bad || exit 1; \
+	  if python3 scripts/power_sources.py $(R)/2_1_floorplan.def $$bad > $(LOGS)/power_sources_selftest.log 2>&1; \
+	    then echo "$(LEVEL): the check passed a moved point in $$bad"; exit 1; \
+	    else grep -E '^(Power sources: VDD|FAIL)' $(LOGS)/power_sources_selftest.log; fi; \
+	done
 endif
 
 # Clock insertion and skew on the routed layout, at both corners
@@ -524,6 +531,7 @@ count_cells_selftest: FORCE
 # every mode. The clock check measures the sinks of every level the same way.
 ifneq ($(FLAT_NODE_INSTANCES),)
 FLAT_DIR := $(LEVEL_DIR)/flat
+FLAT_BAD_DIR := $(FLAT_DIR)/selftest
 FLAT_INPUTS := $(R)/6_final.v $(R)/6_final.spef $(FLAT_NODE_NETLIST) $(FLAT_NODE_SPEF)
 # $(call flat_settings,CORNER,MODE,TOP_SPEF,NODE_SPEF)
 flat_settings = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SDC=constraints/$(DESIGN_NAME).$(2).sdc \
@@ -544,8 +552,24 @@ flat_timing: $(R)/6_final.odb FORCE
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,slow fast,$(call flat_timing_run,$(mode),$(corner))))
 	if test -e $(FLAT_DIR)/failed; then echo "$(LEVEL): flat timing failed in" `cat $(FLAT_DIR)/failed`; exit 1; fi
 
+# Earliest arrival at each node input at the fast corner, flat, against the
+# node's mean clock arrival: the minimum input delay that the top gives
+flat_input_arrival: $(R)/6_final.odb FORCE
+	@mkdir -p $(FLAT_DIR)
+	@echo "$(LEVEL): earliest arrival at the node inputs, flat, at fast, against the budget of $(FLAT_INPUT_BUDGET_PS) ps"
+	$(call flat_settings,fast,func,$(R)/6_final.spef,$(FLAT_NODE_SPEF)) FLAT_PROBE_REPORT=$(FLAT_DIR)/input_arrival_fast.tsv \
+	  $(call check_script,scripts/flat_input_arrival.tcl,$(FLAT_DIR)/input_arrival_fast.log)
+
+# Show the arrival check failing against a budget of 200 ps
+flat_input_arrival_selftest: $(R)/6_final.odb FORCE
+	@mkdir -p $(FLAT_BAD_DIR)
+	@echo "$(LEVEL): input arrival check against a budget of 200 ps, which must fail"
+	if $(call flat_settings,fast,func,$(R)/6_final.spef,$(FLAT_NODE_SPEF)) FLAT_INPUT_BUDGET_PS=200 \
+	    FLAT_PROBE_REPORT=$(FLAT_BAD_DIR)/input_arrival_fast.tsv \
+	    $(call check_script,scripts/flat_input_arrival.tcl,$(FLAT_BAD_DIR)/input_arrival_fast.log); \
+	  then echo "$(LEVEL): the check passed a budget of 200 ps"; exit 1; fi
+
 # Show flat timing failing on a cut node SPEF and on a cut period
-FLAT_BAD_DIR := $(FLAT_DIR)/selftest
 flat_timing_selftest: $(R)/6_final.odb
 	@echo "$(LEVEL): flat timing on a node SPEF cut short, which must fail"
 	@mkdir -p $(FLAT_BAD_DIR)
@@ -625,6 +649,14 @@ endef
 $(eval $(call views,abstract,3_4_place,none,$(R)))
 $(eval $(call views,views,6_final,$(R)/6_final.spef,$(R)/views))
 endif
+
+# Questions asked of a level's checkpoints, with the level's settings
+# make LEVEL-probe PROBE=SCRIPT runs SCRIPT in the layout tool; its answers
+# are in the level's logs/probe_NAME.log. It changes no checkpoint.
+probe: FORCE
+	@test -n "$(PROBE)" || { echo "probe: give PROBE=SCRIPT"; exit 1; }
+	@mkdir -p $(LOGS)
+	$(call layout,$(PROBE),$(LOGS)/probe_$(notdir $(basename $(PROBE))).log)
 
 # Layout ECO stages of a level, on copies of its frozen database
 ifneq ($(ECO_STAGES),)

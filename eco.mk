@@ -98,13 +98,16 @@ eco-node-except_selftest: eco-node
 # rebuilt array is taken up by the next call.
 ECO_TOP_MAKE = $(MAKE) --no-print-directory LEVEL=ce_array FLOW_BUILD=$(ECO_FLOW_BUILD) \
   ECO_STAGES=flow/ce_array_eco.mk ECO_FROZEN_TOP_RESULTS=$(FLOW_BUILD)/ce_array/results
-.PHONY: eco-array eco-array-flat_timing eco-array-flat_clock_check eco-array-chain_hops eco-array-slvt_check
+.PHONY: eco-array eco-array-flat_timing eco-array-flat_clock_check eco-array-chain_hops eco-array-slvt_check \
+  eco-array-flat_input_arrival
 eco-array: eco-node
 	$(ECO_TOP_MAKE) eco_gds
 eco-array-flat_timing: eco-node
 	$(ECO_TOP_MAKE) eco_flat_timing
 eco-array-flat_clock_check: eco-node
 	$(ECO_TOP_MAKE) eco_flat_clock_check
+eco-array-flat_input_arrival: eco-node
+	$(ECO_TOP_MAKE) eco_flat_input_arrival
 eco-array-chain_hops: eco-node
 	$(ECO_TOP_MAKE) eco_chain_hops
 eco-array-slvt_check: eco-node

@@ -43,6 +43,14 @@ eco_flat_timing: $(ECO_FROZEN_TOP_RESULTS)/6_final.v $(FLAT_NODE_NETLIST) FORCE
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,slow fast,$(call eco_flat_run,$(mode),$(corner))))
 	if test -e $(ECO_FLAT_DIR)/failed; then echo "$(LEVEL): flat timing failed in" `cat $(ECO_FLAT_DIR)/failed`; exit 1; fi
 
+# Earliest arrival at each node input, flat, with the ECO node in each copy
+eco_flat_input_arrival: $(ECO_FROZEN_TOP_RESULTS)/6_final.v $(FLAT_NODE_NETLIST) FORCE
+	@mkdir -p $(ECO_FLAT_DIR)
+	@echo "$(LEVEL): earliest arrival at the node inputs of the reassembled array, flat, at fast"
+	$(call flat_settings,fast,func,$(ECO_FROZEN_TOP_RESULTS)/6_final.spef,$(FLAT_NODE_SPEF)) $(ECO_FLAT_SETTINGS) \
+	  FLAT_PROBE_REPORT=$(ECO_FLAT_DIR)/input_arrival_fast.tsv \
+	  $(call check_script,scripts/flat_input_arrival.tcl,$(ECO_FLAT_DIR)/input_arrival_fast.log)
+
 # Chain hop slack into each node, flat, at both corners
 # $(call eco_hops_run,CORNER)
 define eco_hops_run
