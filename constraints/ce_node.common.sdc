@@ -27,11 +27,16 @@ set_load 15 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Earliest input arrival from the spine and the neighbouring node
+# The flat timing of release 1.0 at FF put the earliest arrival at any of these pins 50.2 ps after the node's
+# mean clock arrival, and 30 ps keeps 20 ps of that for the top's layout and the views.
+set min_input_delay 30
+
 # Inputs from spine registers
 # The spine's flop, a 74 um route and the skew take 175 ps, and the input delay adds half of the period's spare.
 set from_spine [get_ports {rst_n node_index* pilot_valid pilot_sof pilot_data* bcast_* slot_* basis_ready}]
 set_input_delay {*}$outside -max 480 $from_spine
-set_input_delay {*}$outside -min 0 $from_spine
+set_input_delay {*}$outside -min $min_input_delay $from_spine
 
 # Outputs to spine registers
 # A repeater, the spine's setup and the skew take 115 ps, and the output delay adds half of the spare.
@@ -46,7 +51,7 @@ if {![info exists chain_reserve]} {
 }
 set chain_in [get_ports {chain_in_valid chain_in_data*}]
 set_input_delay {*}$outside -max [expr {335 + $chain_reserve}] $chain_in
-set_input_delay {*}$outside -min 0 $chain_in
+set_input_delay {*}$outside -min $min_input_delay $chain_in
 set chain_out [get_ports {chain_out_valid chain_out_data*}]
 set_output_delay {*}$outside -max 660 $chain_out
 set_output_delay {*}$outside -min 0 $chain_out

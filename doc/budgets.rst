@@ -86,8 +86,16 @@ Budgets
      - 20% of the period
      -
 
-Every minimum delay is 0. The fastest path outside the node (a flop at FF and one buffer, less the
-skew allowance) gives about 15 ps, so hold repair at the node covers the whole skew allowance.
+The inputs from the spine and from the neighbouring node have a minimum input delay of 30 ps, and
+the outputs and the scan ports one of 0. In the flat timing of both release 1.0 assemblies at FF,
+the earliest arrival at any of these inputs came 50.2 ps after the node's mean clock arrival (a
+scan input; the earliest functional input was ``pilot_data`` at 50.3 ps, and ``bcast_data`` came no
+earlier than 90 ps). The budget keeps 20 ps of that for a new top layout and for the difference
+between the node's views and its own netlist. With a minimum of 0, the node spent 1,743 hold
+buffers behind its inputs on delay that the top already gives. The node's timing views carry the
+hold checks at these pins, so the top's sign-off holds the top to the budget, and the flat timing
+(``make ce_array-flat_input_arrival``) measures every pin against it. Where the top needs delay to
+meet it, the delay goes once before the fan-out to the four nodes.
 
 A spine input is outside for 175 ps (the spine's flop, its driver, the route and the skew), and
 the node needs about 120 ps from its pin through two buffer stages into its port register. The

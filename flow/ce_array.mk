@@ -94,6 +94,11 @@ export CHIP_GRID_OFFSET := 21.504
 # Placement
 export PLACE_DENSITY := 0.60
 export PLACE_SEED := 1
+# Leave the timing-driven placer's trial buffers out of the netlist
+# Kept, they were 9,709 of the top's 10,268 repair buffers in release 1.0 (15%
+# of the movable area), sized on placement estimates before the nets settled;
+# repair after placement buffers what the final places need.
+export PLACE_KEEP_RESIZE_OVERFLOW := 0
 export PORT_BUFFER_CELL := BUFx2_ASAP7_75t_L
 
 # Spare cells
@@ -177,6 +182,10 @@ COUNT_BLOCKS := $(SLVT_BLOCKS)
 # Both read the top's final netlist and SPEF with the routed node's netlist
 # and SPEF for each copy, and the SRAMs of both levels by their Liberty.
 export FLAT_NODE_INSTANCES := u_node_nw u_node_ne u_node_se u_node_sw
+# The node's minimum input delay, which the flat arrival at every node input
+# must meet, but at the scan ports, whose budget is a share of the period
+export FLAT_INPUT_BUDGET_PS := 30
+export FLAT_INPUT_UNBUDGETED := scan_in* scan_en
 export FLAT_NODE_SRAMS := fakeram_256x128 fakeram_256x64
 FLAT_NODE_NETLIST := $(NODE_RESULTS)/6_final.v
 FLAT_NODE_SPEF := $(NODE_RESULTS)/6_final.spef

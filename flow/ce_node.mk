@@ -51,6 +51,10 @@ export SCAN_OUT_PORT := scan_out
 export SCAN_EXCLUDE :=
 export SCAN_BAND_ROWS := 10
 export SCAN_INVERTER_CELL := INVx2_ASAP7_75t_L
+# Walk each chain again leaf by leaf once the clock tree is built, so that
+# consecutive flops share a leaf and their links need no hold buffers.
+export SCAN_ORDER_BY_LEAF := 1
+CTS_MORE_SCRIPTS = flow/scan_order.tcl
 
 # Power grid
 # Strap pitch and offsets put every M5 and M6 strap on its layer's tracks:
@@ -67,6 +71,7 @@ export PDN_M6_OFFSET := 0.52
 # Placement
 export PLACE_DENSITY := 0.62
 export PLACE_SEED := 1
+export PLACE_KEEP_RESIZE_OVERFLOW := 1
 export PORT_BUFFER_CELL := BUFx2_ASAP7_75t_L
 
 # Spare cells

@@ -20,6 +20,11 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   {*}$::env(CTS_TOOL_OPTIONS)
 
+# Order the scan chains by clock leaf
+if {$::env(SCAN_ORDER_BY_LEAF)} {
+  source flow/scan_order.tcl
+}
+
 # List the buffer and branch before each SRAM
 proc driver_of {net} {
   foreach iterm [$net getITerms] {

@@ -11,6 +11,7 @@ buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER_CELL)
 
 # Spread the cells
 global_placement -timing_driven -routability_driven \
+  -keep_resize_below_overflow $::env(PLACE_KEEP_RESIZE_OVERFLOW) \
   -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
 # Report and save

@@ -19,7 +19,7 @@ sdc = ["constraints/ce_node.shift.sdc"]
 # Port budgets, derived from the floorplan in "Node port budgets"
 [[timing.port]]
 name = ["rst_n", "node_index", "pilot_valid", "pilot_sof", "pilot_data", "bcast_*", "slot_*", "basis_ready"]
-input_ns = [0.0, 0.480]
+input_ns = [0.030, 0.480]
 
 [[timing.port]]
 name = ["pilot_ready", "basis_valid", "basis_index", "basis_data"]
@@ -27,7 +27,7 @@ output_ns = [0.0, 0.445]
 
 [[timing.port]]
 name = ["chain_in_valid", "chain_in_data"]
-input_ns = [0.0, 0.415]
+input_ns = [0.030, 0.415]
 
 [[timing.port]]
 name = ["chain_out_valid", "chain_out_data"]
