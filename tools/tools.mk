@@ -38,6 +38,11 @@ export ECO_TOOL_OPTIONS := -few_cells
 # keeps it to the cells of failing paths.
 export GRT_TOOL_OPTIONS := -few_cells
 
+# Hold repair pads by default also the ends that already meet the hold
+# margin: on the node's global routes it put 817 buffers on 12 ends that missed
+# the margin by 1.2 ps at most. This option keeps it to the ends that miss.
+export HOLD_TOOL_OPTIONS := -hold_missed_only
+
 # Its repair also moves cells that it did not change, for shorter wires,
 # unless told not to, and the node ECO must leave every unchanged cell where
 # the frozen node has it.
