@@ -509,10 +509,11 @@ slvt_check_selftest: $(R)/6_final.odb
 COUNT_DEF ?= $(R)/6_final.def
 COUNT_SPLIT_DEPTH ?= 2
 count_cells = python3 scripts/count_cells.py $(1) $(addprefix --block ,$(COUNT_BLOCKS))
+COUNT_GOALS = $(if $(COUNT_MAX_HOLD),--max-hold $(COUNT_MAX_HOLD)) $(if $(COUNT_MAX_PLACED),--max-placed $(COUNT_MAX_PLACED))
 count_cells: FORCE
 	@echo "$(LEVEL): cells of $(COUNT_DEF) by class, hold buffers by place and logic by module"
 	$(call count_cells,$(COUNT_DEF)) --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
-	  --split-depth $(COUNT_SPLIT_DEPTH) --rst $(LEVEL_DIR)/cell_count.rst
+	  --split-depth $(COUNT_SPLIT_DEPTH) --rst $(LEVEL_DIR)/cell_count.rst $(COUNT_GOALS)
 
 # Show the count failing on a layout with one hold buffer under a name of no class
 COUNT_BAD_DEF := $(LEVEL_DIR)/count_cells_selftest/unknown_name.def
@@ -524,6 +525,11 @@ count_cells_selftest: FORCE
 	if $(call count_cells,$(COUNT_BAD_DEF)) > $(LOGS)/count_cells_selftest.log 2>&1; \
 	  then echo "$(LEVEL): the count passed a cell of no class"; exit 1; \
 	  else grep -m1 FAIL $(LOGS)/count_cells_selftest.log; fi
+	@echo "$(LEVEL): cell count with goals of one cell less than counted, which must fail"
+	if $(call count_cells,$(COUNT_DEF)) --max-hold $$(( $$(grep -c '^ *- hold[0-9]* ' $(COUNT_DEF)) - 1 )) \
+	    --max-placed 1 > $(LOGS)/count_cells_goal_selftest.log 2>&1; \
+	  then echo "$(LEVEL): the count passed missed goals"; exit 1; \
+	  else grep -m1 FAIL $(LOGS)/count_cells_goal_selftest.log; fi
 
 # Flat timing and clock tree over the top and the nodes inside it
 # A level that holds hardened blocks names their instances, and its final

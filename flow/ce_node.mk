@@ -115,3 +115,6 @@ export CLOCK_CHECK_SDC := constraints/ce_node.func.sdc
 export CLOCK_MAX_INSERTION_PS := 290
 export CLOCK_MAX_SKEW_PS := 100
 export SLVT_MAX_SHARE := 28
+
+# Goal of release 1.1 held by the cell count: hold buffers of each node
+export COUNT_MAX_HOLD := 2000

@@ -40,7 +40,8 @@ NAME_RULES = [
 # Repair gives each load of a tie cell a tie of its own, named after the load
 TIE_SPLIT = re.compile(r".+_\d+$")
 SYNTHESIZED = re.compile(r"(_\d+_$|.*\$_|.*\.)")
-HOLD_PLACES = ("input port to SRAM input", "input port to other loads", "SRAM input from inside", "scan link", "other")
+HOLD_PLACES = ("input port to SRAM input", "input port to other loads", "SRAM input from inside",
+               "SRAM input through logic", "scan link", "other")
 PASS_THROUGH_CLASSES = {"hold", "repair", "port_buffer"}
 PASS_THROUGH_MASTER = re.compile(r"(BUF|HB|INV)")
 SEQUENTIAL = re.compile(r"(DFF|SDF|ICG|fakeram)")
@@ -201,6 +202,22 @@ class Netlist:
                     self.sources[inst] = self.source(other) if self.passes(other) else self.kind(other, pin)
         return self.sources[inst]
 
+    def ends(self, inst, seen):
+        """Kinds of the register, macro and port inputs that logic behind a pin reaches."""
+        found = set()
+        for other, pin in self.nets.get(self.pin_net.get((inst, "Y")), []):
+            if other == "PIN" or self.is_output(other, pin):
+                if other == "PIN":
+                    found.add("output port")
+                continue
+            kind = self.kind(other, pin)
+            if kind != "logic":
+                found.add(kind)
+            elif other not in seen:
+                seen.add(other)
+                found |= self.ends(other, seen)
+        return found
+
     def loads(self, inst):
         """Kinds of the loads behind a buffer chain."""
         if inst not in self.sinks:
@@ -232,6 +249,8 @@ def trace_hold(netlist):
             places["SRAM input from inside"] += 1
         elif loads == {"scan input"}:
             places["scan link"] += 1
+        elif netlist.ends(inst, set()) == {"SRAM"}:
+            places["SRAM input through logic"] += 1
         else:
             places["other"] += 1
             others[f"{source} to {' and '.join(sorted(loads)) or 'nothing'}"] += 1
@@ -291,6 +310,8 @@ def main():
     parser.add_argument("--split-depth", type=int, default=0,
                         help="also split the logic by module, to this depth of hierarchy")
     parser.add_argument("--rst", help="write the table as a reStructuredText list table to this file")
+    parser.add_argument("--max-hold", type=int, help="goal: most hold buffers of this level's own")
+    parser.add_argument("--max-placed", type=int, help="goal: most cells as placed, blocks included, taps and fill apart")
     args = parser.parse_args()
 
     # Count each hardened block's own cells
@@ -349,6 +370,18 @@ def main():
                 target.write(f"   * - {cells[0]}\n" + "".join(f"     - {cell}\n" for cell in cells[1:]))
         print(f"Cell count: wrote {args.rst}")
 
+    # Hold the counts to their goals
+    missed = []
+    if args.max_hold is not None:
+        print(f"Goal: {own['hold']} hold buffers of this level, at most {args.max_hold}")
+        if own["hold"] > args.max_hold:
+            missed.append(f"{own['hold']} hold buffers, over {args.max_hold}")
+    if args.max_placed is not None:
+        placed_total = own[total_key] + inside[total_key]
+        print(f"Goal: {placed_total} cells as placed, at most {args.max_placed}")
+        if placed_total > args.max_placed:
+            missed.append(f"{placed_total} cells as placed, over {args.max_placed}")
+
     # Trace the hold buffers and split the logic
     if args.lef:
         netlist = Netlist(components, ports, nets, classes, read_lef_outputs(args.lef), blocks)
@@ -364,7 +397,10 @@ def main():
             print(f"Logic, clock gates and scan flops by the module of the registers they feed, depth {args.split_depth}")
             for name, value in sorted(split_logic(netlist, args.split_depth).items(), key=lambda item: -item[1]):
                 print(f"  {name}: {value}")
-    print("PASS: every cell has a class")
+    if missed:
+        sys.exit(f"FAIL: goal missed: {'; '.join(missed)}")
+    print("PASS: every cell has a class" + (", and the counts meet their goals" if
+                                             args.max_hold is not None or args.max_placed is not None else ""))
 
 
 if __name__ == "__main__":

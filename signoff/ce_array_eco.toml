@@ -149,3 +149,12 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 0
+
+# Goals of release 1.1: no more power on the workload and no more cell area than release 1.0
+[[goal]]
+figure = "power_mw"
+max = 219.86
+
+[[goal]]
+figure = "cell_area_um2"
+max = 6745.66

@@ -69,3 +69,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Goals of release 1.1: no more power on the workload and no more cell area than release 1.0
+[[goal]]
+figure = "power_mw"
+max = 48.24
+
+[[goal]]
+figure = "cell_area_um2"
+max = 5233
