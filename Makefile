@@ -12,9 +12,10 @@ help:
 	@echo "Stages: lint synth floorplan scan_swap pdn place scan_stitch spares detail_place"
 	@echo "        cts cts_repair global_route detail_route eco final gds views"
 	@echo "        report picture picture_route check check_selftest equivalence abstract"
-	@echo "        power_sources power_sources_check power_sources_selftest count_cells count_cells_selftest"
+	@echo "        power_sources power_sources_check power_sources_selftest count_cells count_cells_selftest probe"
 	@echo "        clock_check clock_check_selftest slvt_check slvt_check_selftest"
 	@echo "        flat_timing flat_timing_selftest flat_clock_check flat_clock_check_selftest"
+	@echo "        flat_input_arrival flat_input_arrival_selftest"
 	@echo "Checks: xcheck xcheck_selftest xcheck_netlist scan_check scan_check_selftest"
 	@echo "        bench_checks bench_checks_selftest"
 	@echo "        scan_check_top scan_check_top_selftest"
@@ -51,11 +52,15 @@ signoff: signoff-checks signoff-eco-checks
 	  done; \
 	done; exit $$status
 signoff-checks: ce_node-gds ce_node-views ce_array-gds
-	$(MAKE) --no-print-directory ce_node-clock_check ce_node-slvt_check ce_node-count_cells xcheck scan_check bench_checks
-	$(MAKE) --no-print-directory ce_array-power_sources_check ce_array-flat_timing ce_array-flat_clock_check ce_array-slvt_check ce_array-count_cells scan_check_top
+	$(MAKE) --no-print-directory ce_node-clock_check ce_node-slvt_check ce_node-count_cells ce_node-count_cells_selftest \
+	  xcheck scan_check bench_checks
+	$(MAKE) --no-print-directory ce_array-power_sources_check ce_array-flat_timing ce_array-flat_clock_check \
+	  ce_array-flat_input_arrival ce_array-flat_input_arrival_selftest ce_array-slvt_check ce_array-count_cells \
+	  ce_array-count_cells_selftest scan_check_top
 signoff-eco-checks: signoff-checks
 	$(MAKE) --no-print-directory eco-node-checks eco-node-except_check eco-node-except_selftest
-	$(MAKE) --no-print-directory eco-array eco-array-flat_timing eco-array-flat_clock_check eco-array-chain_hops eco-array-slvt_check
+	$(MAKE) --no-print-directory eco-array eco-array-flat_timing eco-array-flat_clock_check eco-array-flat_input_arrival \
+	  eco-array-chain_hops eco-array-slvt_check
 	$(MAKE) --no-print-directory pin_compare pin_compare_selftest
 
 # Hand each level's targets to a run with its own settings

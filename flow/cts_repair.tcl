@@ -8,7 +8,7 @@ read_tree_constraints
 
 # Repair setup at the slow corner and hold at both
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_TOOL_OPTIONS)
 
 # Legalize
 detailed_placement

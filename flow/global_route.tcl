@@ -19,7 +19,7 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::env(GRT_TOOL_OPTIONS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_TOOL_OPTIONS)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion.rpt
 

@@ -33,7 +33,7 @@ set test_controls [get_ports $::env(ECO_TEST_CONTROLS)]
 set_case_analysis 0 $test_controls
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(ECO_TOOL_OPTIONS)
 unset_case_analysis $test_controls
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_TOOL_OPTIONS)
 detailed_placement
 check_placement -verbose
 
