@@ -16,7 +16,7 @@ help:
 	@echo "        clock_check clock_check_selftest slvt_check slvt_check_selftest"
 	@echo "        flat_timing flat_timing_selftest flat_clock_check flat_clock_check_selftest"
 	@echo "Checks: xcheck xcheck_selftest xcheck_netlist scan_check scan_check_selftest"
-	@echo "        bench_checks bench_checks_selftest"
+	@echo "        bench_checks bench_checks_selftest lane_banks lane_banks_selftest"
 	@echo "        scan_check_top scan_check_top_selftest"
 
 # Run the node through global placement and prove its netlist
@@ -74,6 +74,7 @@ FORCE:
 include ci.mk
 include eco.mk
 include handoff.mk
+include formal.mk
 
 # Reset and scan checks in simulation
 ifeq ($(LEVEL),)
