@@ -4,9 +4,9 @@ Design review
 
 The plan of the channel-estimation array was reviewed by working concrete cases through it, and each fault was fixed
 before design work. R1 to R13 are the findings against the architecture plan, S1 to S5 those of a second review of the
-specification and constraints, and T1 and T2 were found by the testbench's runs. T1 is fixed in the spine RTL and T2
-is settled in the specification. The tests are the testbench's runs, named by their plusarg, the sign-off command's checks, and the
-project's own checks.
+specification and constraints, and T1 to T3 were found by the testbench's runs. T1 is fixed in the spine RTL, T2 is
+settled in the specification, and T3 is fixed in the node RTL for the next node revision. The tests are the
+testbench's runs, named by their plusarg, the sign-off command's checks, and the project's own checks.
 
 .. list-table::
    :header-rows: 1
@@ -169,3 +169,15 @@ project's own checks.
        init when a subband's power returns, which restores it in 10 updates (1.00 in the run). The RTL is frozen, and
        a fix would change the P update in the spine that the reference model and every run follow.
      - silent (faded subband at beta 0.5 and 0.95, recovery after the init asserted at 0.95 or more)
+   * - T3
+     - Lane row selects are never used at two lanes
+     - In the ``workload`` run every lane 0 loads 1536 rows from bank 0 and none from bank 1, and every lane 1 the
+       reverse. The mutant that inverts bit 17 of bank 0 at lane 1's odd-row input survives at the top. Each lane's two
+       row registers keep a 256-bit 2:1 select on the far bank and two ``fetch_bank`` flops, which serve no function.
+     - low
+     - A proof on the frozen node control shows that ``fetch_bank`` is each lane's own bank from the second clock edge,
+       for every input sequence from any start state. A lane whose first and last bank are equal now takes its bank
+       as a constant, without flops, and the flops stay where a lane reaches both banks (LANES = 1 or 3). The routed
+       node keeps the frozen RTL until the next node revision is laid out.
+     - ``make lane_banks`` on the frozen and the changed RTL, ``make lane_banks_selftest``, the bench's lane bank
+       counts, node and top mutants
