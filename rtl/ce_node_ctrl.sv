@@ -165,7 +165,6 @@ module ce_node_ctrl
     logic [4:0] read_subband;
     logic       fetch_pending;
     logic       fetch_pending_odd;
-    logic       fetch_pending_bank;
     logic       fetch_pending_buffer;
 
     // Trail lane 0 by one cycle a lane, so lanes never meet on a bank or pilot buffer
@@ -225,11 +224,24 @@ module ce_node_ctrl
         fetch_load[lane] <= fetch_pending;
       end
       fetch_pending_odd <= read_antenna[0];
-      fetch_pending_bank <= bank_select[lane];
       fetch_pending_buffer <= pilot_select[lane];
       fetch_odd[lane] <= fetch_pending_odd;
-      fetch_bank[lane] <= fetch_pending_bank;
       fetch_buffer[lane] <= fetch_pending_buffer;
+    end
+
+    // Carry the bank with the fetch only where the lane reaches both banks
+    if (SINGLE_BANK) begin : g_own_bank
+      assign fetch_bank[lane] = 1'(lane_first_bank(LANES, lane));
+    end else begin : g_both_banks
+      logic fetch_pending_bank;
+      logic fetch_lane_bank;
+
+      always_ff @(posedge clk) begin
+        fetch_pending_bank <= bank_select[lane];
+        fetch_lane_bank <= fetch_pending_bank;
+      end
+
+      assign fetch_bank[lane] = fetch_lane_bank;
     end
   end
 
