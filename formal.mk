@@ -21,12 +21,13 @@ endef
 lane_banks_proof = LANE_BANKS_RTL=$(1) sby -f -d $(1)/proof $(LANE_BANKS_SBY) > $(1).log 2>&1
 
 # Prove the lanes' fetch banks constant from the second edge at two lanes
+LANE_BANKS_SOURCES = $(LANE_BANKS_DIR)/$(LANE_BANKS_COMMIT)
 lane_banks: FORCE
 	@echo "lane_banks: node control of $(LANE_BANKS_COMMIT), each lane on its own bank from the second edge"
-	$(call lane_banks_sources,$(LANE_BANKS_COMMIT),$(LANE_BANKS_DIR)/rtl)
-	$(call lane_banks_proof,$(LANE_BANKS_DIR)/rtl); status=$$?; \
-	  grep -E 'summary: engine_|failed assertion|DONE' $(LANE_BANKS_DIR)/rtl.log; \
-	  test $$status -eq 0 && grep -q 'DONE (PASS, rc=0)' $(LANE_BANKS_DIR)/rtl.log && test -e $(LANE_BANKS_DIR)/rtl/proof/PASS
+	$(call lane_banks_sources,$(LANE_BANKS_COMMIT),$(LANE_BANKS_SOURCES))
+	$(call lane_banks_proof,$(LANE_BANKS_SOURCES)); status=$$?; \
+	  grep -E 'summary: engine_|failed assertion|DONE' $(LANE_BANKS_SOURCES).log; \
+	  test $$status -eq 0 && grep -q 'DONE (PASS, rc=0)' $(LANE_BANKS_SOURCES).log && test -e $(LANE_BANKS_SOURCES)/proof/PASS
 
 # Show the proof failing on two copies of the 1.0 node control
 # Lane 1 following bank_antenna[3], as at three lanes, is no bad input here:
