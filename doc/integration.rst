@@ -189,9 +189,11 @@ of clock skew, 8.6 ps of skew among the port registers and 24.4 ps of clock slew
 Ports and budgets
 =================
 
-The node's ports carry the budgets derived in *Node port budgets*, counted from the mean register arrival above. The
-node meets them with every minimum delay at 0, so hold on every hop between spine and node is repaired inside the
-node, at the cost of about 4,700 hold buffers at its inputs and SRAM inputs.
+The node's ports carry the budgets derived in *Node port budgets*, counted from the mean register arrival above. Its
+inputs from the spine and from the neighbouring node have a minimum input delay of 30 ps, so a top that places the
+node must deliver every such input at least 30 ps after the node's mean clock arrival at FF. The node's timing views
+hold the matching hold checks at its pins, and ``make ce_array-flat_input_arrival`` measures the flat arrival at
+every input against the budget. The outputs and the scan ports keep a minimum delay of 0.
 
 The top's clock pin ``clk`` is on the south edge at the southwest corner, beside ``rst_n``. The clock insertion from
 that pin to every flop and macro of the top and the four nodes must stay within 595 ps, with the 5% late derate and
