@@ -420,34 +420,46 @@ copied from the patched synthesis, which is run at the frozen node's constraints
 the chain input's full 415 ps delay. The layout itself is timed with the ECO's own constraints, in which the chain
 input keeps its 335 ps budget and the 80 ps reserve goes to the saturating adder.
 
-The estimate below comes from the cone sizes of the patched synthesis and of the routed node. Each old cone cell that
-feeds only the changed registers is removed, hold buffers on those paths included, and each new cone cell is added
-or taken from a free spare of its master. Repair on the routed wires then resizes and buffers some cells and adds
-hold buffers, for which the estimate keeps about a tenth of the cone.
+The estimate of release 1.1 starts from the cones of the 1.1 frozen node's routed database and from the cells that
+the 1.0 ECO changed. ``make ce_node-probe PROBE=scripts/eco_cone.tcl`` counts 1,983 cells in the fan-in cones of the
+448 changed registers, of which 1,979 feed only those cones (2,491 and 2,487 in 1.0). The 1.1 cones hold no hold
+buffers, where 1.0's held 434, because the chain inputs now have a minimum input delay of 30 ps. The 1.0 ECO removed
+87% of its cone cells, added 2,164 cells of the new cones, 84 hold buffers and 5 slew buffers, resized 9 cells and
+rerouted 1.36 nets for each cell that it added, removed or resized.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 28 14 14 44
 
    * - Figure
      - Estimate
+     - Goal
      - Basis
    * - cells added
+     - 2,220
      - 2,450
-     - 2,232 cells in the new cones, less the spares they take, and the repair's buffers
+     - the 2,164 cells of the new cones, which the same patched synthesis gives, and about 55 repair buffers
    * - cells removed
-     - 2,250
-     - 2,491 cells in the old cones, of which about 2,170 feed only the changed registers
+     - 1,725
+     - 1,900
+     - 87% of the 1,979 cells that feed only the old cones
    * - cells resized
-     - 250
-     - repair of the cone's boundary drivers and the late paths
+     - 50
+     - 55
+     - 9 in 1.0; repair on the routed wires sizes only the cells of failing paths, and the estimate allows for the
+       boundary drivers of the new cones
    * - nets rerouted
+     - 5,450
      - 6,000
-     - about 3,500 nets on the new, reconnected and repaired cells, and about 2,500 neighbours that the router moves
+     - 1.36 nets for each of the 3,995 cells added, removed or resized, as in 1.0
 
-The ECO's goals in ``signoff/ce_node_eco.toml`` hold these figures with about 10% over each. The first estimate of
-nets rerouted, 4,000, counted only the nets that the ECO unroutes. The first run rerouted 6,033, because the router
-also moves wires of untouched neighbours to make way, so the estimate now counts them.
+The ECO's goals in ``signoff/ce_node_eco.toml`` hold these estimates with about 10% over each, and were set before the
+1.1 ECO ran.
+
+In release 1.0 the estimate was 2,450 cells added, 2,250 removed, 250 resized and 4,000 nets rerouted, and the goals
+were 2,700, 2,475, 275 and 4,400. The 1.0 ECO rerouted 6,033 nets, over its goal of 4,400, because the router also
+moves wires of untouched neighbours to make way. The nets-rerouted goal was then raised after that run, from 4,400 to
+6,600, and the estimate to 6,000, so release 1.0's goal on nets rerouted was not set before its run.
 
 RTL freeze
 ----------
