@@ -2,7 +2,7 @@
 
 ifeq ($(LEVEL),)
 
-.PHONY: handoff handoff_frozen pin_compare pin_compare_selftest handoff_sdc_selftest
+.PHONY: handoff handoff_frozen pin_compare pin_compare_selftest handoff_sdc_selftest pin_compare_release
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= build/handoff_work
@@ -91,6 +91,21 @@ pin_compare: FORCE
 	$(call compare_pins,$(PIN_COMPARE_FROM),$(PIN_COMPARE_TO),$(PIN_COMPARE_FROM)/ce_node.lef,$(PIN_COMPARE_TO)/ce_node.lef) \
 	  > $(PIN_COMPARE_LOG).part; status=$$?; cat $(PIN_COMPARE_LOG).part; test $$status -eq 0
 	mv $(PIN_COMPARE_LOG).part $(PIN_COMPARE_LOG)
+
+# Compare the node's views with those of an earlier release
+# RELEASE_VIEWS names the views folder of the earlier release's frozen node,
+# built from its own commit, and RELEASE_ECO_VIEWS, if given, its ECO node's.
+# No pin may move; changed loads and limits are listed.
+pin_compare_release: FORCE
+	@test -n "$(RELEASE_VIEWS)" || { echo "pin_compare_release: give RELEASE_VIEWS=FOLDER"; exit 1; }
+	@mkdir -p $(HANDOFF_WORK)
+	@echo "pin_compare_release: frozen node, $(RELEASE_VIEWS) against $(FROZEN_NODE_RESULTS)/views"
+	$(call compare_pins,$(RELEASE_VIEWS),$(FROZEN_NODE_RESULTS)/views,$(RELEASE_VIEWS)/ce_node.lef,$(FROZEN_NODE_RESULTS)/views/ce_node.lef) \
+	  > $(HANDOFF_WORK)/pin_compare_release.txt; status=$$?; tail -3 $(HANDOFF_WORK)/pin_compare_release.txt; test $$status -eq 0
+	if test -n "$(RELEASE_ECO_VIEWS)"; then \
+	  echo "pin_compare_release: ECO node, $(RELEASE_ECO_VIEWS) against $(ECO_NODE_RESULTS)/views"; \
+	  $(call compare_pins,$(RELEASE_ECO_VIEWS),$(ECO_NODE_RESULTS)/views,$(RELEASE_ECO_VIEWS)/ce_node.lef,$(ECO_NODE_RESULTS)/views/ce_node.lef) \
+	    > $(HANDOFF_WORK)/pin_compare_release_eco.txt; status=$$?; tail -3 $(HANDOFF_WORK)/pin_compare_release_eco.txt; test $$status -eq 0; fi
 
 # Show the comparison passing the frozen node against itself and failing on a moved pin and an unread line
 PIN_SELFTEST_DIR := $(HANDOFF_WORK)/pin_compare_selftest
