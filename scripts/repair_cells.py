@@ -6,8 +6,8 @@ import collections
 import re
 import sys
 
-REPAIR = re.compile(r"(rebuffer|load_slew|max_length|remap)\d+$")
-PASS_THROUGH = re.compile(r"(rebuffer|load_slew|max_length|hold|input|output)\d+$")
+REPAIR = re.compile(r"(rebuffer|load_slew|max_length|remap|wire)\d+$")
+PASS_THROUGH = re.compile(r"(rebuffer|load_slew|max_length|wire|hold|input|output)\d+$")
 OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L"}
 
 
