@@ -35,7 +35,7 @@ set test_controls [get_ports $::env(ECO_TEST_CONTROLS)]
 set_case_analysis 0 $test_controls
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(ECO_TOOL_OPTIONS) {*}$::env(ECO_KEEP_PLACE_OPTIONS)
 unset_case_analysis $test_controls
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_KEEP_PLACE_OPTIONS)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_KEEP_PLACE_OPTIONS) {*}$::env(HOLD_TOOL_OPTIONS)
 
 # Legalize the new and resized cells with every other cell held in place
 # Slew repair moves a neighbour now and then to make room for a buffer. A
