@@ -459,19 +459,47 @@ design review. The late change above is the one planned exception, made in the R
 Finding T1 of the design review changed the spine RTL at commit ee4f77c. The register file now holds the
 configuration registers through ``hresetn`` until enable has settled (section "Resets"). The node RTL is unchanged, so
 the node's signed-off database stands, and the top must be rebuilt on it. Finding T2 is settled in the specification
-without an RTL change (section "Behaviour at the limits").
+without an RTL change (section "Behaviour at the limits"). Finding T3 changes the node control for the next node
+revision only (section "Next node revision").
 
 Next node revision
 ------------------
 
 At LANES = 2 each lane holds the antennas of one bank (lane 0 local antennas 0 to 7 in bank 0, lane 1 antennas 8 to
-15 in bank 1), so the node's control ties each lane's ``bank_select`` to a constant and ``fetch_bank`` follows it from
-the second clock edge on. The other bank's input to each lane's two row registers (``row_even`` and ``row_odd`` in
-``ce_lane``) is therefore never selected, yet its 256-bit multiplexers, the ``fetch_bank`` flops and the wires from the
-far bank stay in the netlist, because synthesis keeps every register. In the ``workload`` run every lane 0 loads 1536
-rows from bank 0 and none from bank 1, and every lane 1 the reverse. The next node revision should drop these row
-selects at LANES = 2, keeping them only where a lane spans both banks (LANES = 1 or 3), and could then place each lane
-beside its own bank. This database keeps them, because the node's signed-off layout must not change.
+15 in bank 1). In the next node revision a lane whose first and last bank are equal drives its ``fetch_bank`` with
+that bank as a constant and has no flops for it, so its two row registers (``row_even`` and ``row_odd`` in
+``ce_lane``) load from their own bank alone and synthesis drops the 256-bit select on the far bank. A lane that
+reaches both banks (LANES = 1 or 3) keeps the two flops, which give ``bank_select`` two cycles late. ``ce_lane`` keeps
+its ``fetch_bank`` input, which the testbench's bank count reads.
+
+The frozen control gives each lane the same ``fetch_bank`` from the second clock edge on. ``make lane_banks`` proves
+this on the node control of commit 8326b66 at LANES = 2, for every input sequence from any start state, and ``make
+lane_banks_selftest`` shows the proof failing on two bad copies. Before the second edge the frozen flops can hold the
+far bank, but the row registers also load in every cycle of a reset, because their clock gates are open, and
+``rst_n`` is low for at least 16 cycles from power-up. A row loaded in the first two cycles is therefore overwritten
+before it is used, and the change shows nothing at the ports. Every testbench run gives the same log on both RTLs.
+In the ``workload`` run every lane 0 loads 1536 rows from bank 0 and none from bank 1, and every lane 1 the reverse.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Node synthesis
+     - Frozen RTL
+     - Next revision
+   * - cells
+     - 23,878
+     - 23,766
+   * - registers
+     - 7,242
+     - 7,238
+   * - cell area (um2)
+     - 10,778.4
+     - 10,759.4
+
+The routed node and its sign-off stay on the frozen RTL (section "RTL freeze"). When the next revision is laid out,
+each lane can be placed beside its own bank, and the gap between the macro columns, which was chosen while both lanes
+read both banks (section "Node outline"), should be chosen again.
 
 Packing
 =======

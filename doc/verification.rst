@@ -78,6 +78,8 @@ Coverage and mutants
 The sign-off command measures line and branch coverage (at least 90%) and injects mutants into the RTL at each
 level. At the top it catches 27 of 30 mutants of all kinds (at least 85%) and 20 of 20 control mutants (at least 70%).
 At the node it catches 29 of 30 and 17 of 20. The README's table of targets names the runs behind these figures.
+On the node control of the next node revision (finding T3 of *Design review*) the top catches 28 of 30 and 20 of 20,
+and the node's figures and both levels' coverage do not change.
 
 The figures above were measured again after the internal assertions, the ``pilot_ready`` rules and the fade
 recovery were added, and did not change. The mutants that survive were traced through the RTL, and each was run in
@@ -104,10 +106,11 @@ arriving, survived until the ``gaps`` run timed each update's first row.
        that update come about 200 cycles later, and a core reset clears the counts, the merge and the node queues
        together.
    * - top
-     - bit 17 of bank 0 inverted at lane 1's odd-row input in the SW node
+     - bit 17 of bank 0 inverted at lane 1's odd-row input in the SW node (frozen RTL only)
      - Lane 1 reads only bank 1, so the bank-0 input is never selected after the second clock edge, and what it
-       loaded before is overwritten before use. The input is dead logic at LANES = 2 (section "Next node revision"
-       of the specification).
+       loaded before is overwritten before use. The next node revision takes each lane's bank as a constant (section
+       "Next node revision" of the specification), so the input is gone, and the same draw puts lane 0's
+       ``operand_odd`` stuck at 1 in the SE node in its place, which the ``random_start`` run catches.
    * - node
      - lane 1's clock gate not opened by its reset
      - Caught by the clock-gate assertion of ``make bench_checks``, whose self-test drops the same term. At the ports

@@ -46,7 +46,8 @@ Open, none of which fails a check:
 - the sign-off's routing check holds non-default-rule nets to the LEF's spacing only (its own note); DRC passes;
 - the SRAM macros have a typical timing view only, so every SRAM path, the power and the IR figures are estimates
   (see *Integration notes*);
-- lane 1's bank-0 row select is never used and is listed for the next node revision.
+- lane 1's bank-0 row select is never used. The node control of the next node revision takes each lane's bank as a
+  constant (finding T3, *Lane row selects at two lanes* in `runs/`), and the released node keeps the frozen RTL.
 
 ## Targets and results
 
