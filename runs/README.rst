@@ -373,6 +373,16 @@ clock tree. A dash marks a figure that the run did not report.
      - 0
      - 0
      - 124,429 um2 die
+   * - node with each lane's fetch bank tied (finding T3), not signed off
+     - b6ac3ff
+     - node
+     - fill and extraction
+     - +25.9
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 12,305 um2, 55%
 
 The top's area counts the node macros, and its utilization is over the whole core. The records below give the
 cause and fix behind each decision:
@@ -389,4 +399,6 @@ cause and fix behind each decision:
   reassembled array's sign-off runs, slack at each corner, flat timing and IR drop of both assemblies, and the pin
   comparison.
 - *Release 1.0*: the top's re-closure with the T1 change, and the release run of all four configurations.
+- *Lane row selects at two lanes*: the proof that each lane loads from its own bank, the node control without the
+  bank flops, and its synthesis, coverage and mutants against 1.0.
 
