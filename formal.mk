@@ -6,7 +6,6 @@ FORMAL_BUILD := build/formal
 LANE_BANKS_COMMIT ?= 8326b66
 LANE_BANKS_DIR := $(FORMAL_BUILD)/lane_banks
 LANE_BANKS_SBY := formal/ce_node_ctrl_banks.sby
-LANE_BANKS_WRAPPER := formal/ce_node_ctrl_banks.sv
 
 # Take the package and the node control of a commit
 # $(call lane_banks_sources,COMMIT,FOLDER)
