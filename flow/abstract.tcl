@@ -27,6 +27,16 @@ set folder $::env(ABSTRACT_DIR)
 set view $::env(DESIGN_NAME)_$corner
 write_timing_model -library_name $view $folder/$view.lib
 
+# Write the mean register clock arrival behind the clock pin
+# The node's port budgets count from it, so a top that holds the node to its
+# minimum input delay needs it. Only the routed node's tree gives it.
+if {$::env(ABSTRACT_PARASITICS) ne "none"} {
+  set clock_file [open $folder/${view}_clock.tcl w]
+  puts $clock_file "# Mean register clock arrival behind the clock pin at $corner, in ps, written by flow/abstract.tcl"
+  puts $clock_file "set node_register_arrival($corner) [format %.1f [mean_clock_arrival clk]]"
+  close $clock_file
+}
+
 # Write the abstract once, from the slow session
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $folder/$::env(DESIGN_NAME).lef

@@ -17,6 +17,8 @@ export SDC_DIRS := /opt/signoff
 export SYNTH_DERATE_MARGIN := 0.05
 export SYNTH_EFFORT := high
 NODE_VIEWS := $(NODE_DIR)/ce_node.lef $(foreach corner,slow fast typical,$(NODE_DIR)/ce_node_$(corner).lib)
+# The node's mean register clock arrival at FF, which the layout constraints read
+export NODE_CLOCK_FILE := $(NODE_DIR)/ce_node_fast_clock.tcl
 export ADDITIONAL_LEFS := $(ASAP7_LEF_DIR)/fakeram7_256x256.lef $(NODE_DIR)/ce_node.lef
 export ADDITIONAL_LIBS := $(ASAP7_LIB_DIR)/fakeram7_256x256.lib
 export SLOW_LIB_FILES := $(SLOW_LIB_FILES) $(NODE_DIR)/ce_node_slow.lib
@@ -157,6 +159,10 @@ export DETAIL_ROUTE_ITERATIONS := 64
 
 # Timing ECO on the routed wires, before fill
 export ECO_TCL := flow/top_eco.tcl
+# A node input that arrives less than 2 ps after the node's minimum input
+# delay gets a buffer before its pin
+export NODE_INPUT_DELAY_MARGIN_PS := 2
+export NODE_INPUT_DELAY_CELL := BUFx2_ASAP7_75t_R
 export ECO_SETUP_MARGIN := 15
 export ECO_TEST_CONTROLS := scan_en test_mode
 export ECO_REROUTE_ROUNDS := 3
@@ -184,7 +190,8 @@ COUNT_BLOCKS := $(SLVT_BLOCKS)
 export FLAT_NODE_INSTANCES := u_node_nw u_node_ne u_node_se u_node_sw
 # The node's minimum input delay, which the flat arrival at every node input
 # must meet, but at the scan ports, whose budget is a share of the period
-export FLAT_INPUT_BUDGET_PS := 30
+export NODE_MIN_INPUT_DELAY_PS := 30
+export FLAT_INPUT_BUDGET_PS := $(NODE_MIN_INPUT_DELAY_PS)
 export FLAT_INPUT_UNBUDGETED := scan_in* scan_en
 export FLAT_NODE_SRAMS := fakeram_256x128 fakeram_256x64
 FLAT_NODE_NETLIST := $(NODE_RESULTS)/6_final.v

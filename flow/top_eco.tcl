@@ -34,6 +34,69 @@ set_case_analysis 0 $test_controls
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(ECO_TOOL_OPTIONS)
 unset_case_analysis $test_controls
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_TOOL_OPTIONS)
+
+# Delay the node inputs that arrive before the node's minimum input delay
+# The views' hold checks at a node's pins allow for the slack inside the node,
+# so they pass inputs that come earlier than the node's budget. Each such
+# input is measured at FF from the node's mean register arrival, which is its
+# clock pin's arrival and the arrival behind the pin that the node's views
+# give, and gets a buffer before the pin. A net that feeds several nodes gets
+# its buffer once, after its driver.
+source $::env(NODE_CLOCK_FILE)
+proc early_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene fast -digits 3 $pin}
+  set times {}
+  foreach {-> rise fall} [regexp -all -inline {\(clk \^\) r (\S+):\S+ f (\S+):\S+} $text] {
+    foreach time [list $rise $fall] {
+      if {[string is double -strict $time]} {
+        lappend times $time
+      }
+    }
+  }
+  if {[llength $times] == 0} {
+    return ""
+  }
+  tcl::mathfunc::min {*}$times
+}
+set short_pins {}
+foreach node [get_cells -filter "ref_name == $::env(NODE_MACRO)"] {
+  set node_clock [expr {[early_arrival [get_pins [get_full_name $node]/clk]] + $node_register_arrival(fast)}]
+  foreach pin [get_pins [get_full_name $node]/*] {
+    set name [get_property $pin lib_pin_name]
+    if {[get_property $pin direction] ne "input" || $name eq "clk"} {
+      continue
+    }
+    set budgeted 1
+    foreach pattern $::env(FLAT_INPUT_UNBUDGETED) {
+      if {[string match $pattern $name]} {
+        set budgeted 0
+      }
+    }
+    set arrival [early_arrival $pin]
+    if {$budgeted && $arrival ne "" && $arrival - $node_clock < $::env(NODE_MIN_INPUT_DELAY_PS) + $::env(NODE_INPUT_DELAY_MARGIN_PS)} {
+      lappend short_pins $pin
+    }
+  }
+}
+set delayed 0
+set shared {}
+foreach pin $short_pins {
+  set net [get_nets -of_objects $pin]
+  set node_loads [get_pins -quiet -of_objects $net -filter "direction == input && is_hierarchical == 0"]
+  set node_loads [lsearch -all -inline -glob [lmap load $node_loads {get_full_name $load}] u_node*]
+  if {[llength $node_loads] > 1} {
+    dict set shared [get_full_name $net] 1
+    continue
+  }
+  insert_buffer -buffer_cell $::env(NODE_INPUT_DELAY_CELL) -load_pins $pin -buffer_name node_input_delay -net_name node_input_delay
+  incr delayed
+}
+foreach name [dict keys $shared] {
+  insert_buffer -buffer_cell $::env(NODE_INPUT_DELAY_CELL) -net [get_nets $name] -buffer_name node_input_delay -net_name node_input_delay
+  incr delayed
+}
+puts "ECO: [llength $short_pins] node inputs under the budget and its margin, $delayed delay buffers"
+
 detailed_placement
 check_placement -verbose
 

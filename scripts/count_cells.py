@@ -34,7 +34,7 @@ NAME_RULES = [
     ("port_buffer", r"(input|output)\d+$", r"BUF"),
     ("scan_port", r"scan_(in_buffer|out_cell)_\d+$", r"(BUF|INV)"),
     ("clock_tree", r"(clkbuf_|clk_trunk_|clk_branch_|clk_spine_root|clk_delay)", r"(BUF|INV|CKINV)"),
-    ("hold", r"hold\d+$", r"(BUF|HB)"),
+    ("hold", r"(hold\d+|node_input_delay\w*)$", r"(BUF|HB)"),
     ("repair", r"(rebuffer|load_slew|max_length|remap|wire)\d+$", r"[A-Z]"),
 ]
 # Repair gives each load of a tie cell a tie of its own, named after the load
