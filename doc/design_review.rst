@@ -5,7 +5,7 @@ Design review
 The plan of the channel-estimation array was reviewed by working concrete cases through it, and each fault was fixed
 before design work. R1 to R13 are the findings against the architecture plan, S1 to S5 those of a second review of the
 specification and constraints, and T1 to T3 were found by the testbench's runs. T1 is fixed in the spine RTL, T2 is
-settled in the specification, and T3 is fixed in the node RTL for the next node revision. The tests are the
+settled in the specification, and T3 is fixed in the node RTL of release 1.1. The tests are the
 testbench's runs, named by their plusarg, the sign-off command's checks, and the project's own checks.
 
 .. list-table::
@@ -177,7 +177,7 @@ testbench's runs, named by their plusarg, the sign-off command's checks, and the
      - low
      - A proof on the frozen node control shows that ``fetch_bank`` is each lane's own bank from the second clock edge,
        for every input sequence from any start state. A lane whose first and last bank are equal now takes its bank
-       as a constant, without flops, and the flops stay where a lane reaches both banks (LANES = 1 or 3). The routed
-       node keeps the frozen RTL until the next node revision is laid out.
+       as a constant, without flops, and the flops stay where a lane reaches both banks (LANES = 1 or 3). Release 1.1
+       lays out and signs off the node and the top on the changed RTL.
      - ``make lane_banks`` on the frozen and the changed RTL, ``make lane_banks_selftest``, the bench's lane bank
        counts, node and top mutants

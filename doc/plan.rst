@@ -471,14 +471,14 @@ design review. The late change above is the one planned exception, made in the R
 Finding T1 of the design review changed the spine RTL at commit ee4f77c. The register file now holds the
 configuration registers through ``hresetn`` until enable has settled (section "Resets"). The node RTL is unchanged, so
 the node's signed-off database stands, and the top must be rebuilt on it. Finding T2 is settled in the specification
-without an RTL change (section "Behaviour at the limits"). Finding T3 changes the node control for the next node
-revision only (section "Next node revision").
+without an RTL change (section "Behaviour at the limits"). Finding T3 changes the node control in release 1.1, the
+node's next revision, whose node and top are laid out and signed off again (section "Lane row selects").
 
-Next node revision
-------------------
+Lane row selects
+----------------
 
 At LANES = 2 each lane holds the antennas of one bank (lane 0 local antennas 0 to 7 in bank 0, lane 1 antennas 8 to
-15 in bank 1). In the next node revision a lane whose first and last bank are equal drives its ``fetch_bank`` with
+15 in bank 1). From release 1.1 on, a lane whose first and last bank are equal drives its ``fetch_bank`` with
 that bank as a constant and has no flops for it, so its two row registers (``row_even`` and ``row_odd`` in
 ``ce_lane``) load from their own bank alone and synthesis drops the 256-bit select on the far bank. A lane that
 reaches both banks (LANES = 1 or 3) keeps the two flops, which give ``bank_select`` two cycles late. ``ce_lane`` keeps
@@ -497,8 +497,8 @@ In the ``workload`` run every lane 0 loads 1536 rows from bank 0 and none from b
    :widths: 40 30 30
 
    * - Node synthesis
-     - Frozen RTL
-     - Next revision
+     - Release 1.0
+     - Release 1.1
    * - cells
      - 23,878
      - 23,766
@@ -509,9 +509,9 @@ In the ``workload`` run every lane 0 loads 1536 rows from bank 0 and none from b
      - 10,778.4
      - 10,759.4
 
-The routed node and its sign-off stay on the frozen RTL (section "RTL freeze"). When the next revision is laid out,
-each lane can be placed beside its own bank, and the gap between the macro columns, which was chosen while both lanes
-read both banks (section "Node outline"), should be chosen again.
+Release 1.1 keeps the node's outline, pins and macro places, so the gap between the macro columns, which was chosen
+while both lanes read both banks (section "Node outline"), stays. A later revision can place each lane beside its own
+bank and choose that gap again.
 
 Packing
 =======

@@ -66,7 +66,7 @@ assertion, and ``make bench_checks_selftest`` shows each assertion failing on a 
        the ports do not show, and the ``resets`` run then fails.
    * - lane banks (a count, not a rule)
      - The rows that each lane's row registers load from each bank. At LANES = 2 every lane loads from its own bank
-       alone (section "Next node revision" of the specification).
+       alone (section "Lane row selects" of the specification).
    * - configuration copy
      - ``BETA``, ``INV_BETA``, ``P_INIT`` and ``THRESHOLD``, as the core's copy takes them, do not change from the
        rise of the synchronized enable until the copy. The ``reset_cdc`` run cuts 7 of its 8 phases with ``hresetn``
@@ -78,7 +78,7 @@ Coverage and mutants
 The sign-off command measures line and branch coverage (at least 90%) and injects mutants into the RTL at each
 level. At the top it catches 27 of 30 mutants of all kinds (at least 85%) and 20 of 20 control mutants (at least 70%).
 At the node it catches 29 of 30 and 17 of 20. The README's table of targets names the runs behind these figures.
-On the node control of the next node revision (finding T3 of *Design review*) the top catches 28 of 30 and 20 of 20,
+On the node control of release 1.1 (finding T3 of *Design review*) the top catches 28 of 30 and 20 of 20,
 and the node's figures and both levels' coverage do not change.
 
 The figures above were measured again after the internal assertions, the ``pilot_ready`` rules and the fade
@@ -108,8 +108,8 @@ arriving, survived until the ``gaps`` run timed each update's first row.
    * - top
      - bit 17 of bank 0 inverted at lane 1's odd-row input in the SW node (frozen RTL only)
      - Lane 1 reads only bank 1, so the bank-0 input is never selected after the second clock edge, and what it
-       loaded before is overwritten before use. The next node revision takes each lane's bank as a constant (section
-       "Next node revision" of the specification), so the input is gone, and the same draw puts lane 0's
+       loaded before is overwritten before use. Release 1.1 takes each lane's bank as a constant (section
+       "Lane row selects" of the specification), so the input is gone, and the same draw puts lane 0's
        ``operand_odd`` stuck at 1 in the SE node in its place, which the ``random_start`` run catches.
    * - node
      - lane 1's clock gate not opened by its reset
