@@ -169,3 +169,84 @@ Of the top's 1,712 hold buffers, 710 sit behind the array's pilot inputs (50 rig
 pilot input's first gates, for 256 ends whose minimum input delay is the array's budget of 0), 626 before the P
 memory's inputs (the macro's 50 ps hold), 264 on scan links and 112 on the spine's other short paths. The array's port budget is the chip's to give, so that class stays. The top's chains
 pass through the nodes, and its scan links were not ordered again in this release.
+
+Fixes and their effect
+----------------------
+
+Each fix was judged on a layout run, read at the node's clock tree and global route, before the next one went in. With the 30 ps
+minimum input delay and the chains ordered by leaf (commit d2e79cf), the ends under the margin at the node's clock tree
+fell from 2,949 to 395: 344 write data pins of the SRAMs, 19 ``bcast_data`` ends within 1.4 ps of the margin, 17 scan
+links and a few SRAM address and enable pins. The routed node still had 1,723 hold buffers, 817 of them from one hold
+repair on global routes that padded 12 ends. With hold repair kept to the ends that miss (commit 3e7eee8), the node had
+775. The lane row select change (commit 6b9e588) then gave a different placement, with 1,111. The late change's own
+hold repair had the same fault; section *Late change* of the plan gives its first and second runs.
+
+The layouts of commit 62f8c10, counted with ``make LEVEL-count_cells``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Node, 1.0
+     - Node, 1.1
+     - Top's own, 1.0
+     - Top's own, 1.1
+   * - hold buffers
+     - 4,726
+     - 1,111
+     - 1,712
+     - 1,731
+   * - after an input port
+     - 1,743
+     - 144
+     - 50
+     - 198
+   * - before an SRAM input, at the pin or through logic
+     - 341 + 617
+     - 188 + 752
+     - 180 + 446
+     - 327 + 419
+   * - on a scan link
+     - 1,587
+     - 27
+     - 264
+     - 241
+   * - other
+     - 438
+     - 0
+     - 772
+     - 546
+   * - other repair cells
+     - 1,419
+     - 1,179
+     - 11,592
+     - 10,941
+   * - logic from synthesis
+     - 16,522
+     - 16,445
+     - 27,539
+     - 26,215
+   * - cells as placed, taps and fill apart
+     - 32,606
+     - 28,668
+     - 48,527
+     - 46,599
+   * - the array as placed
+     - 178,951
+     - 161,271
+     -
+     -
+
+The classes that stay, and why:
+
+- Before the SRAM inputs (940 in each node, 746 at the top): the macros' timing view asks 50 ps of hold at every
+  corner, against a register, a gate and a short wire of about 60 ps, with the 10% early derate of a typical-only view.
+  The clock structure stays in this release, so the SRAMs are not clocked earlier than their registers.
+- After the node's input ports (144): ends that the 30 ps budget leaves within a few picoseconds of the 10 ps margin,
+  which the node keeps for the difference between its own timing and the flat timing.
+- The top's pilot inputs (about 700 behind ``pilot_data`` and ``pilot_valid``): the array's own input budget, whose
+  minimum delay of 0 is the chip's to give.
+- The top's scan links (241): the top's chains pass through the nodes and were not ordered by leaf.
+- The top's repair cells (10,941): 5,213 repeat the nets into the nodes over their 150 to 300 um runs, for slew and
+  load, and about 5,400 buffer and size the spine's late paths. Without the placer's trial buffers, repair after
+  placement found 2,085 slew, 1,214 load and 1,463 long-wire misses and put in 5,277 buffers.
