@@ -124,8 +124,10 @@ export SCAN_ENABLE_LAYERS := M6-M7
 # spine's mean register arrival within the tolerance of the nodes', which is
 # the node pin's arrival plus the node's internal insertion from its view.
 # The trunk's three long runs are 0.16 um wide, the next width that the M6 and
-# M7 rules allow, with the wide-metal spacing. A delay stage moves the means by
-# 25 to 40 ps, so a smaller imbalance than half of that is left alone.
+# M7 rules allow, with the wide-metal spacing. A delay stage moves the
+# difference of the means by 25 to 63 ps: before the node branches it also
+# unloads the trunk's centre buffer, which made the spine 23 ps earlier in
+# release 1.1, so an imbalance under 30 ps is left alone.
 export CTS_TCL := flow/top_cts.tcl
 CTS_MORE_SCRIPTS = $(LAYOUT_TOOL_SETTINGS) $(LAYOUT_TOOL_HOOKS)
 DETAIL_PLACE_MORE_SCRIPTS = $(LAYOUT_TOOL_HOOKS)
@@ -141,7 +143,7 @@ export CTS_TRUNK_LAYERS := M6-M7
 export CTS_TRUNK_WIDTH := M6:M7 0.16
 export CTS_TRUNK_SPACING := M6:M7 0.072
 export CTS_TRUNK_CLEARANCE := 10
-export CTS_BALANCE_TOLERANCE := 20
+export CTS_BALANCE_TOLERANCE := 30
 export SRAM_CLOCK_PIN := clk
 
 # Repair after the clock tree
