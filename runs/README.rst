@@ -383,6 +383,86 @@ clock tree. A dash marks a figure that the run did not report.
      - 0
      - 0
      - 12,305 um2, 55%
+   * - release 1.1 first layout: node inputs at 30 ps minimum delay, chains ordered by leaf, setup repair on global routes to failing paths, top placement without trial buffers; node 1,723 hold buffers
+     - d2e79cf
+     - both
+     - GDS
+     - +36.8 node, +16.0 top
+     - 0
+     - +7.3 node, +8.3 top
+     - 0
+     - -
+     - -
+   * - hold repair to the ends that miss its margin; node 775 hold buffers, top stopped because the running stage lacked the new setting
+     - 3e7eee8
+     - both
+     - node sign-off slack and electrical PASS, top repair after the tree FAIL
+     - +42.2 node
+     - 0
+     - +3.2 node (FF)
+     - 0
+     - -
+     - -
+   * - lane row selects tied (finding T3); node 1,111 hold buffers, rst_n of the southwest node 29.1 ps after its clock
+     - 6b9e588
+     - both
+     - GDS, flat timing PASS, input arrival FAIL
+     - +42.3 node, +35.8 top, flat +6.3
+     - 0
+     - +2.7 node, +5.7 top, flat +2.7
+     - 0
+     - -
+     - 12,013 um2 node, 54%
+   * - late change, first run on the 1.1 frozen node: 3,059 added, 176 resized, 7,192 nets
+     - c088955
+     - node
+     - frozen and goals FAIL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - top, node inputs held by minimum delays in the layout constraints (not committed, on c088955): the delays shifted the views' hold checks
+     - c088955
+     - top
+     - GDS, FAIL
+     - -45.0
+     - -6,490
+     - -186.0
+     - 0
+     - -
+     - -
+   * - late change, hold repair to missed ends: 2,192 added, 1,659 removed, 11 resized, 5,350 nets
+     - c811128
+     - node
+     - frozen and goals PASS
+     - +15.6
+     - 0
+     - +6.4
+     - -
+     - -
+     - -
+   * - top ECO delays node inputs under the budget; top's share 260.9 ps
+     - 62f8c10
+     - top
+     - GDS, flat timing PASS, flat clock check FAIL
+     - +35.8, flat +6.3
+     - 0
+     - +5.7, flat +2.7
+     - 0
+     - -
+     - -
+   * - spine and node clock balance tolerance 30 ps; top's share 215.3 ps
+     - 7913497
+     - top
+     - GDS, flat timing, clock check and input arrival PASS
+     - +24.2, flat +24.2
+     - 0
+     - +8.3, flat +2.7
+     - 0
+     - -
+     - -
 
 The top's area counts the node macros, and its utilization is over the whole core. The records below give the
 cause and fix behind each decision:
@@ -401,4 +481,8 @@ cause and fix behind each decision:
 - *Release 1.0*: the top's re-closure with the T1 change, and the release run of all four configurations.
 - *Lane row selects at two lanes*: the proof that each lane loads from its own bank, the node control without the
   bank flops, and its synthesis, coverage and mutants against 1.0.
+- *Hold buffers and repair cells of release 1.0*: the cause of each class, the fixes of release 1.1 and the classes
+  that stay.
+- *Release 1.1*: the runs that led to it, the record and release runs of all four configurations, and the pin
+  comparison with release 1.0.
 

@@ -181,7 +181,7 @@ repair on global routes that padded 12 ends. With hold repair kept to the ends t
 775. The lane row select change (commit 6b9e588) then gave a different placement, with 1,111. The late change's own
 hold repair had the same fault; section *Late change* of the plan gives its first and second runs.
 
-The layouts of commit 62f8c10, counted with ``make LEVEL-count_cells``:
+The layouts of commit 7913497, counted with ``make LEVEL-count_cells``:
 
 .. list-table::
    :header-rows: 1
@@ -195,32 +195,32 @@ The layouts of commit 62f8c10, counted with ``make LEVEL-count_cells``:
      - 4,726
      - 1,111
      - 1,712
-     - 1,731
+     - 1,614
    * - after an input port
      - 1,743
      - 144
      - 50
-     - 198
+     - 101
    * - before an SRAM input, at the pin or through logic
      - 341 + 617
      - 188 + 752
      - 180 + 446
-     - 327 + 419
+     - 335 + 409
    * - on a scan link
      - 1,587
      - 27
      - 264
-     - 241
+     - 313
    * - other
      - 438
      - 0
      - 772
-     - 546
+     - 456
    * - other repair cells
      - 1,419
      - 1,179
      - 11,592
-     - 10,941
+     - 10,943
    * - logic from synthesis
      - 16,522
      - 16,445
@@ -230,23 +230,23 @@ The layouts of commit 62f8c10, counted with ``make LEVEL-count_cells``:
      - 32,606
      - 28,668
      - 48,527
-     - 46,599
+     - 46,481
    * - the array as placed
      - 178,951
-     - 161,271
+     - 161,153
      -
      -
 
 The classes that stay, and why:
 
-- Before the SRAM inputs (940 in each node, 746 at the top): the macros' timing view asks 50 ps of hold at every
+- Before the SRAM inputs (940 in each node, 744 at the top): the macros' timing view asks 50 ps of hold at every
   corner, against a register, a gate and a short wire of about 60 ps, with the 10% early derate of a typical-only view.
   The clock structure stays in this release, so the SRAMs are not clocked earlier than their registers.
 - After the node's input ports (144): ends that the 30 ps budget leaves within a few picoseconds of the 10 ps margin,
   which the node keeps for the difference between its own timing and the flat timing.
 - The top's pilot inputs (about 700 behind ``pilot_data`` and ``pilot_valid``): the array's own input budget, whose
   minimum delay of 0 is the chip's to give.
-- The top's scan links (241): the top's chains pass through the nodes and were not ordered by leaf.
-- The top's repair cells (10,941): 5,213 repeat the nets into the nodes over their 150 to 300 um runs, for slew and
-  load, and about 5,400 buffer and size the spine's late paths. Without the placer's trial buffers, repair after
+- The top's scan links (313): the top's chains pass through the nodes and were not ordered by leaf.
+- The top's repair cells (10,943): 5,213 repeat the nets into the nodes over their 150 to 300 um runs, for slew and
+  load, 5,401 buffer or rebuild the spine's own paths, and 329 are ties. Without the placer's trial buffers, repair after
   placement found 2,085 slew, 1,214 load and 1,463 long-wire misses and put in 5,277 buffers.
