@@ -20,6 +20,10 @@ export ADDITIONAL_LIBS := $(ASAP7_LIB_DIR)/fakeram_256x128.lib $(ASAP7_LIB_DIR)/
 # which makes the M4 tracks symmetric about the node's centre line.
 export CORE_UTILIZATION := 53
 export UTILIZATION_TOLERANCE := 0.5
+# The core keeps the width of release 1.0, 1,930 sites, which the utilization
+# target gave for that netlist, so that the outline, the pins and the top's
+# floorplan stay.
+export CORE_SITES := 1930
 export PLACE_GROWTH_SHARE := 0.028
 export DIE_ROWS := 804
 export CORE_MARGIN_ROWS := 4

@@ -75,6 +75,14 @@ for {set pass 0} {$pass < 4} {incr pass} {
   set core_width [expr {$needed / $core_height}]
 }
 set core_sites [expr {int(ceil($core_width / $site_width / 2.0)) * 2}]
+
+# Keep a width that the level's settings fix
+# A released outline stays when the netlist changes, because the pins and the
+# parent's floorplan depend on it.
+if {[info exists ::env(CORE_SITES)] && $::env(CORE_SITES) ne ""} {
+  puts "Floorplan: $core_sites sites for the target utilization, $::env(CORE_SITES) kept"
+  set core_sites $::env(CORE_SITES)
+}
 set core_width [expr {$core_sites * $site_width}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 puts [format "Floorplan: die %.3f x %.3f um, core %.3f x %.3f um, %d rows" \
