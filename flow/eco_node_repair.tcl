@@ -29,6 +29,11 @@ foreach inst [$block getInsts] {
 # node's own worst hold slack on its extracted wires, so that the changed
 # paths get its margin and the unchanged ones, which already meet it, are
 # left alone.
+# Keep the node's port buffers as they are
+# They set the loads that the node's pins show to the top, and a larger one
+# need not fit its place, which the late change keeps.
+set_dont_touch [get_cells -quiet {input* output*}]
+
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set test_controls [get_ports $::env(ECO_TEST_CONTROLS)]
