@@ -454,7 +454,12 @@ rerouted 1.36 nets for each cell that it added, removed or resized.
      - 1.36 nets for each of the 3,995 cells added, removed or resized, as in 1.0
 
 The ECO's goals in ``signoff/ce_node_eco.toml`` hold these estimates with about 10% over each, and were set before the
-1.1 ECO ran.
+1.1 ECO ran. The database changed twice after the estimate, when the node kept its 1.0 outline and when the
+late change left the port buffers alone, and its cones then held 1,985 cells, of which 1,980 fed only the cones, so the
+estimate stands. The first run on the 1.1 frozen node added 3,059 cells, resized 176 and rerouted 7,192 nets, over
+three goals, because its hold repair padded ends that met its margin (871 buffers for 4 ends). That is a miss of the
+first run, and the goals were not raised. The run signed off in release 1.1 added 2,192, removed 1,660, resized 6,
+moved none and rerouted 5,342 nets.
 
 In release 1.0 the estimate was 2,450 cells added, 2,250 removed, 250 resized and 4,000 nets rerouted, and the goals
 were 2,700, 2,475, 275 and 4,400. The 1.0 ECO rerouted 6,033 nets, over its goal of 4,400, because the router also

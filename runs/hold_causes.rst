@@ -181,7 +181,8 @@ repair on global routes that padded 12 ends. With hold repair kept to the ends t
 775. The lane row select change (commit 6b9e588) then gave a different placement, with 1,111. The late change's own
 hold repair had the same fault; section *Late change* of the plan gives its first and second runs.
 
-The layouts of commit 7913497, counted with ``make LEVEL-count_cells``:
+The layouts of commit 04bc7a6, which the record runs of release 1.1 signed off, counted with
+``make LEVEL-count_cells``:
 
 .. list-table::
    :header-rows: 1
@@ -193,60 +194,59 @@ The layouts of commit 7913497, counted with ``make LEVEL-count_cells``:
      - Top's own, 1.1
    * - hold buffers
      - 4,726
-     - 1,111
+     - 888
      - 1,712
-     - 1,614
+     - 1,683
    * - after an input port
      - 1,743
-     - 144
+     - 1
      - 50
-     - 101
+     - 164
    * - before an SRAM input, at the pin or through logic
      - 341 + 617
-     - 188 + 752
+     - 378 + 466
      - 180 + 446
-     - 335 + 409
+     - 23 + 717
    * - on a scan link
      - 1,587
-     - 27
+     - 36
      - 264
-     - 313
+     - 74
    * - other
      - 438
-     - 0
+     - 7
      - 772
-     - 456
+     - 705
    * - other repair cells
      - 1,419
-     - 1,179
+     - 1,264
      - 11,592
-     - 10,943
+     - 9,793
    * - logic from synthesis
      - 16,522
-     - 16,445
+     - 16,369
      - 27,539
-     - 26,215
+     - 26,084
    * - cells as placed, taps and fill apart
      - 32,606
-     - 28,668
+     - 28,460
      - 48,527
-     - 46,481
+     - 45,263
    * - the array as placed
      - 178,951
-     - 161,153
-     -
-     -
+     - 159,103
+     - -
+     - -
 
 The classes that stay, and why:
 
-- Before the SRAM inputs (940 in each node, 744 at the top): the macros' timing view asks 50 ps of hold at every
+- Before the SRAM inputs (844 in each node, 740 at the top): the macros' timing view asks 50 ps of hold at every
   corner, against a register, a gate and a short wire of about 60 ps, with the 10% early derate of a typical-only view.
   The clock structure stays in this release, so the SRAMs are not clocked earlier than their registers.
-- After the node's input ports (144): ends that the 30 ps budget leaves within a few picoseconds of the 10 ps margin,
-  which the node keeps for the difference between its own timing and the flat timing.
-- The top's pilot inputs (about 700 behind ``pilot_data`` and ``pilot_valid``): the array's own input budget, whose
-  minimum delay of 0 is the chip's to give.
-- The top's scan links (313): the top's chains pass through the nodes and were not ordered by leaf.
-- The top's repair cells (10,943): 5,213 repeat the nets into the nodes over their 150 to 300 um runs, for slew and
-  load, 5,401 buffer or rebuild the spine's own paths, and 329 are ties. Without the placer's trial buffers, repair after
-  placement found 2,085 slew, 1,214 load and 1,463 long-wire misses and put in 5,277 buffers.
+- The top's pilot inputs (164 after the ports and most of the 684 after the first gates, where the 1.0 trace put
+  them): the array's own input budget, whose minimum delay of 0 is the chip's to give.
+- The top's scan links (74): the top's chains pass through the nodes and were not ordered by leaf.
+- The top's repair cells (9,793): 4,580 repeat the nets into the nodes over their 150 to 300 um runs, for slew and
+  load, 4,884 buffer or rebuild the spine's own paths, and 329 are ties. Without the placer's trial buffers, repair
+  after placement on the 7913497 layout found 2,085 slew, 1,214 load and 1,463 long-wire misses and put in 5,277
+  buffers.
