@@ -463,6 +463,36 @@ clock tree. A dash marks a figure that the run did not report.
      - 0
      - -
      - -
+   * - node keeps release 1.0's outline (1,930 sites); node 888 hold buffers, top's share 204.7 ps
+     - 6a03ab6
+     - both
+     - GDS and the own checks PASS
+     - +34.2 node, +19.2 top, flat +1.4
+     - 0
+     - +3.5 node, +6.1 top, flat +3.5
+     - 0
+     - 0
+     - 23,093 um2 node, 124,429 um2 top die
+   * - late change on that database: port buffer input715 sized up and moved 0.7 um
+     - 6a03ab6
+     - node
+     - record run, frozen FAIL
+     - +39.4
+     - 0
+     - +6.2
+     - -
+     - 0
+     - -
+   * - release 1.1 record runs, one configuration at a time (the reassembled top's in the release record)
+     - 04bc7a6
+     - both
+     - sign-off with --record, PASS for the node, the ECO node and the top
+     - +40.4 node, +39.4 ECO node, +23.1 top
+     - 0
+     - +3.1 node, +6.2 ECO node, +7.1 top (FF)
+     - 0
+     - 0
+     - 124,429 um2 die
 
 The top's area counts the node macros, and its utilization is over the whole core. The records below give the
 cause and fix behind each decision:
