@@ -80,9 +80,10 @@ of their registers by name, and the operand selection ahead of each multiplier c
      - 33,985
 
 Every cell of a routed layout is counted by the step that made it, which its name and master show. The table gives
-the layouts of ``make signoff`` at commit 4e28663. You print it for a level with ``make LEVEL-count_cells``, which
-also writes it as this list table to ``build/flow/LEVEL/cell_count.rst``, so that it can be replaced after the next
-layout of the top. Each node's cells count four times in the total.
+the layouts of release 1.1, signed off in the record runs at commit 04bc7a6. You print it for a level with ``make
+LEVEL-count_cells``, which also writes it as this list table to ``build/flow/LEVEL/cell_count.rst``. Each node's
+cells count four times in the total. The count fails above 2,000 hold buffers in a node and above 170,000 cells as
+placed in the array, the goals of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -92,63 +93,59 @@ layout of the top. Each node's cells count four times in the total.
      - Each node
      - Total
    * - logic from synthesis
-     - 27,539
-     - 16,522
-     - 93,627
+     - 26,084
+     - 16,369
+     - 91,560
    * - clock gates
      - 1
      - 13
      - 53
    * - scan flops
      - 6,786
-     - 7,242
-     - 35,754
+     - 7,238
+     - 35,738
    * - scan port buffers and inverters
+     - 7
      - 8
-     - 8
-     - 40
+     - 39
    * - clock tree buffers
-     - 270
-     - 312
-     - 1,518
+     - 273
+     - 321
+     - 1,557
    * - hold buffers
-     - 1,712
-     - 4,726
-     - 20,616
+     - 1,683
+     - 888
+     - 5,235
    * - other repair cells
-     - 11,592
-     - 1,419
-     - 17,268
+     - 9,793
+     - 1,264
+     - 14,849
    * - port buffers
-     - 619
+     - 636
      - 1,695
-     - 7,399
+     - 7,416
    * - spare cells and their ties
      - 0
-     - 669
-     - 2,676
+     - 664
+     - 2,656
    * - cells as placed, without taps and fill
-     - 48,527
-     - 32,606
-     - 178,951
+     - 45,263
+     - 28,460
+     - 159,103
    * - taps and end caps
      - 4,853
      - 3,975
      - 20,753
    * - fill
-     - 649,471
-     - 279,623
-     - 1,767,963
+     - 660,154
+     - 292,068
+     - 1,828,426
 
-The 178,951 cells as placed are half again the estimate. The layout adds most of the difference as hold buffers
-(20,616), other repair cells (17,268) and port buffers (7,399). The 25 SRAM macros are not counted as cells. Against
-the layouts of commit 7e9241b, the nodes are unchanged, and the top's own hold buffers fell from 4,340 to 1,712 while
-its other repair cells rose from 10,189 to 11,592. The top was laid out again in between with the register-file change
-of finding T1, the shift-period bound on the test controls in the flow's constraints, and the AHB-Lite pins moved to
-the west channel.
+The 159,103 cells as placed are a third over the estimate. Against release 1.0 (178,951), the hold buffers fell from
+20,616 to 5,235 and the other repair cells from 17,268 to 14,849. *Hold buffers and repair cells of release 1.0* in
+``runs/`` traces each class to its cause, and gives the fixes and the classes that stay.
 
-The node's 4,726 hold buffers were traced through their buffer chains to the pins that they serve, as ``make
-ce_node-count_cells`` prints them.
+The node's 888 hold buffers, traced through their buffer chains to the pins that they serve:
 
 .. list-table::
    :header-rows: 1
@@ -156,18 +153,16 @@ ce_node-count_cells`` prints them.
 
    * - Place in the node
      - Hold buffers
-   * - after an input port, minimum input delay 0 (``bcast_data`` 1,219, ``pilot_data`` 512, other inputs 12)
-     - 1,743
-   * - before an SRAM input, 50 ps hold (write data, address and enables)
-     - 341
+   * - after an input port, minimum input delay 30 ps
+     - 1
+   * - before an SRAM input, at the pin (50 ps hold)
+     - 378
+   * - before an SRAM input, through logic
+     - 466
    * - on a scan link, from one flop's output to the next flop's scan input
-     - 1,587
+     - 36
    * - on other paths inside the node
-     - 1,055
-
-No chain runs from an input port to an SRAM input. The buffers after the input ports, 6,972 in the four nodes, are
-the first area and power that a later node revision can recover, by a minimum-delay budget at the node's inputs in
-place of 0.
+     - 7
 
 Number formats
 ==============
