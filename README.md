@@ -133,6 +133,10 @@ example under /var/cache) so that a run begins empty; every stage is redone when
 | `make ce_node-gds ce_node-views` | the node to GDS, and its LEF and Liberty views from the routed database |
 | `make ce_array-gds` | the top to GDS on the node's views |
 | `make ce_array-flat_timing ce_array-flat_clock_check` | flat timing, and clock insertion, skew and the top's share of it, over both levels |
+| `make ce_array-flat_input_arrival` | the earliest flat arrival at every node input against the node's 30 ps minimum input delay |
+| `make lane_banks` | the proof that each lane loads rows from its own bank, on the RTL of a named commit |
+| `make LEVEL-probe PROBE=SCRIPT` | a script of questions on a level's checkpoints, such as `scripts/hold_causes.tcl` |
+| `make pin_compare_release RELEASE_VIEWS=DIR` | the node's LEF and timing models against those of an earlier release's build |
 | `make xcheck scan_check` | the four-state reset check and the node's scan shift check |
 | `make eco-node`, `make eco-array` | the node ECO on the frozen node's routed database, and the reassembled top's GDS |
 | `make signoff` | both assemblies to GDS, the own checks, then the sign-off of all four configurations with the release bars (`make signoff SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` instead) |
