@@ -483,10 +483,10 @@ clock tree. A dash marks a figure that the run did not report.
      - -
      - 0
      - -
-   * - release 1.1 record runs, one configuration at a time (the reassembled top's in the release record)
+   * - release 1.1 record runs, one configuration at a time
      - 04bc7a6
      - both
-     - sign-off with --record, PASS for the node, the ECO node and the top
+     - sign-off with --record, PASS at all four
      - +40.4 node, +39.4 ECO node, +23.1 top
      - 0
      - +3.1 node, +6.2 ECO node, +7.1 top (FF)

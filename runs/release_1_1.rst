@@ -54,6 +54,8 @@ at 6a03ab6, whose layout files 04bc7a6 leaves unchanged, and the late change at 
                 SIGNOFF PASS ce_node_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
   ce_array      PASS  slack 42 of 42, power 4 of 4, ir 2 of 2, drc 3 of 3, goals 4 of 4
                 SIGNOFF PASS ce_array: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  ce_array_eco  PASS  levels 1 of 1, goals 7 of 7 (0 cells added, removed or nets rerouted at the top)
+                SIGNOFF PASS ce_array_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 .. list-table::
    :header-rows: 1

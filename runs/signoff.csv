@@ -18,19 +18,19 @@ ce_array,wire_length_um,858728
 ce_array_eco,bench_steady_from_ns,7089
 ce_array_eco,bench_steady_to_ns,13353
 ce_array_eco,bench_subband_cycles,208
-ce_array_eco,cell_area_um2,6745.66
+ce_array_eco,cell_area_um2,6397.67
 ce_array_eco,core_area_um2,122270
 ce_array_eco,die_area_um2,124429
 ce_array_eco,excepted_endpoints,428
 ce_array_eco,exceptions,10
-ce_array_eco,hold_slack_ns,0.011242
+ce_array_eco,hold_slack_ns,0.007104
 ce_array_eco,max_delays_ns,12.941
 ce_array_eco,period_ns,0.941
-ce_array_eco,power_mw,219.857
-ce_array_eco,setup_slack_ns,0.051013
-ce_array_eco,synth_cells,34621
+ce_array_eco,power_mw,219.056
+ce_array_eco,setup_slack_ns,0.023121
+ce_array_eco,synth_cells,33240
 ce_array_eco,timed_endpoints,36583
-ce_array_eco,wire_length_um,870947
+ce_array_eco,wire_length_um,858728
 ce_node,bench_steady_from_ns,7089
 ce_node,bench_steady_to_ns,13353
 ce_node,bench_subband_cycles,208

@@ -21,7 +21,7 @@ sign-off ran on its own with `--record`, which wrote `runs/signoff.csv`, on layo
 | frozen node (`signoff/ce_node.toml`) | SIGNOFF PASS | 28 (record not applicable) |
 | frozen top (`signoff/ce_array.toml`) | SIGNOFF PASS | 29 (record not applicable) |
 | ECO node (`signoff/ce_node_eco.toml`) | SIGNOFF PASS | 29 (record not applicable) |
-| reassembled top with the ECO node (`signoff/ce_array_eco.toml`) | @N4@ | @N4C@ |
+| reassembled top with the ECO node (`signoff/ce_array_eco.toml`) | SIGNOFF PASS | 30 (record not applicable) |
 
 `make signoff` with the release bars (`--release`) on a clean checkout has not been run on release 1.1, so release
 1.1 is not yet released. The own checks of `make signoff` passed on the same layouts.
@@ -77,10 +77,10 @@ nodes by their timing models. Flat figures time the top with the node's own netl
 | Target | Limit | 1.0 frozen | 1.1 frozen | 1.0 ECO | 1.1 ECO | Check |
 |---|---|---|---|---|---|---|
 | Core clock at SS, node | 941 ps | +30.8 ps | +40.4 ps | +35.2 ps | +39.4 ps | slack |
-| Core clock at SS, top | 941 ps | +51.0 ps | +23.1 ps | +51.0 ps | @RS@ ps | slack |
+| Core clock at SS, top | 941 ps | +51.0 ps | +23.1 ps | +51.0 ps | +23.1 ps | slack |
 | Core clock at SS, flat | 941 ps | +25.6 ps | +1.4 ps | +25.6 ps | +0.6 ps | flat timing |
 | Hold at FF, node | >= 0 | +5.7 ps | +3.1 ps | +10.1 ps | +6.2 ps | slack |
-| Hold at FF, top | >= 0 | +11.2 ps | +7.1 ps | +11.2 ps | @RH@ ps | slack |
+| Hold at FF, top | >= 0 | +11.2 ps | +7.1 ps | +11.2 ps | +7.1 ps | slack |
 | Hold at FF, flat | >= 0 | +6.4 ps | +3.5 ps | +10.2 ps | +6.1 ps | flat timing |
 | Chain hop into a node, flat setup at SS | 80 ps reserve | 167.6 ps | 185.1 ps | 98.7 ps | 76.3 ps, the reserve given to the saturating adder | chain hops |
 | Earliest node input, flat at FF | 30 ps in 1.1 | 50.2 ps | 44.5 ps | 50.3 ps | 44.4 ps | input arrival |
@@ -89,9 +89,9 @@ nodes by their timing models. Flat figures time the top with the node's own netl
 | Skew across both levels | <= 100 ps | 44.8 ps | 61.2 ps | 44.8 ps | 61.2 ps | flat clock check |
 | Node insertion, skew at SS | 290, 100 ps | 219.4, 22.4 ps | 232.1, 28.9 ps | 219.5, 22.5 ps | 232.1, 29.0 ps | node clock check |
 | Static IR drop, node | 1.0% | 0.348% | 0.313% | 0.348% | 0.313% | ir |
-| Static IR drop, top | 2.0% | 1.606% (VDD) | 1.530% | 1.606% (VDD) | @RIR@ | ir |
-| Power on the workload, TT | goal: no more than 1.0 | 48.24, 219.77 mW | 48.12, 218.95 mW | 48.26, 219.86 mW | 48.15, @RP@ mW | goals |
-| Cell area, node and top's own | goal: no more than 1.0 | 5,233.0, 6,745.7 um2 | 4,854.2, 6,397.7 um2 | 5,242.5, 6,745.7 um2 | 4,904.8, @RA@ um2 | goals |
+| Static IR drop, top | 2.0% | 1.606% (VDD) | 1.530% | 1.606% (VDD) | 1.530% | ir |
+| Power on the workload, TT | goal: no more than 1.0 | 48.24, 219.77 mW | 48.12, 218.95 mW | 48.26, 219.86 mW | 48.15, 219.06 mW | goals |
+| Cell area, node and top's own | goal: no more than 1.0 | 5,233.0, 6,745.7 um2 | 4,854.2, 6,397.7 um2 | 5,242.5, 6,745.7 um2 | 4,904.8, 6,397.7 um2 | goals |
 | Die area, node and top | goals 23,100 and 124,500 um2 | 23,093, 124,429 um2 | the same | the same | the same | goals |
 | Hold buffers, each node | goal 2,000 in 1.1 | 4,726 | 888 | - | - | cell count |
 | Cells as placed, taps and fill apart | goal 170,000 in 1.1 | 178,951 | 159,103 | 179,295 | - | cell count |
