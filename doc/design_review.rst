@@ -108,7 +108,8 @@ testbench's runs, named by their plusarg, the sign-off command's checks, and the
      - medium
      - The flow reads constraints with ``scan_en`` and ``test_mode`` free, and the case analysis stands only in the
        sign-off constraints.
-     - shift-mode hold at the fast corner in the node's sign-off run. Not yet run at the top.
+     - shift-mode hold at the fast corner in the sign-off runs of the node and the top, and flat shift-mode
+       timing over both levels (``make ce_array-flat_timing``).
    * - S1
      - Re-enable during the closing slot changes beta
      - Enable low for about four ``clk`` cycles while the old run finishes lets the copy of beta change in the middle
@@ -123,7 +124,8 @@ testbench's runs, named by their plusarg, the sign-off command's checks, and the
      - high
      - Port delays are referred to the mean clock arrival at the port registers at each corner. Fixed in the
        constraints.
-     - sign-off port budgets and port-register skew (node run). Flat timing of the top is not yet run.
+     - sign-off port budgets and port-register skew (node run), and flat timing over both levels
+       (``make ce_array-flat_timing``).
    * - S3
      - A core reset in mid-frame misaligns pilots
      - After ``rst_n`` alone in mid-frame, pilots stay misaligned or the array hangs.

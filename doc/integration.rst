@@ -64,8 +64,9 @@ frozen top's. Its flat timing (``eco-array-flat_timing``) is run again on the EC
 variables ``ECO_NODE_RESULTS``, ``ECO_ARRAY_DIR``, ``ECO_ARRAY_FLAT_DIR``, ``ECO_ARRAY_SIGNOFF``, ``ECO_NODE_CONFIG``
 and ``ECO_ARRAY_CONFIG`` in ``handoff.mk`` point to the ECO's results, its flat timing and its sign-off.
 
-The views of release 1.0 come from ``make signoff`` and then ``make handoff`` on a clean checkout of commit 8111d9e.
-The manifest names the make target behind each file.
+The views of release 1.1 come from ``make signoff`` and then ``make handoff`` on a clean checkout of commit
+923284e, and those of release 1.0 from the same two commands at commit 8111d9e. The manifest names the make
+target behind each file. The figures below are release 1.1's, from the release run at 923284e.
 
 The node's Liberty views are timed on its routed clock tree and extracted wires, one corner a session, at the
 functional period and without port drivers, because the top's own drivers and clock trunk stand in for them. The
@@ -80,8 +81,8 @@ number, so you read them with any timer. For each mode of the level's sign-off c
 script loads the routed database with its SPEF at that corner, reads the mode's SDC against the propagated tree and
 writes it out again. Each delay that counted from a reference register then takes that register's clock arrival at
 that corner. An input's maximum delay and an output's minimum delay take the late arrival, and the other two take
-the early one, as the timer does. The arrival is different at every corner (the node's reference register sees
-178.4 to 209.5 ps at SS and 105.5 to 123.4 ps at FF), so there is one file for each corner, and its title names the
+the early one, as the timer does. The arrival is different at every corner (the frozen node's reference register sees
+186.8 to 217.7 ps at SS and 111.1 to 128.8 ps at FF), so there is one file for each corner, and its title names the
 register and its two arrivals.
 
 The numbers count from the clock edge at the clock port, so you must time these files with the clock propagated
@@ -93,9 +94,12 @@ port with the original constraints. It fails on any difference above 0.01 ps, an
 reference pin, a variable, ``source`` or the procedure's commands. The comparison is made without clock reconvergence
 pessimism removal. With a reference pin the timer credits an output path with the part of the clock tree that its
 launching register shares with the reference register, and a number can't carry that credit. The hand-off SDCs are
-therefore stricter at the outputs by that credit, which is largest on ``chain_out_data`` at SS (31.2 ps at the
-node) and on ``scan_out`` at the top (34.9 ps). The frozen node still meets every port delay of these files, with at
-least 28.7 ps of setup slack at SS and 7.1 ps of hold slack at FF on any port.
+therefore stricter at the outputs by that credit, which is largest on ``chain_out_data`` at SS (30.8 ps at the
+node) and on ``scan_out`` at TT at the top (25.6 ps). The frozen node still meets every port delay of these files,
+with at least 37.8 ps of setup slack at SS and 11.1 ps of hold slack at FF on any signal port, and the ECO node with
+28.5 ps and 11.1 ps. Time them with clock reconvergence pessimism removal, as the sign-off does: without it the
+register-to-register hold at FF reads -5.5 ps inside the node and -15.1 ps at the top, where the sign-off, with
+it, has +3.1 ps and +7.1 ps.
 
 Port budgets
 ------------
@@ -114,7 +118,8 @@ typical. The slow and fast corners use it with a 10% derate on the macros, early
 both levels and the flat timing set. The following figures rest on it and are estimates:
 
 - setup and hold on every path that ends or starts at an SRAM pin, at every level and in flat timing. The frozen
-  array's worst flat hold slack at FF (6.4 ps, into a pilot buffer's ``wd_in[9]``) is such a path.
+  array's worst flat hold slack at FF (3.5 ps, into ``addr_in[3]`` of a basis bank in the southeast node) is such a
+  path, and so is the node's own worst hold slack at FF (3.1 ps, into a basis bank's ``wd_in[75]``).
 - every power figure and both IR reports, which take the SRAMs' power from these models and the specification's
   figures for each macro.
 
@@ -133,10 +138,12 @@ which the top's timing judges, without failing on them. ``PIN_COMPARE_FROM`` and
 the two views folders. ``make pin_compare_selftest`` shows it passing the frozen node against itself and failing on
 a copy of the abstract with ``chain_in_valid`` moved by one track pair (0.096 um).
 
-For release 1.0 the two abstracts are identical, and so are the pins and directions of the timing models. The
-comparison lists 19,906 changed loads and limits over the three corners. The largest are on ``chain_in_data``
-(-0.76 to +0.94 fF at SS), which now feeds the saturating adder, and on ``slot_subband[1]`` (up to 2.3 fF), whose
-input wire was rerouted. *Node ECO* in ``runs/`` gives the rest.
+For release 1.1 the two abstracts are identical, and so are the pins and directions of the timing models. The
+comparison lists 7,131 changed loads and limits over the three corners. The largest pin capacitance changes are on
+``chain_in_data`` (-0.21 to +0.67 fF), which now feeds the saturating adder, and on ``node_index`` (down to
+-0.42 fF). ``make pin_compare_release`` compares the 1.1 node's views, frozen and ECO, with those of a build of
+release 1.0 in the same way: the abstracts are identical and no pin of the timing models moved or changed direction,
+and the loads and limits that follow the new logic behind the pins are listed (*Release 1.1* in ``runs/``).
 
 Node abstract
 =============
@@ -166,25 +173,26 @@ the 5% late derate at the slow corner.
      - Slow (SS)
      - Typical (TT)
      - Fast (FF)
-   * - mean arrival at the port registers
-     - 192.9 ps
-     - 142.6 ps
-     - 114.2 ps
+   * - mean register arrival, written with the views (``ce_node_CORNER_clock.tcl``)
+     - 194.1 ps
+     - 144.1 ps
+     - 116.2 ps
    * - latest sink (insertion)
-     - 219.4 ps
+     - 232.1 ps
      -
-     - 130.2 ps
+     - 138.0 ps
    * - earliest sink
-     - 197.0 ps
+     - 203.1 ps
      -
-     - 115.9 ps
+     - 121.7 ps
    * - skew inside the node
-     - 22.4 ps
+     - 28.9 ps
      -
-     - 14.3 ps
+     - 16.3 ps
 
-The node's share of the insertion is 290 ps, so 219.4 ps leaves 70 ps of it unused. The sign-off run measured 19.0 ps
-of clock skew, 8.6 ps of skew among the port registers and 24.4 ps of clock slew.
+The node's share of the insertion is 290 ps, so 232.1 ps leaves 57.9 ps of it unused (``make ce_node-clock_check``).
+The node's sign-off run measured 24.8 ps of clock skew, 11.9 ps of skew among the port registers and 25.1 ps of
+clock slew.
 
 Ports and budgets
 =================
@@ -197,16 +205,17 @@ every input against the budget. The outputs and the scan ports keep a minimum de
 
 The top's clock pin ``clk`` is on the south edge at the southwest corner, beside ``rst_n``. The clock insertion from
 that pin to every flop and macro of the top and the four nodes must stay within 595 ps, with the 5% late derate and
-the clock port's driver, and the skew within 100 ps across both levels. The routed top has 433.1 ps of insertion and
-44.8 ps of skew at SS, flat over both levels, and its own share, from the pin to a node's clock pin before the derate,
-is at most 205.9 ps of its 230 ps (``make ce_array-flat_clock_check`` in ``make signoff`` at commit 8111d9e). The ECO
+the clock port's driver, and the skew within 100 ps across both levels. The routed top has 446.0 ps of insertion and
+61.2 ps of skew at SS, flat over both levels, and its own share, from the pin to a node's clock pin before the derate,
+is at most 204.7 ps of its 230 ps (``make ce_array-flat_clock_check`` in ``make signoff`` at commit 923284e). The ECO
 node's tree is the frozen one, so the reassembled array has the same figures. ``hclk`` enters on the west edge with the AHB-Lite pins.
 
 Scan
 ====
 
 Scan shifts at 100 MHz with ``scan_en`` and ``test_mode`` at 1. ``test_mode`` also holds the reset synchronizers
-inactive. Chains are stitched by location and balanced within each clock.
+inactive. Chains are balanced within each clock. The node's chains are stitched in order of their clock leaves, and the
+chain order of each node is written with its layout (``4_1_scan_chains.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -217,13 +226,13 @@ inactive. Chains are stitched by location and balanced within each clock.
      - Flops
    * - 4n to 4n + 3
      - ``clk``
-     - node n, 1,811, 1,811, 1,810 and 1,810
+     - node n, 1,810, 1,810, 1,809 and 1,809
    * - 16 to 18
      - ``clk``
      - spine, 2,213, 2,212 and 2,212
    * - 19
      - ``hclk``
-     - register file, 148
+     - register file, 149
 
 ``scan_en`` runs on M6 and M7 from the south edge to the four node pins. The scan budgets give 20% of the period to
 the outside of both the top port and the node pin, which leaves no time for the route of about 300 um between them,
@@ -233,7 +242,7 @@ Power
 =====
 
 The 3% static drop per rail is shared out between the levels, because their drops add: 1.0% inside the node and
-2.0% at the top. The node's routed grid drops 0.35% on VSS and 0.29% on VDD with ideal supplies at its M6 pins.
+2.0% at the top. The node's routed grid drops 0.31% on VSS and 0.29% on VDD with ideal supplies at its M6 pins.
 
 .. list-table::
    :header-rows: 1
@@ -252,7 +261,7 @@ The 3% static drop per rail is shared out between the levels, because their drop
      - 6 mW
      - 1
    * - node, workload run at TT, SRAMs included
-     - 48.2 mW
+     - 48.1 mW
      - 4
 
 Late change
@@ -261,7 +270,8 @@ Late change
 The chain add saturates and the residual rounds to nearest in the ECO node, which was made on the closed node
 database with the outline, pins and clock tree unchanged. The frozen node kept 80 ps of setup on the chain path in
 reserve inside the input delay of ``chain_in``. The ECO's sign-off configuration gives that reserve to the saturating
-adder (a ``chain_in`` input budget of 335 ps in place of 415 ps), and the chain input keeps 27.2 ps of setup at SS
-against it. Flat, with the ECO node in all four copies, the worst chain hop into a node has 98.7 ps of setup at SS
-(167.6 ps with the frozen node), so every hop still holds more than the 80 ps reserve. Use the ECO node's own views,
+adder (a ``chain_in`` input budget of 335 ps in place of 415 ps), and the chain input keeps 39.4 ps of setup at SS
+against it. Flat, with the ECO node in all four copies, the worst chain hop into a node, that into the southeast
+node, has 76.3 ps of setup at SS, against 185.1 ps with the frozen node. The adder took 108.8 ps of that hop's slack,
+more than the 80 ps reserve, and every hop still meets setup by at least 76.3 ps. Use the ECO node's own views,
 and its hand-off SDCs, which carry the 335 ps budget, with the reassembled array.

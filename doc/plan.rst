@@ -80,7 +80,8 @@ of their registers by name, and the operand selection ahead of each multiplier c
      - 33,985
 
 Every cell of a routed layout is counted by the step that made it, which its name and master show. The table gives
-the layouts of release 1.1, signed off in the record runs at commit 04bc7a6. You print it for a level with ``make
+the layouts of release 1.1, signed off in the record runs at commit 04bc7a6 and rebuilt byte for byte by the release
+run at 923284e. You print it for a level with ``make
 LEVEL-count_cells``, which also writes it as this list table to ``build/flow/LEVEL/cell_count.rst``. Each node's
 cells count four times in the total. The count fails above 2,000 hold buffers in a node and above 170,000 cells as
 placed in the array, the goals of release 1.1.
