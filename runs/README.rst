@@ -493,6 +493,16 @@ clock tree. A dash marks a figure that the run did not report.
      - 0
      - 0
      - 124,429 um2 die
+   * - release 1.1: ``make signoff`` with the release bars on a clean clone, layouts byte-identical to the record runs'
+     - 923284e
+     - both
+     - sign-off with --release, PASS at all four; hand-off views
+     - +40.4 node, +39.4 ECO node, +23.1 top, flat +1.4 and +0.6
+     - 0
+     - +3.1 node, +6.2 ECO node, +7.1 top, flat +3.5 and +6.1
+     - 0
+     - 0
+     - 124,429 um2 die
 
 The top's area counts the node macros, and its utilization is over the whole core. The records below give the
 cause and fix behind each decision:

@@ -13,18 +13,20 @@ The routed top (left), the frozen node (middle) and the ECO node (right) of rele
 
 ## Status
 
-**Release 1.1, signed off in record runs; the release run is still to do.** At commit 04bc7a6 each configuration's
-sign-off ran on its own with `--record`, which wrote `runs/signoff.csv`, on layouts built from that commit:
+**Release 1.1 is commit 923284e.** `make signoff` on a clean clone of it, with an empty build folder and the
+release bars (`--release`), built both assemblies and the late change, passed the own checks and signed off all four
+configurations; `make handoff` then collected the views of both assemblies from the same build:
 
-| Configuration | Sign-off, record run at 04bc7a6 | Checks passed |
+| Configuration | Release run at 923284e | Checks passed |
 |---|---|---|
-| frozen node (`signoff/ce_node.toml`) | SIGNOFF PASS | 28 (record not applicable) |
-| frozen top (`signoff/ce_array.toml`) | SIGNOFF PASS | 29 (record not applicable) |
-| ECO node (`signoff/ce_node_eco.toml`) | SIGNOFF PASS | 29 (record not applicable) |
-| reassembled top with the ECO node (`signoff/ce_array_eco.toml`) | SIGNOFF PASS | 30 (record not applicable) |
+| frozen node (`signoff/ce_node.toml`) | SIGNOFF PASS | 29 |
+| frozen top (`signoff/ce_array.toml`) | SIGNOFF PASS | 30 |
+| ECO node (`signoff/ce_node_eco.toml`) | SIGNOFF PASS | 30 |
+| reassembled top with the ECO node (`signoff/ce_array_eco.toml`) | SIGNOFF PASS | 31 |
 
-`make signoff` with the release bars (`--release`) on a clean checkout has not been run on release 1.1, so release
-1.1 is not yet released. The own checks of `make signoff` passed on the same layouts.
+Each count includes the record check, which compares every figure with `runs/signoff.csv`. That file was written
+by record runs of each configuration at 04bc7a6, whose layouts the release run rebuilt byte for byte; 923284e
+changes only documents after 04bc7a6. *Release 1.1* in `runs/` gives the run, its worst paths and the own checks.
 
 Release 1.1 removes the hold repair and the repair cells of release 1.0 whose cause could be found, and drops the
 lanes' unused row selects (finding T3). The node's inputs have a minimum input delay of 30 ps in place of 0, the
@@ -64,12 +66,16 @@ Open, none of which fails a check:
   *Late change*); the run that met them followed two fixes to the flow, and 1.0's nets-rerouted goal had been raised
   after its run;
 - the lane bank proof runs on the RTL of a named commit and is not part of `make ci`;
-- the release run of 1.1 (`make signoff` with `--release` on a clean checkout) and `make handoff` on its build are
-  still to do; `make pin_compare_release` ran on the record runs' build against views built from 8326b66.
+- the late change's saturating adder took 108.8 ps of the flat chain hop into the southeast node, more than the
+  80 ps reserve of the budget (69 ps in release 1.0); the hop meets setup by 76.3 ps, and the ECO node meets its
+  335 ps `chain_in` budget by 39.4 ps;
+- the sign-off's DRC runs on a drawn sample of windows (49 of the node's 242, 252 of the top's 1,260), and its RTL
+  comparison rests 393 of the node's and 714 of the top's compare points, in the multipliers, on random cycles.
 
 ## Targets and results
 
-Every 1.1 figure comes from the record runs and the own checks at commit 04bc7a6, and every 1.0 figure from
+Every 1.1 figure comes from the release run, `make signoff` at commit 923284e, whose figures equal those of the
+record runs at 04bc7a6 (the frozen chain hop from the same build after the run), and every 1.0 figure from
 `make signoff` at 8111d9e. Slack is the
 sign-off's worst in the functional mode, setup at SS (0.63 V, 100 C) and hold at FF. The top's sign-off times the
 nodes by their timing models. Flat figures time the top with the node's own netlist and SPEF in all four copies.
