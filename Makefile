@@ -54,13 +54,15 @@ signoff: signoff-checks signoff-eco-checks
 signoff-checks: ce_node-gds ce_node-views ce_array-gds
 	$(MAKE) --no-print-directory ce_node-clock_check ce_node-slvt_check ce_node-count_cells ce_node-count_cells_selftest \
 	  xcheck scan_check bench_checks
-	$(MAKE) --no-print-directory ce_array-power_sources_check ce_array-flat_timing ce_array-flat_clock_check \
-	  ce_array-flat_input_arrival ce_array-flat_input_arrival_selftest ce_array-slvt_check ce_array-count_cells \
+	$(MAKE) --no-print-directory ce_array-power_sources_check ce_array-flat_timing ce_array-flat_timing_selftest \
+	  ce_array-flat_clock_check \
+	  ce_array-flat_input_arrival ce_array-flat_input_arrival_selftest ce_array-view_correlation \
+	  ce_array-view_correlation_selftest ce_array-slvt_check ce_array-count_cells \
 	  ce_array-count_cells_selftest scan_check_top
 signoff-eco-checks: signoff-checks
 	$(MAKE) --no-print-directory eco-node-checks eco-node-except_check eco-node-except_selftest
 	$(MAKE) --no-print-directory eco-array eco-array-flat_timing eco-array-flat_clock_check eco-array-flat_input_arrival \
-	  eco-array-chain_hops eco-array-slvt_check
+	  eco-array-view_correlation eco-array-chain_hops eco-array-slvt_check
 	$(MAKE) --no-print-directory pin_compare pin_compare_selftest
 
 # Hand each level's targets to a run with its own settings
@@ -597,6 +599,10 @@ flat_timing_selftest: $(R)/6_final.odb
 	if $(call flat_settings,slow,func,$(R)/6_final.spef,$(FLAT_NODE_SPEF)) FLAT_SDC=$(FLAT_BAD_DIR)/short_period.sdc \
 	    $(call check_script,scripts/flat_timing.tcl,$(FLAT_BAD_DIR)/short_period.log); \
 	  then echo "$(LEVEL): flat timing passed a 700 ps period"; exit 1; fi
+	@echo "$(LEVEL): flat timing with a setup goal of 100 ps, which must fail"
+	if $(call flat_settings,slow,func,$(R)/6_final.spef,$(FLAT_NODE_SPEF)) FLAT_SETUP_GOAL_PS=100 \
+	    $(call check_script,scripts/flat_timing.tcl,$(FLAT_BAD_DIR)/setup_goal.log); \
+	  then echo "$(LEVEL): flat timing passed a setup slack under its goal"; exit 1; fi
 
 # $(call flat_clock_run,CORNER)
 define flat_clock_run
@@ -628,6 +634,50 @@ flat_clock_check_selftest: FORCE
 	    tclsh scripts/check_clock_share.tcl > $(FLAT_DIR)/late_node_pin.log 2>&1; \
 	  then echo "$(LEVEL): the top share check passed a late node clock pin"; exit 1; \
 	  else grep -m1 FAIL $(FLAT_DIR)/late_node_pin.log; fi
+
+# The node's timing views against flat timing at every node pin
+# Both analyses time the same top netlist, SPEF and constraints, once with
+# the node's timing view and once flat with its netlist and SPEF, and
+# scripts/view_correlation.py compares the worst slack through each node pin:
+# setup at slow and hold at fast in the functional mode, hold at fast in the
+# shift mode.
+CORR_DIR := $(FLAT_DIR)/correlation
+CORR_RUNS := func.slow.setup func.fast.hold shift.fast.hold
+# $(call correlation_run,RUN,KIND,DIR,TOP_NETLIST,TOP_SPEF,VIEW_DIR)
+correlation_words = $(subst ., ,$(1))
+define correlation_run
+	@echo "$(LEVEL): $(2), $(word 3,$(call correlation_words,$(1))) slack at every node pin in $(word 1,$(call correlation_words,$(1))) at $(word 2,$(call correlation_words,$(1)))"
+	{ $(call flat_settings,$(word 2,$(call correlation_words,$(1))),$(word 1,$(call correlation_words,$(1))),$(5),$(FLAT_NODE_SPEF)) \
+	  FLAT_TOP_NETLIST=$(4) CORR_CHECK=$(word 3,$(call correlation_words,$(1))) CORR_REPORT=$(3)/$(1).$(2).tsv \
+	  $(if $(filter views,$(2)),FLAT_NODE_VIEW=$(6)/ce_node_$(word 2,$(call correlation_words,$(1))).lib) \
+	  $(call check_script,scripts/view_correlation.tcl,$(3)/$(1).$(2).log); } || exit 1
+
+endef
+# $(call correlation,DIR,TOP_NETLIST,TOP_SPEF,VIEW_DIR)
+define correlation
+	@mkdir -p $(1)
+	$(foreach run,$(CORR_RUNS),$(foreach kind,views flat,$(call correlation_run,$(run),$(kind),$(1),$(2),$(3),$(4))))
+	python3 scripts/view_correlation.py --out $(1)/report.txt --tsv $(1)/groups.tsv \
+	  $(foreach run,$(CORR_RUNS),$(run) $(1)/$(run).views.tsv $(1)/$(run).flat.tsv) > $(1)/compare.log; \
+	  status=$$?; grep -E '^(FAIL|PASS)' $(1)/compare.log | head -20; test $$status -eq 0
+endef
+view_correlation: $(R)/6_final.odb FORCE
+	$(call correlation,$(CORR_DIR),$(R)/6_final.v,$(R)/6_final.spef,$(NODE_DIR))
+
+# Show the view correlation failing on a slow view whose clock-to-output arc
+# of one pin is 20 ps shorter
+CORR_BAD_DIR := $(CORR_DIR)/selftest
+CORR_BAD_PIN := basis_valid
+view_correlation_selftest: FORCE
+	@echo "$(LEVEL): view correlation with the $(CORR_BAD_PIN) arc of the slow view 20 ps shorter, which must fail"
+	test -s $(CORR_DIR)/func.slow.setup.flat.tsv
+	@mkdir -p $(CORR_BAD_DIR)
+	python3 scripts/view_shorten_arc.py $(NODE_DIR)/ce_node_slow.lib $(CORR_BAD_DIR)/ce_node_slow.lib $(CORR_BAD_PIN) 20
+	$(call correlation_run,func.slow.setup,views,$(CORR_BAD_DIR),$(R)/6_final.v,$(R)/6_final.spef,$(CORR_BAD_DIR))
+	if python3 scripts/view_correlation.py --out $(CORR_BAD_DIR)/report.txt func.slow.setup \
+	    $(CORR_BAD_DIR)/func.slow.setup.views.tsv $(CORR_DIR)/func.slow.setup.flat.tsv > $(CORR_BAD_DIR)/compare.log; \
+	  then echo "$(LEVEL): the view correlation passed a shortened arc"; exit 1; \
+	  else grep -m2 '^FAIL' $(CORR_BAD_DIR)/compare.log; fi
 endif
 
 # Equivalence of the placed netlist with the RTL

@@ -52,6 +52,7 @@ array_files = \
   $(call sdc_files,$(1),ce_array) \
   $(foreach mode,func shift,$(foreach corner,slow fast,--file $(1)/flat/timing_$(mode)_$(corner).log \
     $(6)/timing_$(mode)_$(corner).log 'flat timing over both levels in $(mode) at $(corner)')) \
+  --file $(1)/flat/view_correlation.txt $(6)/correlation/report.txt 'the node views against flat timing at every node pin' \
   $(foreach net,VDD VSS,--file $(1)/ir/$(net).log $(7)/ir/$(net).log 'sign-off run in $(7), static IR drop of $(net)' \
     --file $(1)/ir/$(net).voltage.csv $(7)/ir/$(net).voltage.csv 'sign-off run in $(7), voltage at every $(net) pin')
 # $(call sdc_files,SET,DESIGN)
@@ -135,16 +136,16 @@ handoff_sdc_selftest: FORCE
 	  HANDOFF_DB=$(FROZEN_NODE_RESULTS)/6_final.odb HANDOFF_SPEF=$(FROZEN_NODE_RESULTS)/6_final.spef
 
 # Both assemblies, frozen and ECO
-handoff: ce_node-gds ce_node-views ce_array-gds ce_array-flat_timing eco-node eco-array
+handoff: ce_node-gds ce_node-views ce_array-gds ce_array-flat_timing ce_array-view_correlation eco-node eco-array
 	$(frozen_sdc)
 	$(eco_sdc)
-	$(MAKE) --no-print-directory eco-array-flat_timing pin_compare
+	$(MAKE) --no-print-directory eco-array-flat_timing eco-array-view_correlation pin_compare
 	python3 scripts/handoff.py collect --out $(HANDOFF_DIR) --target handoff --sets ce_node ce_array ce_node_eco ce_array_eco \
 	  --signoff $(FROZEN_ARRAY_SIGNOFF)/report.json --signoff $(ECO_ARRAY_SIGNOFF)/report.json \
 	  $(FROZEN_FILES) $(ECO_FILES)
 
 # The frozen assemblies alone, for use before the ECO is built
-handoff_frozen: ce_node-gds ce_node-views ce_array-gds ce_array-flat_timing
+handoff_frozen: ce_node-gds ce_node-views ce_array-gds ce_array-flat_timing ce_array-view_correlation
 	$(frozen_sdc)
 	python3 scripts/handoff.py collect --out $(HANDOFF_DIR) --target handoff_frozen --sets ce_node ce_array \
 	  --signoff $(FROZEN_ARRAY_SIGNOFF)/report.json $(FROZEN_FILES)
