@@ -27,9 +27,16 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 15 [all_outputs]
 
 # Count port delays from the mean clock arrival at the registers
+# Flat timing, which also sees the nodes' registers, gives its own procedure
+# that takes the mean of the top's own registers, as the sign-off does.
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
-set fabric [at_mean_arrival hclk]
+if {[llength [info commands flat_port_reference]] > 0} {
+  set core [flat_port_reference clk]
+  set fabric [flat_port_reference hclk]
+} else {
+  set core [at_mean_arrival clk]
+  set fabric [at_mean_arrival hclk]
+}
 
 # Pilots from the FFT block
 set pilot_in [get_ports {pilot_valid pilot_sof pilot_data*}]
