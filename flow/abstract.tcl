@@ -27,6 +27,68 @@ set folder $::env(ABSTRACT_DIR)
 set view $::env(DESIGN_NAME)_$corner
 write_timing_model -library_name $view $folder/$view.lib
 
+# Add the views' hold guard band to the hold checks of the data inputs
+# A view holds each input as one lumped capacitance, so the top times its
+# driver into the node's whole input wire without the wire's resistance:
+# the driver's delay comes out longer than flat timing finds it, and the
+# hold check kinder. The guard band, which the views' constraints set, is
+# added to every hold constraint of every input but the clock.
+proc add_hold_guard {file guard} {
+  set source [open $file]
+  set lines [split [read $source] "\n"]
+  close $source
+  set output {}
+  set pin ""
+  set input 0
+  set hold 0
+  set inside 0
+  set changed 0
+  set pins {}
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set input 0
+      set hold 0
+    } elseif {[regexp {^\s*direction : input;} $line] && $pin ne "clk"} {
+      set input 1
+    } elseif {[regexp {^\s*timing_type : (\S+);} $line -> type]} {
+      set hold [expr {$input && $type in {hold_rising hold_falling}}]
+      if {$hold} {
+        dict set pins $pin 1
+      }
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+      set hold 0
+    }
+    if {$hold && [string match *values(* $line]} {
+      set inside 1
+    }
+    if {$hold && $inside} {
+      set quoted [regexp -all -inline {"[^"]*"} $line]
+      foreach text $quoted {
+        set numbers [lmap value [split [string trim $text \"] ,] {format %.2f [expr {$value + $guard}]}]
+        set line [string map [list $text "\"[join $numbers ,]\""] $line]
+        incr changed [llength $numbers]
+      }
+      if {[string match *)* $line]} {
+        set inside 0
+      }
+    }
+    lappend output $line
+  }
+  set index [lsearch -regexp $output {^library \(}]
+  if {$index < 0 || $changed == 0} {
+    error "Views: no hold constraints of inputs found in $file"
+  }
+  set output [linsert $output [expr {$index + 1}] \
+    "  /* Hold checks of the data inputs carry a guard band of $guard ps, added by flow/abstract.tcl. */"]
+  set sink [open $file w]
+  puts -nonewline $sink [join $output "\n"]
+  close $sink
+  puts "Views: hold guard band of $guard ps on [dict size $pins] inputs, $changed table values"
+}
+if {[info exists ::view_hold_guard] && $::view_hold_guard != 0} {
+  add_hold_guard $folder/$view.lib $::view_hold_guard
+}
+
 # Write the mean register clock arrival behind the clock pin
 # The node's port budgets count from it, so a top that holds the node to its
 # minimum input delay needs it. Only the routed node's tree gives it.
