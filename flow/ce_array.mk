@@ -120,14 +120,22 @@ export SCAN_ENABLE_LAYERS := M6-M7
 # Clock tree
 # A trunk of LVT buffers runs from the clock pin at the southwest corner to
 # the spine's centre, where equal branches reach the four node clock pins and
-# the root of the spine's own tree. Delay buffers at the centre then bring the
-# spine's mean register arrival within the tolerance of the nodes', which is
-# the node pin's arrival plus the node's internal insertion from its view.
-# The trunk's three long runs are 0.16 um wide, the next width that the M6 and
-# M7 rules allow, with the wide-metal spacing. A delay stage moves the
-# difference of the means by 25 to 63 ps: before the node branches it also
-# unloads the trunk's centre buffer, which made the spine 23 ps earlier in
-# release 1.1, so an imbalance under 30 ps is left alone.
+# the root of the spine's own tree. The trunk's three long runs are 0.16 um
+# wide, the next width that the M6 and M7 rules allow, with the wide-metal
+# spacing.
+# The offset between the spine's registers and the nodes' is set from the
+# paths that cross between them (plan, Clock tree): delay stages at the
+# centre, before the spine's root or before both node branches, balance the
+# worst hold slack of the crossing paths into the nodes and out of them at
+# placement, within CTS_BALANCE_TOLERANCE ps of each other. Each stage tries
+# the delay cells in turn and keeps the one that balances best, and none goes
+# in that leaves the crossing setup slack the stage takes from under the
+# floor. The chain pins join two nodes, so the offset does not move their
+# paths; the scan pins, the clock and the node index are left out as well.
+export CTS_BALANCE_TOLERANCE := 10
+export CTS_DELAY_CELLS := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+export CTS_CROSSING_EXCLUDED := clk scan_* chain_* node_index*
+export CTS_CROSSING_SETUP_FLOOR := 50
 export CTS_TCL := flow/top_cts.tcl
 CTS_MORE_SCRIPTS = $(LAYOUT_TOOL_SETTINGS) $(LAYOUT_TOOL_HOOKS)
 DETAIL_PLACE_MORE_SCRIPTS = $(LAYOUT_TOOL_HOOKS)
@@ -143,7 +151,6 @@ export CTS_TRUNK_LAYERS := M6-M7
 export CTS_TRUNK_WIDTH := M6:M7 0.16
 export CTS_TRUNK_SPACING := M6:M7 0.072
 export CTS_TRUNK_CLEARANCE := 10
-export CTS_BALANCE_TOLERANCE := 30
 export SRAM_CLOCK_PIN := clk
 
 # Repair after the clock tree

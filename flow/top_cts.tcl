@@ -231,7 +231,12 @@ if {$memory_pin ne "NULL"} {
 # nodes' mean register arrival behind the pin.
 proc node_internal_insertion {corner slew} {
   set view [lsearch -inline [split $::env([string toupper $corner]_LIB_FILES)] *$::env(NODE_MACRO)_$corner.lib]
-  set text [read [open $view]]
+  if {![info exists ::view_text($view)]} {
+    set file [open $view]
+    set ::view_text($view) [read $file]
+    close $file
+  }
+  set text $::view_text($view)
   set sum 0.0
   foreach kind {min_clock_tree_path max_clock_tree_path} {
     if {![regexp "timing_type : $kind;\\s*cell_rise\\((\\w+)\\) \{\\s*values\\(\"(\[^\"\]+)\"\\)" $text -> template values]} {
@@ -256,7 +261,15 @@ proc node_internal_insertion {corner slew} {
   expr {$sum / 2.0}
 }
 
-# Measure the mean late arrival of the spine's registers and the nodes'
+# Measure the clock arrival at a pin at one corner, midway between early and
+# late, as the sign-off measures its mean register arrival
+proc mid_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "Clock tree: no clock arrival at [get_full_name $pin] at $corner"
+  }
+  expr {($early + $late) / 2.0}
+}
 proc late_arrival {pin} {
   set vertex [lindex [$pin vertices] 0]
   set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
@@ -265,6 +278,10 @@ proc late_arrival {pin} {
   }
   sta::time_sta_ui [$path arrival]
 }
+
+# Mean register arrival of the spine and of the nodes at slow
+# Both are midway between early and late: the nodes' is the clock pin's
+# arrival with the view's mean internal insertion at the pin's slew.
 proc arrivals {} {
   set spine_sum 0.0
   set spine_count 0
@@ -272,45 +289,156 @@ proc arrivals {} {
   foreach iterm $::node_pins {
     set pin [get_pins [[$iterm getInst] getName]/clk]
     set slew [get_property $pin slew_max]
-    set node_sum [expr {$node_sum + [late_arrival $pin] + [node_internal_insertion slow $slew]}]
+    set node_sum [expr {$node_sum + [mid_arrival $pin slow] + [node_internal_insertion slow $slew]}]
   }
   foreach pin [all_registers -clock_pins -clock clk] {
     set ref [get_property [$pin instance] ref_name]
     if {[string match ICG* $ref] || $ref eq $::env(NODE_MACRO)} {
       continue
     }
-    set spine_sum [expr {$spine_sum + [late_arrival $pin]}]
+    set spine_sum [expr {$spine_sum + [mid_arrival $pin slow]}]
     incr spine_count
   }
   list [expr {$spine_sum / $spine_count}] [expr {$node_sum / 4.0}]
 }
 
-# Balance the spine's registers with the nodes' mean register arrival
-# Delay buffers go in at the centre, before the spine's root when the spine
-# is early, and before both branch buffers alike when the nodes are, so that
-# the four node branches stay equal.
+# Worst slack of the paths that cross between the spine and the nodes
+# Inputs of a node come from the spine's registers and outputs go to them.
+# The chain pins join two nodes through the spine's adder, so the offset
+# between spine and nodes leaves their paths alone, and the scan pins, the
+# clock and the node index are left out too. Returns the worst setup slack
+# into the nodes and out of them, and the worst hold slack likewise.
+proc crossing_slack {} {
+  set worst [dict create setup_in 1e9 setup_out 1e9 hold_in 1e9 hold_out 1e9]
+  foreach iterm $::node_pins {
+    foreach pin [get_pins [[$iterm getInst] getName]/*] {
+      set name [get_property $pin lib_pin_name]
+      set skip 0
+      foreach pattern $::env(CTS_CROSSING_EXCLUDED) {
+        if {[string match $pattern $name]} {
+          set skip 1
+        }
+      }
+      if {$skip} {
+        continue
+      }
+      set side [expr {[get_property $pin direction] eq "input" ? "in" : "out"}]
+      foreach {check property} {setup slack_max hold slack_min} {
+        set slack [get_property $pin $property]
+        if {[string is double -strict $slack] && $slack < [dict get $worst ${check}_$side]} {
+          dict set worst ${check}_$side $slack
+        }
+      }
+    }
+  }
+  dict for {key value} $worst {
+    if {$value >= 1e9} {
+      error "Clock tree: no crossing path for $key"
+    }
+  }
+  return $worst
+}
+
+# Set the offset between the spine's registers and the nodes' from the
+# crossing paths' slack
+# Making the spine later gives the paths out of the nodes more setup and less
+# hold slack, and those into the nodes the reverse. Setup slack across is
+# ample both ways, so the offset balances the crossing paths' worst hold
+# slack: delay stages go in at the centre, before the spine's root when the
+# paths into the nodes hold less than those out of them, and before both
+# branch buffers alike in the other case, so that the four node branches stay
+# equal, until the two are within the tolerance. A stage then tries each
+# delay cell and keeps the one that leaves the two closest. No stage goes in
+# that would leave either direction with less than the setup floor.
+proc balance_state {} {
+  lassign [arrivals] spine_mean node_mean
+  set slack [crossing_slack]
+  set hold_gap [expr {[dict get $slack hold_out] - [dict get $slack hold_in]}]
+  list $spine_mean $node_mean $slack $hold_gap
+}
+proc report_balance {state label} {
+  lassign $state spine_mean node_mean slack hold_gap
+  puts [format "Clock tree: %s: mean arrival at slow, spine %.1f ps, nodes %.1f ps, offset %.1f ps;\
+    crossing setup in %.1f, out %.1f ps; hold in %.1f, out %.1f ps" $label $spine_mean $node_mean \
+    [expr {$spine_mean - $node_mean}] [dict get $slack setup_in] [dict get $slack setup_out] \
+    [dict get $slack hold_in] [dict get $slack hold_out]]
+}
 estimate_parasitics -placement
 read_tree_constraints
 set delay_count 0
-while {1} {
-  lassign [arrivals] spine_mean node_mean
-  puts [format "Clock tree: mean late arrival at slow, spine %.1f ps, nodes %.1f ps, %d delay stages" \
-    $spine_mean $node_mean $delay_count]
-  if {abs($spine_mean - $node_mean) <= $::env(CTS_BALANCE_TOLERANCE) || $delay_count >= 12} {
-    break
-  }
-  if {$spine_mean < $node_mean} {
+set state [balance_state]
+report_balance $state "before balance"
+while {abs([lindex $state 3]) > $::env(CTS_BALANCE_TOLERANCE) && $delay_count < 12} {
+  set hold_gap [lindex $state 3]
+  set slack [lindex $state 2]
+  if {$hold_gap > 0} {
+    # The paths into the nodes hold less: make the spine later
     set late_pins [list [$spine_root getName]/A]
+    set losing setup_in
   } else {
     set late_pins [lmap branch $branches {string cat [$branch getName] /A}]
+    set losing setup_out
   }
+  if {[dict get $slack $losing] < $::env(CTS_CROSSING_SETUP_FLOOR)} {
+    puts "Clock tree: no delay stage, since the crossing setup slack $losing is under the floor"
+    break
+  }
+  set stage {}
   foreach pin $late_pins {
+    set before [lmap cell [get_cells -quiet clk_delay*] {get_full_name $cell}]
     insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -load_pins [list $pin] \
       -location [list $centre_x [expr {$centre_y - 2.0}]] -buffer_name clk_delay -net_name clk_delay
+    foreach cell [get_cells -quiet clk_delay*] {
+      if {[get_full_name $cell] ni $before} {
+        lappend stage [get_full_name $cell]
+      }
+    }
+  }
+  if {[llength $stage] != [llength $late_pins]} {
+    error "Clock tree: [llength $stage] delay cells for [llength $late_pins] pins"
   }
   incr delay_count
+  set best ""
+  foreach master $::env(CTS_DELAY_CELLS) {
+    foreach name $stage {
+      replace_cell [get_cells $name] $master
+    }
+    estimate_parasitics -placement
+    set trial [balance_state]
+    report_balance $trial "delay stage $delay_count of $master"
+    if {$best eq "" || abs([lindex $trial 3]) < abs([lindex $best 1 3])} {
+      set best [list $master $trial]
+    }
+  }
+  foreach name $stage {
+    replace_cell [get_cells $name] [lindex $best 0]
+  }
   estimate_parasitics -placement
+  set state [balance_state]
+  report_balance $state "delay stage $delay_count kept as [lindex $best 0] in [join $stage {, }]"
+  if {abs([lindex $state 3]) >= abs($hold_gap)} {
+    # Take the stage out again: its loads go back to its input's net
+    foreach name $stage {
+      set inst [$block findInst $name]
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
+    incr delay_count -1
+    estimate_parasitics -placement
+    set state [balance_state]
+    puts "Clock tree: the stage brought the crossing hold slack no closer and was taken out"
+    break
+  }
 }
+report_balance $state "balanced"
 foreach name [concat clk_trunk_centre [lmap branch $branches {$branch getName}] [$spine_root getName]] {
   puts [format "Clock tree: late arrival %.1f ps at %s/A" [late_arrival [get_pins $name/A]] $name]
 }
