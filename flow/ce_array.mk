@@ -207,7 +207,10 @@ FLAT_NODE_NETLIST := $(NODE_RESULTS)/6_final.v
 FLAT_NODE_SPEF := $(NODE_RESULTS)/6_final.spef
 FLAT_MACROS := fakeram7_256x256 $(FLAT_NODE_SRAMS)
 FLAT_MODES := func shift
+# Goal of release 1.2 held by flat timing: setup slack at slow in the
+# functional mode, in both assemblies
+export FLAT_SETUP_GOAL_PS := 10
 
-# Goal of release 1.1 held by the cell count: cells of the array as placed,
-# the four nodes included, taps and fill apart
-export COUNT_MAX_PLACED := 170000
+# Goal of release 1.2 held by the cell count: cells of the array as placed,
+# the four nodes included, taps and fill apart (170,000 in release 1.1)
+export COUNT_MAX_PLACED := 162000

@@ -150,11 +150,12 @@ max = 0
 figure = "nets_rerouted"
 max = 0
 
-# Goals of release 1.1: no more power on the workload and no more cell area than release 1.0
+# Goals of release 1.2: power on the workload within 1% above release 1.1 (219.06 mW), cell area of the top's own
+# logic at most 6,462 um2 (1% above 6,397.67)
 [[goal]]
 figure = "power_mw"
-max = 219.86
+max = 221.2
 
 [[goal]]
 figure = "cell_area_um2"
-max = 6745.66
+max = 6462

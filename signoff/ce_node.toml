@@ -70,11 +70,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# Goals of release 1.1: no more power on the workload and no more cell area than release 1.0
+# Goals of release 1.2: no more power on the workload and no more cell area than release 1.1 (48.1229 mW, 4,854.19 um2)
 [[goal]]
 figure = "power_mw"
-max = 48.24
+max = 48.1229
 
 [[goal]]
 figure = "cell_area_um2"
-max = 5233
+max = 4854.19
