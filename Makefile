@@ -356,6 +356,7 @@ FLOORPLAN_TCL ?= flow/floorplan.tcl
 PDN_TCL ?= flow/pdn.tcl
 DETAIL_PLACE_TCL ?= flow/detail_place.tcl
 CTS_TCL ?= flow/cts.tcl
+CTS_REPAIR_TCL ?= flow/cts_repair.tcl
 FINAL_TCL ?= flow/final.tcl
 FINAL_INPUT ?= 5_2_route
 $(eval $(call layout_stage,floorplan,$(FLOORPLAN_TCL),$(R)/1_synth.v,$(R)/2_1_floorplan.odb))
@@ -368,7 +369,7 @@ $(eval $(call layout_stage,detail_place,$(DETAIL_PLACE_TCL),$(R)/3_3_spares.odb,
 $(eval $(call layout_stage,place_report,flow/place_report.tcl,$(R)/3_4_place.odb,$(REPORTS_DIR)/place_wns.rpt))
 report: place_report
 $(eval $(call layout_stage,cts,$(CTS_TCL),$(R)/3_4_place.odb,$(R)/4_1_cts.odb,flow/corners.tcl $(CTS_MORE_SCRIPTS)))
-$(eval $(call layout_stage,cts_repair,flow/cts_repair.tcl,$(R)/4_1_cts.odb,$(R)/4_2_repair.odb,flow/corners.tcl))
+$(eval $(call layout_stage,cts_repair,$(CTS_REPAIR_TCL),$(R)/4_1_cts.odb,$(R)/4_2_repair.odb,flow/corners.tcl))
 $(eval $(call layout_stage,global_route,flow/global_route.tcl,$(R)/4_2_repair.odb,$(R)/5_1_grt.odb,flow/corners.tcl))
 $(eval $(call layout_stage,detail_route,flow/detail_route.tcl,$(R)/5_1_grt.odb,$(R)/5_2_route.odb,flow/corners.tcl))
 ifneq ($(ECO_TCL),)

@@ -154,6 +154,11 @@ export CTS_TRUNK_CLEARANCE := 10
 export SRAM_CLOCK_PIN := clk
 
 # Repair after the clock tree
+# The placement's timing buffers on paths with more than UNBUFFER_SLACK_PS
+# of setup slack after the tree come out before repair. Of the 5,020 that the
+# first layout of release 1.2 kept, 4,478 had more than 150 ps.
+export CTS_REPAIR_TCL := flow/top_cts_repair.tcl
+export UNBUFFER_SLACK_PS := 150
 export HOLD_MARGIN := 5
 
 # Global route
