@@ -665,6 +665,18 @@ endef
 view_correlation: $(R)/6_final.odb FORCE
 	$(call correlation,$(CORR_DIR),$(R)/6_final.v,$(R)/6_final.spef,$(NODE_DIR))
 
+# The paths that the run record reads side by side, in both analyses
+# $(call correlation_paths_run,CORNER,KIND)
+define correlation_paths_run
+	{ $(call flat_settings,$(1),func,$(R)/6_final.spef,$(FLAT_NODE_SPEF)) \
+	  $(if $(filter views,$(2)),FLAT_NODE_VIEW=$(NODE_DIR)/ce_node_$(1).lib) \
+	  $(call check_script,scripts/view_correlation_paths.tcl,$(CORR_DIR)/paths_$(1)_$(2).log); } || exit 1
+
+endef
+view_correlation_paths: $(R)/6_final.odb FORCE
+	@mkdir -p $(CORR_DIR)
+	$(foreach corner,slow fast,$(foreach kind,views flat,$(call correlation_paths_run,$(corner),$(kind))))
+
 # Show the view correlation failing on a slow view whose clock-to-output arc
 # of one pin is 20 ps shorter
 CORR_BAD_DIR := $(CORR_DIR)/selftest
