@@ -156,9 +156,11 @@ export SRAM_CLOCK_PIN := clk
 # Repair after the clock tree
 # The placement's timing buffers on paths with more than UNBUFFER_SLACK_PS
 # of setup slack after the tree come out before repair. Of the 5,020 that the
-# first layout of release 1.2 kept, 4,478 had more than 150 ps.
+# first layout of release 1.2 kept, 4,813 had more than 100 ps. At 150 ps
+# (4,478 out) the top's detailed route left three shorts between the spine's
+# centre and the trunk repeater, on M6 and M7, that the router could not clear.
 export CTS_REPAIR_TCL := flow/top_cts_repair.tcl
-export UNBUFFER_SLACK_PS := 150
+export UNBUFFER_SLACK_PS := 100
 export HOLD_MARGIN := 5
 
 # Global route
