@@ -70,11 +70,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# Goals of release 1.2: no more power on the workload and no more cell area than release 1.1 (48.1229 mW, 4,854.19 um2)
+# Goals of release 1.2: no more power on the workload and no more cell area than release 1.1 (48.122919 mW and
+# 4,854.1923 um2 in the release run's report; the record rounds them to 48.1229 and 4,854.19)
 [[goal]]
 figure = "power_mw"
-max = 48.1229
+max = 48.12292
 
 [[goal]]
 figure = "cell_area_um2"
-max = 4854.19
+max = 4854.1923
