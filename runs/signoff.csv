@@ -2,35 +2,35 @@ name,figure,value
 ce_array,bench_steady_from_ns,7089
 ce_array,bench_steady_to_ns,13353
 ce_array,bench_subband_cycles,208
-ce_array,cell_area_um2,6397.67
+ce_array,cell_area_um2,6378.2
 ce_array,core_area_um2,122270
 ce_array,die_area_um2,124429
 ce_array,excepted_endpoints,428
 ce_array,exceptions,10
-ce_array,hold_slack_ns,0.007104
+ce_array,hold_slack_ns,0.006585
 ce_array,max_delays_ns,12.941
 ce_array,period_ns,0.941
-ce_array,power_mw,218.95
-ce_array,setup_slack_ns,0.023121
+ce_array,power_mw,218.958
+ce_array,setup_slack_ns,0.020644
 ce_array,synth_cells,33240
 ce_array,timed_endpoints,36583
-ce_array,wire_length_um,858728
+ce_array,wire_length_um,860246
 ce_array_eco,bench_steady_from_ns,7089
 ce_array_eco,bench_steady_to_ns,13353
 ce_array_eco,bench_subband_cycles,208
-ce_array_eco,cell_area_um2,6397.67
+ce_array_eco,cell_area_um2,6378.2
 ce_array_eco,core_area_um2,122270
 ce_array_eco,die_area_um2,124429
 ce_array_eco,excepted_endpoints,428
 ce_array_eco,exceptions,10
-ce_array_eco,hold_slack_ns,0.007104
+ce_array_eco,hold_slack_ns,0.006585
 ce_array_eco,max_delays_ns,12.941
 ce_array_eco,period_ns,0.941
-ce_array_eco,power_mw,219.056
-ce_array_eco,setup_slack_ns,0.023121
+ce_array_eco,power_mw,219.065
+ce_array_eco,setup_slack_ns,0.020644
 ce_array_eco,synth_cells,33240
 ce_array_eco,timed_endpoints,36583
-ce_array_eco,wire_length_um,858728
+ce_array_eco,wire_length_um,860246
 ce_node,bench_steady_from_ns,7089
 ce_node,bench_steady_to_ns,13353
 ce_node,bench_subband_cycles,208
