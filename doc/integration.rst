@@ -13,7 +13,8 @@ Hand-off views
 
 ``make handoff`` builds both levels from a clean checkout, the ECO node and its reassembled top included, and collects
 every view that you need into ``build/handoff``. It depends on ``ce_node-gds``, ``ce_node-views``, ``ce_array-gds``,
-``ce_array-flat_timing``, ``eco-node`` and ``eco-array``, and reads the IR reports of the top's sign-off runs, so
+``ce_array-flat_timing``, ``ce_array-view_correlation``, ``eco-node`` and ``eco-array``, runs the view correlation of
+the reassembled top too, and reads the IR reports of the top's sign-off runs, so
 you run it after ``make signoff``. ``make handoff_frozen`` collects the frozen node and top alone. Either fails when a
 file is missing, and when a file differs from the one that the top's sign-off run judged.
 
@@ -39,7 +40,8 @@ run that it read. The figures that these views gave are in the table of runs in 
      - ``ce_node-views``, from the routed node
    * - Liberty
      - ``ce_node_slow.lib`` (SS, 0.63 V, 100 C), ``ce_node_typical.lib``, ``ce_node_fast.lib``
-     - ``ce_node-views``, one session a corner, on the routed tree and extracted wires
+     - ``ce_node-views``, one session a corner, on the routed tree and extracted wires, with a 7 ps hold guard band
+       at the data inputs (below)
    * - netlist
      - ``ce_node.v``, ``ce_array.v``
      - ``LEVEL-final``, written after fill
@@ -52,6 +54,9 @@ run that it read. The figures that these views gave are in the table of runs in 
    * - flat timing
      - ``ce_array/flat/timing_MODE_CORNER.log`` at SS and FF
      - ``ce_array-flat_timing`` over the top and the four nodes with their own netlists and SPEF
+   * - view correlation
+     - ``ce_array/flat/view_correlation.txt``
+     - ``ce_array-view_correlation``: the node's views against flat timing at every node pin
    * - IR drop
      - ``ce_array/ir/VDD.log``, ``VSS.log`` and the voltage at every pin in ``NET.voltage.csv``
      - the top's sign-off run (``build/signoff/ce_array`` for the frozen top)
@@ -65,12 +70,36 @@ variables ``ECO_NODE_RESULTS``, ``ECO_ARRAY_DIR``, ``ECO_ARRAY_FLAT_DIR``, ``ECO
 and ``ECO_ARRAY_CONFIG`` in ``handoff.mk`` point to the ECO's results, its flat timing and its sign-off.
 
 The views of release 1.1 come from ``make signoff`` and then ``make handoff`` on a clean checkout of commit
-923284e, and those of release 1.0 from the same two commands at commit 8111d9e. The manifest names the make
-target behind each file. The figures below are release 1.1's, from the release run at 923284e.
+923284e, and those of release 1.0 from the same two commands at commit 8111d9e. The manifest names the make target
+behind each file. Release 1.2's release run has not been made yet: figures that name release 1.2 come from the build
+of its record runs at commit 88ee6f8, and the figures of the hand-off constraints and the pin comparison below are
+release 1.1's, from the release run at 923284e.
 
 The node's Liberty views are timed on its routed clock tree and extracted wires, one corner a session, at the
 functional period and without port drivers, because the top's own drivers and clock trunk stand in for them. The
 SRAM macros of the kit have no layout, so they stay empty cells in the GDS.
+
+Timing views against flat timing
+--------------------------------
+
+The node's Liberty views agree with flat timing, which times the node's own netlist and SPEF in all four copies, at
+every node pin. ``make ce_array-view_correlation`` (and ``eco-array-view_correlation`` for the ECO node) times the
+array both ways on the same top netlist, SPEF and constraints and compares the worst slack through each pin: setup at
+SS and hold at FF in the functional mode, and hold at FF in the shift mode. It fails where a view is more than 5 ps
+kinder than flat timing. In release 1.2 the views are at most 0.9 ps kinder and at most 8.2 ps harsher than flat
+timing at any pin of either assembly. The table of pin groups, for release 1.1 and 1.2, is in the README.
+
+A Liberty view holds each input pin as one lumped capacitance, so your timer sees the node's wire behind the pin
+without its resistance, and the driver of a node input comes out slower than it is. That made hold up to 6.5 ps too
+kind at the broadcast slot inputs. The views therefore carry a guard band of 7 ps on every hold check of the 1,111
+data inputs, at every corner; their header says so. It makes the views up to 8.2 ps harsher than flat timing on hold
+at the inputs, and is the only change of the 1.2 views against 1.1's.
+
+The array's port budgets count from the mean clock arrival at the top's own registers, as the sign-off and the
+hand-off constraints take it, with the nodes as macros. The nodes' 28,952 registers are not in that mean. When you
+time the array flat, count the array's ports from the same register as the hand-off SDC names, not from a mean over
+the nodes' registers too, which in release 1.1 came 17 ps later at SS. The project's flat timing does so.
+*Node views against flat timing* in ``runs/`` gives the causes.
 
 Constraints
 -----------
@@ -161,9 +190,12 @@ also keeps the 0.27 um rows and their rail order.
 Clock latency
 =============
 
-The top balances its own registers to the nodes' mean register arrival, which is the arrival at the node's clock pin
-plus the node's internal latency. The figures below come from the node's routed database, with extracted wires and
-the 5% late derate at the slow corner.
+The top sets the offset between its own registers and the nodes' registers from the paths that cross between them:
+it balances their worst hold slack into the nodes against that out of them, and the nodes' mean register arrival is
+the arrival at the node's clock pin plus the node's internal latency from the view. In release 1.2 the spine's
+registers come 5.0 ps after the nodes' at SS and 0.1 ps after them at FF, on the mean of early and late arrival (plan,
+*Clock tree*). The figures below come from the node's routed database, with extracted wires and the 5% late derate
+at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -205,9 +237,9 @@ every input against the budget. The outputs and the scan ports keep a minimum de
 
 The top's clock pin ``clk`` is on the south edge at the southwest corner, beside ``rst_n``. The clock insertion from
 that pin to every flop and macro of the top and the four nodes must stay within 595 ps, with the 5% late derate and
-the clock port's driver, and the skew within 100 ps across both levels. The routed top has 446.0 ps of insertion and
-61.2 ps of skew at SS, flat over both levels, and its own share, from the pin to a node's clock pin before the derate,
-is at most 204.7 ps of its 230 ps (``make ce_array-flat_clock_check`` in ``make signoff`` at commit 923284e). The ECO
+the clock port's driver, and the skew within 100 ps across both levels. The routed top has 452.1 ps of insertion and
+40.0 ps of skew at SS, flat over both levels, and its own share, from the pin to a node's clock pin before the derate,
+is at most 205.6 ps of its 230 ps (``make ce_array-flat_clock_check`` on the build at commit 88ee6f8, release 1.2). The ECO
 node's tree is the frozen one, so the reassembled array has the same figures. ``hclk`` enters on the west edge with the AHB-Lite pins.
 
 Scan

@@ -1062,9 +1062,22 @@ A top trunk on M6 and M7 runs from the clock pin to the spine's centre (about 35
 (about 144 um) reach the four node clock pins and the spine's own tree. The trunk's three long runs, up to the centre
 and back out to the branch buffers, are 0.16 um wide with 0.072 um spacing, the next width that the M6 and M7 rules
 allow, which cuts their resistance fivefold. Its repeater stands at least 10 um off the node pins' rows, where the
-branches cross the spine among the buses between the nodes. The spine's registers are balanced to the nodes' mean
-arrival within 20 ps, since one delay stage moves it by 25 to 40 ps. Clock buffers are LVT, so that SLVT (at most 28% of cells) is left for logic paths. The flops
-are RVT scan flops from synthesis and the scan swap.
+branches cross the spine among the buses between the nodes. Clock buffers are LVT, so that SLVT (at most 28% of
+cells) is left for logic paths. The flops are RVT scan flops from synthesis and the scan swap.
+
+The offset between the spine's registers and the nodes' is chosen from the paths that cross between them. Their setup
+slack has over 100 ps to spare both ways (flat at SS on release 1.1: +110.0 ps into a node, +148.2 ps out of one),
+while their hold slack at FF was +33.1 ps into the nodes against +57.4 ps out of them, with the spine 18.3 ps before
+the nodes on the mean of early and late arrival. So the offset balances hold: at the tree, the flow measures both
+means midway between early and late, as the sign-off does, and the worst hold slack of the crossing paths each way,
+and puts delay stages at the spine's centre, before the spine's root or before both node branches, until the two hold
+slacks are within 10 ps of each other (``CTS_BALANCE_TOLERANCE``), with no stage that would leave the crossing setup
+slack under 50 ps. Each stage tries five delay cells and keeps the one that balances best, since one stage moves the
+offset by 14 to 26 ps. The chain pins join two nodes, so the offset leaves the chain hops alone, and they, the scan
+links, the clock and the node index are left out. In release 1.2 one BUFx4 stage before the spine's root gave an
+offset of +7.6 ps at placement (the spine later), with 38.9 ps and 43.8 ps of crossing hold slack; routed, flat,
+the offset is +5.0 ps at SS and +0.1 ps at FF, and the crossing hold slack +38.8 ps into the nodes and +51.5 ps out
+of them (*Release 1.2* in ``runs/``).
 
 Inside the node the tree is built from LVT BUFx12 buffers, priced on M5. The SRAM clock pins stay on the tree's
 balanced sinks, because hanging them on the register tree after the tree was built raised the insertion and the skew.

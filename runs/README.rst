@@ -503,6 +503,46 @@ clock tree. A dash marks a figure that the run did not report.
      - 0
      - 0
      - 124,429 um2 die
+   * - release 1.2 first layout: views with the hold guard band, balance on crossing hold slack (one BUFx4 stage); top's own cells 6,470.9 um2, over the 6,462 goal
+     - 95eb56e
+     - top
+     - GDS and the own checks PASS; area goal missed
+     - +19.6 top, flat +18.9
+     - 0
+     - +5.2 top, flat +3.5
+     - 0
+     - 0
+     - 101,777 um2, 83%
+   * - trial: the placement's timing buffers with over 150 ps of setup slack taken out after the tree (4,478); 6,369.1 um2
+     - 328d5a7
+     - top
+     - final, 4 router violations left, 3 after the ECO's rerouting
+     - +25.2 top, flat +23.2
+     - 0
+     - +6.8 top, flat +3.5
+     - 0
+     - 3 (M6, M7 shorts)
+     - 101,676 um2, 83%
+   * - trial: the same above 100 ps (4,813); 6,378.2 um2
+     - 5b54bd8
+     - top
+     - GDS and the own checks PASS
+     - +16.7 top, flat +16.7
+     - 0
+     - +5.2 top, flat +3.5
+     - 0
+     - 0
+     - 101,685 um2, 83%
+   * - release 1.2 record runs, one configuration at a time (the frozen top's in two parts, *Release 1.2*)
+     - 88ee6f8
+     - both
+     - sign-off with --record; node, ECO node and reassembled top PASS, frozen top's groups all passed across its two runs
+     - +40.4 node, +39.4 ECO node, +20.6 top
+     - 0
+     - +3.1 node, +6.2 ECO node, +6.6 top (FF)
+     - 0
+     - 0
+     - 124,429 um2 die
 
 The top's area counts the node macros, and its utilization is over the whole core. The records below give the
 cause and fix behind each decision:
@@ -525,4 +565,8 @@ cause and fix behind each decision:
   that stay.
 - *Release 1.1*: the runs that led to it, the record and release runs of all four configurations, and the pin
   comparison with release 1.0.
+- *Node views against flat timing*: the comparison of the node's views with flat timing at every node pin on the
+  1.1 build, the cause of each difference, the crossing paths against the clock offset and the workarounds of 1.1.
+- *Release 1.2*: the runs that led to it, the record and release runs of all four configurations, and the pin
+  comparison with release 1.1.
 
