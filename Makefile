@@ -15,7 +15,8 @@ help:
 	@echo "        power_sources power_sources_check power_sources_selftest count_cells count_cells_selftest probe"
 	@echo "        clock_check clock_check_selftest slvt_check slvt_check_selftest"
 	@echo "        flat_timing flat_timing_selftest flat_clock_check flat_clock_check_selftest"
-	@echo "        flat_input_arrival flat_input_arrival_selftest"
+	@echo "        flat_input_arrival flat_input_arrival_selftest flat_worst_paths"
+	@echo "        view_correlation view_correlation_selftest view_correlation_paths"
 	@echo "Checks: xcheck xcheck_selftest xcheck_netlist scan_check scan_check_selftest"
 	@echo "        bench_checks bench_checks_selftest lane_banks lane_banks_selftest"
 	@echo "        scan_check_top scan_check_top_selftest"
@@ -676,6 +677,22 @@ endef
 view_correlation_paths: $(R)/6_final.odb FORCE
 	@mkdir -p $(CORR_DIR)
 	$(foreach corner,slow fast,$(foreach kind,views flat,$(call correlation_paths_run,$(corner),$(kind))))
+
+# The worst flat setup path at slow and hold path at fast in the functional
+# mode, in full, for the run record
+# $(call flat_worst_paths_run,DIR,TOP_SPEF,EXTRA_SETTINGS,CORNER)
+define flat_worst_paths_run
+	{ $(call flat_settings,$(4),func,$(2),$(FLAT_NODE_SPEF)) $(3) \
+	  $(call check_script,scripts/flat_worst_paths.tcl,$(1)/worst_paths_$(4).log); } || exit 1
+
+endef
+# $(call flat_worst_paths,DIR,TOP_SPEF,EXTRA_SETTINGS)
+define flat_worst_paths
+	@mkdir -p $(1)
+	$(foreach corner,slow fast,$(call flat_worst_paths_run,$(1),$(2),$(3),$(corner)))
+endef
+flat_worst_paths: $(R)/6_final.odb FORCE
+	$(call flat_worst_paths,$(FLAT_DIR),$(R)/6_final.spef,)
 
 # Show the view correlation failing on a slow view whose clock-to-output arc
 # of one pin is 20 ps shorter

@@ -99,7 +99,7 @@ eco-node-except_selftest: eco-node
 ECO_TOP_MAKE = $(MAKE) --no-print-directory LEVEL=ce_array FLOW_BUILD=$(ECO_FLOW_BUILD) \
   ECO_STAGES=flow/ce_array_eco.mk ECO_FROZEN_TOP_RESULTS=$(FLOW_BUILD)/ce_array/results
 .PHONY: eco-array eco-array-flat_timing eco-array-flat_clock_check eco-array-chain_hops eco-array-slvt_check \
-  eco-array-flat_input_arrival eco-array-view_correlation
+  eco-array-flat_input_arrival eco-array-view_correlation eco-array-flat_worst_paths
 eco-array: eco-node
 	$(ECO_TOP_MAKE) eco_gds
 eco-array-flat_timing: eco-node
@@ -110,6 +110,8 @@ eco-array-flat_input_arrival: eco-node
 	$(ECO_TOP_MAKE) eco_flat_input_arrival
 eco-array-view_correlation: eco-node
 	$(ECO_TOP_MAKE) eco_view_correlation
+eco-array-flat_worst_paths: eco-node
+	$(ECO_TOP_MAKE) eco_flat_worst_paths
 eco-array-chain_hops: eco-node
 	$(ECO_TOP_MAKE) eco_chain_hops
 eco-array-slvt_check: eco-node

@@ -43,6 +43,10 @@ eco_flat_timing: $(ECO_FROZEN_TOP_RESULTS)/6_final.v $(FLAT_NODE_NETLIST) FORCE
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,slow fast,$(call eco_flat_run,$(mode),$(corner))))
 	if test -e $(ECO_FLAT_DIR)/failed; then echo "$(LEVEL): flat timing failed in" `cat $(ECO_FLAT_DIR)/failed`; exit 1; fi
 
+# The worst flat paths of the reassembled array, for the run record
+eco_flat_worst_paths: $(ECO_FROZEN_TOP_RESULTS)/6_final.v $(FLAT_NODE_NETLIST) FORCE
+	$(call flat_worst_paths,$(ECO_FLAT_DIR),$(ECO_FROZEN_TOP_RESULTS)/6_final.spef,$(ECO_FLAT_SETTINGS))
+
 # The ECO node's timing views against flat timing at every node pin
 eco_view_correlation: $(ECO_FROZEN_TOP_RESULTS)/6_final.v $(FLAT_NODE_NETLIST) FORCE
 	$(call correlation,$(ECO_FLAT_DIR)/correlation,$(ECO_FROZEN_TOP_RESULTS)/6_final.v,$(ECO_FROZEN_TOP_RESULTS)/6_final.spef,$(NODE_DIR))
