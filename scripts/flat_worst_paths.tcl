@@ -14,10 +14,15 @@ if {$views} {
   exit 1
 }
 set delay [expr {$corner eq "slow" ? "max" : "min"}]
-set paths [find_timing_paths -path_delay $delay -group_path_count 1]
+# The worst path over all path groups, which report_checks alone gives for
+# each group
+set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
 if {[llength $paths] == 0} {
   puts "FAIL: no $delay path found at $corner"
   exit 1
 }
-report_checks -path_delay $delay -fields {slew cap fanout} -digits 1
-puts [format "PASS: worst %s path at %s reported, slack %.1f ps" $delay $corner [get_property [lindex $paths 0] slack]]
+set worst [lindex $paths 0]
+set endpoint [get_property $worst endpoint]
+report_checks -path_delay $delay -to $endpoint -fields {slew cap fanout} -digits 1
+puts [format "PASS: worst %s path at %s reported, slack %.1f ps at %s" $delay $corner \
+  [get_property $worst slack] [get_full_name $endpoint]]
