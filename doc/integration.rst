@@ -71,9 +71,9 @@ and ``ECO_ARRAY_CONFIG`` in ``handoff.mk`` point to the ECO's results, its flat 
 
 The views of release 1.1 come from ``make signoff`` and then ``make handoff`` on a clean checkout of commit
 923284e, and those of release 1.0 from the same two commands at commit 8111d9e. The manifest names the make target
-behind each file. Release 1.2's release run has not been made yet: figures that name release 1.2 come from the build
-of its record runs at commit 88ee6f8, and the figures of the hand-off constraints and the pin comparison below are
-release 1.1's, from the release run at 923284e.
+behind each file. The views of release 1.2 come from ``make signoff`` and then ``make handoff`` on a clean checkout
+of commit 86e1405, and the figures below that name release 1.2 come from that run or from the build of its record
+runs at commit 88ee6f8, whose layouts it equals byte for byte.
 
 The node's Liberty views are timed on its routed clock tree and extracted wires, one corner a session, at the
 functional period and without port drivers, because the top's own drivers and clock trunk stand in for them. The
@@ -124,11 +124,14 @@ reference pin, a variable, ``source`` or the procedure's commands. The compariso
 pessimism removal. With a reference pin the timer credits an output path with the part of the clock tree that its
 launching register shares with the reference register, and a number can't carry that credit. The hand-off SDCs are
 therefore stricter at the outputs by that credit, which is largest on ``chain_out_data`` at SS (30.8 ps at the
-node) and on ``scan_out`` at TT at the top (25.6 ps). The frozen node still meets every port delay of these files,
-with at least 37.8 ps of setup slack at SS and 11.1 ps of hold slack at FF on any signal port, and the ECO node with
-28.5 ps and 11.1 ps. Time them with clock reconvergence pessimism removal, as the sign-off does: without it the
-register-to-register hold at FF reads -5.5 ps inside the node and -15.1 ps at the top, where the sign-off, with
-it, has +3.1 ps and +7.1 ps.
+node) and on ``scan_out`` at SS at the top (46.5 ps in release 1.2, whose top clock tree differs from 1.1's; 1.1
+had 25.6 ps at TT). The frozen node still meets every port delay of these files, with at least 37.8 ps of setup
+slack at SS and 11.1 ps of hold slack at FF on any signal port, the ECO node with 28.5 ps and 11.1 ps, and the
+top of release 1.2, timing its nodes by their views, with 17.6 ps and 9.6 ps. Time them with clock reconvergence
+pessimism removal, as the sign-off does: without it the register-to-register hold at FF reads -5.5 ps inside the
+node and -14.1 ps at the top (release 1.2, from ``scripts/handoff_crpr.tcl``; 1.1: -15.1 ps), where the sign-off,
+with it, has +3.1 ps and +6.6 ps. The node's and the ECO node's hand-off SDCs of release 1.2 are byte-identical to
+1.1's.
 
 Port budgets
 ------------
@@ -173,6 +176,12 @@ comparison lists 7,131 changed loads and limits over the three corners. The larg
 -0.42 fF). ``make pin_compare_release`` compares the 1.1 node's views, frozen and ECO, with those of a build of
 release 1.0 in the same way: the abstracts are identical and no pin of the timing models moved or changed direction,
 and the loads and limits that follow the new logic behind the pins are listed (*Release 1.1* in ``runs/``).
+
+For release 1.2, ``make pin_compare_release`` compares the 1.2 node's views, frozen and ECO, with those of the 1.1
+release build: for both nodes the abstracts are identical (1,711 pins), the 1,722 pins of the timing models at each
+corner show no difference, and no load or limit changed. The timing models differ from 1.1's only in the hold
+constraints of the data inputs, which carry the guard band and which the comparison does not read (*Release 1.2* in
+``runs/``).
 
 Node abstract
 =============
@@ -239,8 +248,8 @@ The top's clock pin ``clk`` is on the south edge at the southwest corner, beside
 that pin to every flop and macro of the top and the four nodes must stay within 595 ps, with the 5% late derate and
 the clock port's driver, and the skew within 100 ps across both levels. The routed top has 452.1 ps of insertion and
 40.0 ps of skew at SS, flat over both levels, and its own share, from the pin to a node's clock pin before the derate,
-is at most 205.6 ps of its 230 ps (``make ce_array-flat_clock_check`` on the build at commit 88ee6f8, release 1.2). The ECO
-node's tree is the frozen one, so the reassembled array has the same figures. ``hclk`` enters on the west edge with the AHB-Lite pins.
+is at most 205.6 ps of its 230 ps (``make ce_array-flat_clock_check`` in the release run of release 1.2 at commit
+86e1405). The ECO node's tree is the frozen one, so the reassembled array has the same figures. ``hclk`` enters on the west edge with the AHB-Lite pins.
 
 Scan
 ====

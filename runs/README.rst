@@ -543,6 +543,16 @@ clock tree. A dash marks a figure that the run did not report.
      - 0
      - 0
      - 124,429 um2 die
+   * - release 1.2: ``make signoff`` with the release bars on a clean clone, layouts byte-identical to the record build's
+     - 86e1405
+     - both
+     - sign-off with --release, PASS at all four; hand-off views, pins equal to 1.1's
+     - +40.4 node, +39.4 ECO node, +20.6 top, flat +16.7 and +16.7
+     - 0
+     - +3.1 node, +6.2 ECO node, +6.6 top, flat +3.5 and +5.2
+     - 0
+     - 0
+     - 124,429 um2 die
 
 The top's area counts the node macros, and its utilization is over the whole core. The records below give the
 cause and fix behind each decision:

@@ -13,18 +13,20 @@ The routed top of release 1.2 (left), and the frozen node (middle) and the ECO n
 
 ## Status
 
-**Release 1.2 is not yet released.** Its layouts are built and recorded: commit 88ee6f8 holds the flow, and the record
-runs of all four configurations wrote `runs/signoff.csv` from its build (*Release 1.2* in `runs/`). The release
-run, `make signoff` with the release bars on a clean checkout and then `make handoff` with the pin comparison
-against 1.1's views, has not been run; it is the next step. Until it passes, **release 1.1 (commit 923284e) is the
-release**, and 923284e still builds it.
+**Release 1.2 is commit 86e1405.** `make signoff` on a clean clone of it, with an empty build folder and the
+release bars, gave SIGNOFF PASS in all four configurations, and `make handoff` after it built the hand-off views,
+whose pins equal release 1.1's (*Release 1.2* in `runs/`). The record runs of each configuration, one at a time,
+wrote `runs/signoff.csv` from the build of commit 88ee6f8, and the release run's layouts are byte-identical to that
+build's. Release 1.1 (commit 923284e) still builds from its commit.
 
-| Configuration | Record run of 1.2 | Release run |
+| Configuration | Record run of 1.2 (88ee6f8) | Release run (86e1405) |
 |---|---|---|
-| frozen node (`signoff/ce_node.toml`) | SIGNOFF PASS, 28 checks | not run |
-| frozen top (`signoff/ce_array.toml`) | 28 of 29 groups passed in the full run, which found the node's own report emptied (levels failed, power counted no node); a run of power, ir and levels alone then passed them | not run |
-| ECO node (`signoff/ce_node_eco.toml`) | SIGNOFF PASS, 29 checks | not run |
-| reassembled top with the ECO node (`signoff/ce_array_eco.toml`) | SIGNOFF PASS, 30 checks | not run |
+| frozen node (`signoff/ce_node.toml`) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
+| frozen top (`signoff/ce_array.toml`) | 28 of 29 groups passed in the full run, which found the node's own report emptied (levels failed, power counted no node); a run of power, ir and levels alone then passed them | SIGNOFF PASS, 30 checks |
+| ECO node (`signoff/ce_node_eco.toml`) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| reassembled top with the ECO node (`signoff/ce_array_eco.toml`) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
+
+The release run adds the record check (each figure against `runs/signoff.csv`) to each configuration.
 
 Release 1.2 makes the node's timing views agree with flat timing at every node pin and restores the flat setup
 margin. The worst flat path of 1.1 ran from the array's `basis_ready` port, and flat timing differed from the views
@@ -45,15 +47,14 @@ stay in `runs/` (*Release 1.0*, *Node ECO*).
 Closed: specification, reference model, RTL at `LANES` = 2, the testbench with coverage and mutants at both levels
 for both designs, the bench assertions (`make bench_checks`), the proof that each lane loads from its own bank
 (`make lane_banks`), constraints by mode, the flow from RTL to GDS at both levels, the node ECO as scripted stages,
-sign-off of all four configurations for release 1.1, flat timing with its setup goal, flat clock insertion and the
+sign-off of all four configurations for release 1.2, flat timing with its setup goal, flat clock insertion and the
 node input arrival over both levels for both assemblies, the view correlation of both assemblies, the four-state reset
 check, the scan shift checks, the SLVT share, generated power feed points checked in both top configurations, the cell
-count as placed with its goals, the hand-off views (`make handoff`) and the pin comparisons of the ECO node and of
-release 1.0's node.
+count as placed with its goals, the hand-off views (`make handoff`), the pin comparisons of the ECO node and of
+release 1.0's and 1.1's nodes, and the release run of 1.2.
 
 Open, none of which fails a check:
 
-- the release run of 1.2 (above), and with it the hand-off views of 1.2 and their pin comparison with 1.1's;
 - one mutant survives at the node (29 of 30) and three of the control set (17 of 20), and two at the top (28 of
   30); *Verification* in `doc/` gives why each survives;
 - finding T2 is settled in the specification: a deeply faded subband does not recover by itself, and software issues
@@ -66,6 +67,9 @@ Open, none of which fails a check:
   the top has 1,900 hold buffers against 1,683 in 1.1, 932 of them from logic to registers against 684;
 - the views' hold guard band makes them up to 8.2 ps harsher than flat timing at the node inputs, by design;
 - the flat hold is +3.5 ps inside a node, at an SRAM input, as in 1.1;
+- flat timing has the spine's worst multiplier path at +16.7 ps, where the top's sign-off, which extracts the wires
+  itself, has it above +26.8 ps (not among its five worst); the cause of that difference inside the spine was not
+  examined (*Release 1.2* in `runs/`, *Worst paths*);
 - the late change's first run on the 1.1 frozen node missed three of its goals, which were set before it (plan,
   *Late change*); the run that met them followed two fixes to the flow, and 1.0's nets-rerouted goal had been raised
   after its run;
@@ -78,9 +82,10 @@ Open, none of which fails a check:
 
 ## Targets and results
 
-Every 1.2 figure comes from the record runs of each configuration and from the own checks of `make signoff` on the
-build at 88ee6f8 (*Release 1.2* in `runs/`), and every 1.1 figure from the release run at 923284e (the frozen chain
-hop from the same build after the run). Slack is the sign-off's worst in the functional mode, setup at SS (0.63 V,
+Every 1.2 figure comes from the release run of release 1.2, `make signoff` at commit 86e1405, its sign-off reports
+and its own checks (*Release 1.2* in `runs/`; the frozen chain hop from `scripts/flat_chain_hops.tcl` on the record
+build of 88ee6f8, whose layouts the release run's equal byte for byte), and every 1.1 figure from the release run at
+923284e (the frozen chain hop from the same build after the run). Slack is the sign-off's worst in the functional mode, setup at SS (0.63 V,
 100 C) and hold at FF. The top's sign-off times the nodes by their timing views. Flat figures time the top with the
 node's own netlist and SPEF in all four copies; in 1.2 they count the array's port budgets from the top's own
 registers, as the sign-off does, and on the 1.1 layouts that definition gives +18.5 ps of flat setup in both
@@ -186,6 +191,7 @@ example under /var/cache) so that a run begins empty; every stage is redone when
 | `make ce_array-flat_input_arrival` | the earliest flat arrival at every node input against the node's 30 ps minimum input delay |
 | `make ce_array-view_correlation`, `make eco-array-view_correlation` | the node's timing views against flat timing at every node pin, in both assemblies (fails where a view is more than 5 ps kinder) |
 | `make ce_array-view_correlation_paths` | the paths that the correlation record quotes, with the views and flat |
+| `make ce_array-flat_worst_paths`, `make eco-array-flat_worst_paths` | the worst flat setup path at SS and hold path at FF in full, for the run record |
 | `make lane_banks` | the proof that each lane loads rows from its own bank, on the RTL of a named commit |
 | `make LEVEL-probe PROBE=SCRIPT` | a script of questions on a level's checkpoints, such as `scripts/hold_causes.tcl` |
 | `make pin_compare_release RELEASE_VIEWS=DIR` | the node's LEF and timing models against those of an earlier release's build |
