@@ -519,7 +519,8 @@ slvt_check_selftest: $(R)/6_final.odb
 COUNT_DEF ?= $(R)/6_final.def
 COUNT_SPLIT_DEPTH ?= 2
 count_cells = python3 scripts/count_cells.py $(1) $(addprefix --block ,$(COUNT_BLOCKS))
-COUNT_GOALS = $(if $(COUNT_MAX_HOLD),--max-hold $(COUNT_MAX_HOLD)) $(if $(COUNT_MAX_PLACED),--max-placed $(COUNT_MAX_PLACED))
+COUNT_GOALS = $(if $(COUNT_MAX_HOLD),--max-hold $(COUNT_MAX_HOLD)) $(if $(COUNT_MAX_HOLD_SRAM),--max-hold-sram $(COUNT_MAX_HOLD_SRAM)) \
+  $(if $(COUNT_MAX_PLACED),--max-placed $(COUNT_MAX_PLACED))
 count_cells: FORCE
 	@echo "$(LEVEL): cells of $(COUNT_DEF) by class, hold buffers by place and logic by module"
 	$(call count_cells,$(COUNT_DEF)) --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
@@ -540,6 +541,14 @@ count_cells_selftest: FORCE
 	    --max-placed 1 > $(LOGS)/count_cells_goal_selftest.log 2>&1; \
 	  then echo "$(LEVEL): the count passed missed goals"; exit 1; \
 	  else grep -m1 FAIL $(LOGS)/count_cells_goal_selftest.log; fi
+	@echo "$(LEVEL): cell count with a goal of one hold buffer before SRAM inputs less than counted, which must fail"
+	count=$$($(call count_cells,$(COUNT_DEF)) --lef $(SC_LEF) $(ADDITIONAL_LEFS) --max-hold-sram 1000000 | \
+	  sed -n 's/^Goal: \([0-9]*\) hold buffers before SRAM inputs.*/\1/p'); \
+	  test -n "$$count" || { echo "$(LEVEL): no count of hold buffers before SRAM inputs"; exit 1; }; \
+	  if $(call count_cells,$(COUNT_DEF)) --lef $(SC_LEF) $(ADDITIONAL_LEFS) --max-hold-sram $$((count - 1)) \
+	    > $(LOGS)/count_cells_sram_selftest.log 2>&1; \
+	  then echo "$(LEVEL): the count passed a missed goal before SRAM inputs"; exit 1; \
+	  else grep -m1 FAIL $(LOGS)/count_cells_sram_selftest.log; fi
 
 # Flat timing and clock tree over the top and the nodes inside it
 # A level that holds hardened blocks names their instances, and its final

@@ -214,10 +214,14 @@ FLAT_NODE_NETLIST := $(NODE_RESULTS)/6_final.v
 FLAT_NODE_SPEF := $(NODE_RESULTS)/6_final.spef
 FLAT_MACROS := fakeram7_256x256 $(FLAT_NODE_SRAMS)
 FLAT_MODES := func shift
-# Goal of release 1.2 held by flat timing: setup slack at slow in the
-# functional mode, in both assemblies
+# Goal of releases 1.2 and 1.3 held by flat timing: setup slack at slow in
+# the functional mode, in both assemblies
 export FLAT_SETUP_GOAL_PS := 10
 
-# Goal of release 1.2 held by the cell count: cells of the array as placed,
-# the four nodes included, taps and fill apart (170,000 in release 1.1)
-export COUNT_MAX_PLACED := 162000
+# Goals of release 1.3 held by the cell count: cells of the array as placed,
+# the four nodes included, taps and fill apart (158,076 in release 1.2), and
+# the top's own hold buffers and those of them before the P memory's inputs
+# (1,900 and 771 in release 1.2)
+export COUNT_MAX_PLACED := 155000
+export COUNT_MAX_HOLD := 1250
+export COUNT_MAX_HOLD_SRAM := 100

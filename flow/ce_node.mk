@@ -120,5 +120,7 @@ export CLOCK_MAX_INSERTION_PS := 290
 export CLOCK_MAX_SKEW_PS := 100
 export SLVT_MAX_SHARE := 28
 
-# Goal of release 1.1 held by the cell count: hold buffers of each node
-export COUNT_MAX_HOLD := 2000
+# Goals of release 1.3 held by the cell count: hold buffers of each node, and
+# those of them before SRAM inputs (888 and 844 in release 1.2)
+export COUNT_MAX_HOLD := 200
+export COUNT_MAX_HOLD_SRAM := 50

@@ -42,6 +42,7 @@ TIE_SPLIT = re.compile(r".+_\d+$")
 SYNTHESIZED = re.compile(r"(_\d+_$|.*\$_|.*\.)")
 HOLD_PLACES = ("input port to SRAM input", "input port to other loads", "SRAM input from inside",
                "SRAM input through logic", "scan link", "other")
+SRAM_HOLD_PLACES = ("input port to SRAM input", "SRAM input from inside", "SRAM input through logic")
 PASS_THROUGH_CLASSES = {"hold", "repair", "port_buffer"}
 PASS_THROUGH_MASTER = re.compile(r"(BUF|HB|INV)")
 SEQUENTIAL = re.compile(r"(DFF|SDF|ICG|fakeram)")
@@ -311,6 +312,8 @@ def main():
                         help="also split the logic by module, to this depth of hierarchy")
     parser.add_argument("--rst", help="write the table as a reStructuredText list table to this file")
     parser.add_argument("--max-hold", type=int, help="goal: most hold buffers of this level's own")
+    parser.add_argument("--max-hold-sram", type=int,
+                        help="goal: most hold buffers of this level's own before SRAM inputs (needs --lef)")
     parser.add_argument("--max-placed", type=int, help="goal: most cells as placed, blocks included, taps and fill apart")
     args = parser.parse_args()
 
@@ -393,14 +396,21 @@ def main():
             print(f"    {place}: {value}")
         if sum(places.values()) != own["hold"]:
             sys.exit("FAIL: hold buffers lost in the trace")
+        if args.max_hold_sram is not None:
+            before_sram = sum(places[place] for place in SRAM_HOLD_PLACES)
+            print(f"Goal: {before_sram} hold buffers before SRAM inputs, at most {args.max_hold_sram}")
+            if before_sram > args.max_hold_sram:
+                missed.append(f"{before_sram} hold buffers before SRAM inputs, over {args.max_hold_sram}")
         if args.split_depth:
             print(f"Logic, clock gates and scan flops by the module of the registers they feed, depth {args.split_depth}")
             for name, value in sorted(split_logic(netlist, args.split_depth).items(), key=lambda item: -item[1]):
                 print(f"  {name}: {value}")
+    elif args.max_hold_sram is not None:
+        sys.exit("FAIL: the goal on hold buffers before SRAM inputs needs --lef to trace them")
     if missed:
         sys.exit(f"FAIL: goal missed: {'; '.join(missed)}")
     print("PASS: every cell has a class" + (", and the counts meet their goals" if
-                                             args.max_hold is not None or args.max_placed is not None else ""))
+                                             (args.max_hold, args.max_hold_sram, args.max_placed) != (None, None, None) else ""))
 
 
 if __name__ == "__main__":

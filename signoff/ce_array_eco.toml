@@ -150,12 +150,20 @@ max = 0
 figure = "nets_rerouted"
 max = 0
 
-# Goals of release 1.2: power on the workload within 1% above release 1.1 (219.06 mW), cell area of the top's own
-# logic at most 6,462 um2 (1% above 6,397.67)
+# Goals of release 1.3: no more power on the workload and no more cell area of the top's own logic than release 1.2
+# (219.07 mW and 6,378.196 um2), setup slack at SS of at least +15 ps, and hold slack of at least 0 in both modes
 [[goal]]
 figure = "power_mw"
-max = 221.2
+max = 219.07
 
 [[goal]]
 figure = "cell_area_um2"
-max = 6462
+max = 6378.2
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.015
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0

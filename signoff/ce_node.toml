@@ -70,8 +70,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# Goals of release 1.2: no more power on the workload and no more cell area than release 1.1 (48.122919 mW and
-# 4,854.1923 um2 in the release run's report; the record rounds them to 48.1229 and 4,854.19)
+# Goals of release 1.3: no more power on the workload and no more cell area than release 1.2 (48.122919 mW and
+# 4,854.1923 um2 in its release run's report), setup slack at SS of at least +30 ps, and hold slack of at least 0
+# in both modes
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.030
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
+
 [[goal]]
 figure = "power_mw"
 max = 48.12292
