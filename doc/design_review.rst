@@ -6,7 +6,11 @@ The plan of the channel-estimation array was reviewed by working concrete cases 
 before design work. R1 to R13 are the findings against the architecture plan, S1 to S5 those of a second review of the
 specification and constraints, and T1 to T3 were found by the testbench's runs. T1 is fixed in the spine RTL, T2 is
 settled in the specification, and T3 is fixed in the node RTL of release 1.1. The tests are the
-testbench's runs, named by their plusarg, the sign-off command's checks, and the project's own checks.
+testbench's runs, named by their plusarg, the sign-off command's checks, and the project's own checks. C1 to C10
+are the findings of a review of release 1.3's SRAM clock plan (plan, *SRAM clock arrival*), made by working cases
+through the plan, the tree stage's scripts and release 1.2's measurements. The review ran while the tree stage was
+being tried; one node layout run that had started before its findings came in was stopped at detailed routing, and
+every fix below went into the runs that followed.
 
 .. list-table::
    :header-rows: 1
@@ -183,3 +187,89 @@ testbench's runs, named by their plusarg, the sign-off command's checks, and the
        lays out and signs off the node and the top on the changed RTL.
      - ``make lane_banks`` on the frozen and the changed RTL, ``make lane_banks_selftest``, the bench's lane bank
        counts, node and top mutants
+   * - C1
+     - FF offset does not follow the SS offset by a fixed ratio
+     - A tap from the root net is partly wire, whose delay does not shrink at FF, while the registers' clock paths
+       are cells. In 1.2 the FF offset was -0.1 to 0.73 of the SS offset in the node and 1.06 of it at the P memory, so
+       a plan at -40 ps SS could leave the basis banks' hold near -2 to +5 ps before repair instead of +15.
+     - high
+     - The tree stage measures hold into each SRAM at FF, setup into it at SS and hold out of it at FF after
+       legalization, fails when either of the last two is under 20 ps, and reports the first. The plan's figures
+       come from that measurement, not from a ratio.
+     - the tree stage's report (as placed), ``make LEVEL-probe PROBE=scripts/macro_clock.tcl`` on the routed layout,
+       the cell count's goal on hold buffers before SRAM inputs
+   * - C2
+     - P memory hold figure slipped, and its window is narrow
+     - The plan applied the FF ratio to the new offset but kept 1.2's measured FF offset, which gave +13 ps of hold
+       into the P memory before repair where about +2 to +4 ps follows. An offset that clears hold outright, about
+       -75 ps, would leave about 12 to 22 ps of routed setup into it, under the 20 ps floor.
+     - high
+     - The offset stays at -55 ps and the plan says that some hold buffers may stay before the P memory's inputs,
+       within the goal of 100; the 20 ps setup floor is checked at the tree stage and on the routed layout. Cutting
+       the write pattern's fan-out would change the RTL, which this release keeps frozen.
+     - the top's tree stage report, the top's cell count goal, the routed probe
+   * - C3
+     - Small last buffers break the clock-pin slew limit
+     - BUFx2 driving the SRAM's 25 fF clock pin gives 104 ps of slew at TT and BUFx4 56 ps, against the sign-off's
+       60 ps at clock pins. The stage chose by arrival only and took BUFx4 on two basis banks.
+     - high
+     - The last buffer is tried in BUFx6f to BUFx12 only, and a tap whose slew at the SRAM's pin exceeds 60 ps at SS
+       is not taken. The delay is tuned by the first buffer's size instead.
+     - the sign-off's clocks and electrical checks at both levels, the tree stage's report
+   * - C4
+     - Skew margin is small
+     - On 1.2's flat arrivals, the basis banks at -40 ps and the P memory at -55 ps give about 73 ps of skew across
+       both levels, 83 ps at the tolerance's edge and 92 ps with 1.2's drift from tree to route, where the plan said
+       60 ps.
+     - medium
+     - The plan gives the real figures, and the tree stage fails when the late arrival at SS over its registers and
+       SRAMs spreads more than 85 ps.
+     - the tree stage's report, ``make ce_node-clock_check``, ``make ce_array-flat_clock_check``
+   * - C5
+     - Taps are placed on illegal spots and not checked after legalization
+     - The last buffer stood at the pin's centre inside the macro, and all first buffers stacked beside the root
+       driver, so legalization could move them and change the offsets with nothing to check them again.
+     - medium
+     - The last buffer stands 2 um off the SRAM's pin edge, and the stage measures every offset again after
+       legalization and fails outside the tolerance. The routed offsets are measured for the run record.
+     - the tree stage's report (as placed), the routed probe
+   * - C6
+     - The node's views now count the early SRAMs in their clock tree paths
+     - The view's minimum clock tree path falls by about 30 ps with the basis banks at -40 ps, so the nodes' mean
+       arrival that the top's tree stage took from it would fall by about 15 ps, and the printed spine-to-node offset
+       with it.
+     - low
+     - The top's tree stage takes the node's own mean register arrival behind its clock pin, which the node's view
+       run writes and which leaves SRAMs and clock gates out.
+     - the top's tree stage report, the flat clock check's spine-to-node offset
+   * - C7
+     - The P memory's tap is not counted in the spine-to-node balance
+     - The tap goes in after the balance and adds a buffer input to a spine net, which can shift part of the spine
+       by a few ps.
+     - low
+     - The top's tree stage reports the balance again with the tap in place.
+     - the top's tree stage report
+   * - C8
+     - Plan text at odds with its method
+     - The plan gave a range of FF ratios and then used 0.6 throughout, and its skew and P memory hold figures were
+       wrong (C2, C4).
+     - low
+     - The section was rewritten from the measurements of the first tree of 1.3.
+     - this review
+   * - C9
+     - Routed offsets can drift from the tree's
+     - In 1.2 the offsets moved -10.2 to +5.5 ps from the tree stage to the routed layout, which the setup and skew
+       margins have to absorb.
+     - medium
+     - The tree stage keeps 15 ps of skew under the limit and the 20 ps floors; the routed offsets, setup and hold
+       at every SRAM are measured with the probe for the run record, and the sign-off and the flat clock check judge
+       the routed skew.
+     - the routed probe, ``make ce_array-flat_clock_check``, sign-off at both levels
+   * - C10
+     - The late change rests on the frozen node's database
+     - A new tree changes the frozen node's database, so the ECO's frozen tables, goals and pin comparison of 1.2 no
+       longer describe it.
+     - low
+     - The plan states that release 1.3 rebuilds the frozen node and runs the late change again on it, with its
+       frozen tables and goals taken from the new database before the run.
+     - ``make eco-node``, the ECO node's sign-off (frozen check), ``make pin_compare``

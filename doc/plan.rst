@@ -1079,8 +1079,118 @@ offset of +7.6 ps at placement (the spine later), with 38.9 ps and 43.8 ps of cr
 the offset is +5.0 ps at SS and +0.1 ps at FF, and the crossing hold slack +38.8 ps into the nodes and +51.5 ps out
 of them (*Release 1.2* in ``runs/``).
 
-Inside the node the tree is built from LVT BUFx12 buffers, priced on M5. The SRAM clock pins stay on the tree's
-balanced sinks, because hanging them on the register tree after the tree was built raised the insertion and the skew.
+Inside the node the tree is built from LVT BUFx12 buffers, priced on M5.
+
+SRAM clock arrival
+------------------
+
+Every SRAM is clocked ahead of the registers that launch into it. The SRAMs have a typical view only, with a hold
+time of about 50 ps at every corner, while a register's clock-to-output at FF is about half of that. In release 1.2
+the tree builder balanced each SRAM with its registers, so its inputs were short of hold by up to 47 ps before
+repair, and repair placed 844 buffers a node and 771 at the top before SRAM inputs. An earlier SRAM clock gives the
+inputs that hold and gives the read paths more setup time, and takes the same time from setup into the SRAM and
+from hold on its read data.
+
+The offset is the SRAM's clock arrival less the mean arrival at the registers that launch into its inputs, both at
+SS on the mean of early and late arrival. Release 1.2, measured with ``make LEVEL-probe
+PROBE=scripts/macro_clock.tcl`` on its tree before repair (``PROBE_CHECKPOINT=4_1_cts``, wires estimated) and on its
+routed layout (*SRAM clock arrival* in ``runs/`` gives each macro):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Class
+     - Offset in 1.2, SS
+     - Offset in 1.2, FF
+     - Hold into it, FF, before repair
+     - Setup into it, SS
+     - Hold out of it, FF
+     - Setup out of it, SS
+   * - basis bank (256x128, 4 a node)
+     - +0.9 to +13.4 ps
+     - -0.6 to +8.3 ps
+     - -14.1 ps
+     - +262.1 ps
+     - +175.0 ps
+     - +360.3 ps
+   * - pilot buffer (256x64, 2 a node)
+     - +12.4 to +13.6 ps
+     - +4.1 to +5.7 ps
+     - +19.2 ps
+     - +381.0 ps
+     - +189.0 ps
+     - +472.9 ps
+   * - P memory (256x256)
+     - +25.4 ps
+     - +27.0 ps
+     - -46.6 ps
+     - +180.3 ps, routed +108.6 ps
+     - +194.2 ps
+     - +530.1 ps
+
+The pilot buffers met the repair's 10 ps hold margin at the tree, but lost 12 ps of it to routing. An offset at SS
+moves the FF arrival by less than itself, since the registers' clock paths are mostly cells, which are faster at FF,
+while a long tap is partly wire, which is not. In 1.2 the FF offset was -0.1 to 0.73 of the SS offset in the node and
+1.06 of it at the P memory, so the offsets are judged by timing at both corners, not by a ratio. They bring the worst
+hold into each class above the repair's margin before any repair, and leave at least 20 ps on the paths that they
+shorten, setup into the SRAM at SS and hold out of it at FF, since the SRAM's view is typical only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Class
+     - Offset at SS
+     - Reason
+   * - basis bank
+     - -40 ps
+     - Hold into it was 14 ps short at FF before repair. At -40 ps the node's first tree of release 1.3 gave +13.4
+       to +31.4 ps there, with setup into it at least +224 ps and hold out of it at least +150 ps.
+   * - pilot buffer
+     - -10 ps
+     - Hold into it met the repair's margin at the tree in 1.2, and the offset adds a few ps for what routing takes
+       (+16.4 and +19.1 ps at the first tree). The pilot buffers stand at the node's outer corners, 150 to 175 um from
+       the earliest free-running net of the tree, so a larger offset would need a longer tap.
+   * - P memory
+     - -55 ps
+     - Hold into it was 47 ps short at FF before repair, and its FF offset follows the SS offset almost one for one.
+       Setup into it, routed, was +108.6 ps in 1.2, most of it lost on the spine's write pattern, which fans out to
+       all 256 data inputs, so -55 ps leaves about +40 ps routed (+31 ps at the tolerance's edge). Hold into it at
+       -55 ps is expected near the repair's margin, so some hold buffers may stay before its inputs.
+
+The offsets also bound the skew, which counts the SRAMs. In 1.2 the latest sink was the P memory at 452.1 ps and the
+latest flop 449.5 ps (late, SS, flat), and the earliest flop 412.2 ps. With the basis banks 40 ps and the P memory
+55 ps ahead of their registers, the skew across both levels comes to about 73 ps, and about 83 ps at the tolerance's
+edge, which leaves little room under the 100 ps limit. The tree stage therefore fails when the late arrival at SS
+over the registers and SRAMs of its level spreads more than 85 ps (``MACRO_CLOCK_MAX_SKEW``); the node's first tree
+of 1.3 spread 62.8 ps.
+
+The flow builds the offset at the tree stage of each level (``flow/macro_clock.tcl``). It finds the SRAMs by master
+(``MACRO_CLOCK_OFFSETS``, which also gives each class its offset) and takes their clock pins off the clock net before
+the tree is built. Once the tree is built, it finds the registers that launch into each SRAM by tracing its data,
+address and control inputs back to their start points, and takes the mean of their arrival. The SRAM's clock then
+comes from a tap of its own on a free-running net of the tree, since the SRAMs are not gated. The tap's first buffer
+stands beside the net's driver, so that the tree sees one input only, and drives the long wire. A repeater follows
+where the tap is longer than 150 um, and the last buffer stands 2 um off the SRAM's pin edge and drives its clock
+pin. The nets tried are those whose drivers are clocked 20 to 200 ps ahead of the planned arrival. On each, the
+first buffer is tried in four sizes, which set the wire's delay, and the last in four sizes from BUFx6f to BUFx12
+(LVT), which keep the clock pin's slew under 60 ps at SS (the sign-off holds clock pins to 60 ps at TT). Among the
+taps within 5 ps of the plan the shortest is kept, else the closest. The stage fails when the tap kept is more than
+10 ps from the planned offset (``MACRO_CLOCK_TOLERANCE``). After legalization it measures every SRAM again and fails
+when an offset has left the tolerance, when setup into an SRAM at SS or hold out of it at FF is under 20 ps
+(``MACRO_CLOCK_PATH_FLOOR``), or when the skew limit above is exceeded; it reports hold into each SRAM at FF, which
+the repair then takes up. At the top the nets tried lie below the spine's root, the tap is built after the offset
+between spine and nodes is set, and that offset is reported again with the tap in place. The top counts the nodes'
+mean register arrival from the node's own figure behind its clock pin, since the views' clock tree paths now count
+the node's early SRAMs.
+
+In the node, most registers sit behind clock gates on the root net, so the free-running tree is the root net and
+the leaves of the ungated registers, and every node SRAM takes its tap from the root net, 63 to 175 um away. The
+routed offsets are measured again with ``make LEVEL-probe PROBE=scripts/macro_clock.tcl`` for the run record.
+
+Release 1.3 rebuilds the frozen node with this tree, so the late change is run again on the new frozen node's routed
+database, and its frozen tables and goals are taken from that database before the run.
 
 The clock insertion to every flop and macro must stay within 595 ps to match the FFT and beamforming blocks, with the
 5% late derate and the clock port's driver included.
