@@ -137,7 +137,7 @@ export CTS_DELAY_CELLS := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L 
 export CTS_CROSSING_EXCLUDED := clk scan_* chain_* node_index*
 export CTS_CROSSING_SETUP_FLOOR := 50
 export CTS_TCL := flow/top_cts.tcl
-CTS_MORE_SCRIPTS = $(LAYOUT_TOOL_SETTINGS) $(LAYOUT_TOOL_HOOKS)
+CTS_MORE_SCRIPTS = $(LAYOUT_TOOL_SETTINGS) $(LAYOUT_TOOL_HOOKS) flow/macro_clock.tcl
 DETAIL_PLACE_MORE_SCRIPTS = $(LAYOUT_TOOL_HOOKS)
 export CTS_WIRE_LAYER := M5
 export CTS_BUFFERS := BUFx12_ASAP7_75t_L
@@ -152,6 +152,31 @@ export CTS_TRUNK_WIDTH := M6:M7 0.16
 export CTS_TRUNK_SPACING := M6:M7 0.072
 export CTS_TRUNK_CLEARANCE := 10
 export SRAM_CLOCK_PIN := clk
+# The P memory is clocked ahead of the spine's registers that launch into it,
+# like the node's SRAMs (plan, "Clock tree").
+export MACRO_CLOCK_OFFSETS := fakeram7_256x256 -55
+export MACRO_CLOCK_TOLERANCE := 10
+# The tap's last buffer drives the SRAM's 25 fF clock pin, so only sizes that
+# keep its slew well within the sign-off's clock-pin limit are tried.
+export MACRO_CLOCK_TAP_CELLS := BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+export MACRO_CLOCK_MAX_SLEW := 60
+# The tap's first buffer drives the long wire, and its size tunes the delay.
+export MACRO_CLOCK_TAP_FIRST_CELLS := BUFx12_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L
+export MACRO_CLOCK_TAP_CLEARANCE := 2.0
+# Setup into an SRAM at slow and hold out of it at fast keep this much, as
+# the views are typical only, and the sinks' late arrival at slow, SRAMs
+# included, may spread this much, which leaves room for routing within the
+# skew limit of 100 ps.
+export MACRO_CLOCK_PATH_FLOOR := 20
+export MACRO_CLOCK_MAX_SKEW := 85
+# A tap, its wires and the SRAM's clock pin take 20 ps and more at slow, so
+# the tree nets tried are those whose drivers lead the plan by 20 to 200 ps,
+# up to a hundred of the nearest to the SRAM.
+export MACRO_CLOCK_TAP_LEAD_MIN := 20
+export MACRO_CLOCK_TAP_LEAD_MAX := 200
+export MACRO_CLOCK_TAP_NETS := 100
+# Repeaters stand at most this far apart on a tap, in um
+export MACRO_CLOCK_TAP_SPAN := 150
 
 # Repair after the clock tree
 # The placement's timing buffers on paths with more than UNBUFFER_SLACK_PS

@@ -58,7 +58,7 @@ export SCAN_INVERTER_CELL := INVx2_ASAP7_75t_L
 # Walk each chain again leaf by leaf once the clock tree is built, so that
 # consecutive flops share a leaf and their links need no hold buffers.
 export SCAN_ORDER_BY_LEAF := 1
-CTS_MORE_SCRIPTS = flow/scan_order.tcl
+CTS_MORE_SCRIPTS = flow/scan_order.tcl flow/macro_clock.tcl
 
 # Power grid
 # Strap pitch and offsets put every M5 and M6 strap on its layer's tracks:
@@ -98,6 +98,35 @@ export CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE := 30
 export CTS_CLUSTER_DIAMETER := 40
 export CTS_MAX_SKEW := 30
+
+# SRAM clock taps
+# Each SRAM is clocked ahead of the registers that launch into it, by the
+# offset of its class at slow on the mean of early and late arrival, so that
+# its inputs meet hold without buffers (plan, "Clock tree"). The tree stage
+# fails when a tap misses its offset by more than the tolerance.
+export MACRO_CLOCK_OFFSETS := fakeram_256x128 -40 fakeram_256x64 -10
+export MACRO_CLOCK_TOLERANCE := 10
+# The tap's last buffer drives the SRAM's 25 fF clock pin, so only sizes that
+# keep its slew well within the sign-off's clock-pin limit are tried.
+export MACRO_CLOCK_TAP_CELLS := BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+export MACRO_CLOCK_MAX_SLEW := 60
+# The tap's first buffer drives the long wire, and its size tunes the delay.
+export MACRO_CLOCK_TAP_FIRST_CELLS := BUFx12_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L
+export MACRO_CLOCK_TAP_CLEARANCE := 2.0
+# Setup into an SRAM at slow and hold out of it at fast keep this much, as
+# the views are typical only, and the sinks' late arrival at slow, SRAMs
+# included, may spread this much, which leaves room for routing within the
+# skew limit of 100 ps.
+export MACRO_CLOCK_PATH_FLOOR := 20
+export MACRO_CLOCK_MAX_SKEW := 85
+# A tap, its wires and the SRAM's clock pin take 20 ps and more at slow, so
+# the tree nets tried are those whose drivers lead the plan by 20 to 200 ps,
+# up to a hundred of the nearest to the SRAM.
+export MACRO_CLOCK_TAP_LEAD_MIN := 20
+export MACRO_CLOCK_TAP_LEAD_MAX := 200
+export MACRO_CLOCK_TAP_NETS := 100
+# Repeaters stand at most this far apart on a tap, in um
+export MACRO_CLOCK_TAP_SPAN := 150
 
 # Repair after the clock tree
 # Hold keeps a margin for the flat timing of the array, which read hold

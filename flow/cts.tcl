@@ -5,16 +5,15 @@ source flow/corners.tcl
 load_corners 3_4_place
 read_sdc $::env(SDC_FILE)
 
-set block [ord::get_db_block]
-
 # Price clock wires on M5
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
-# Build the tree
-# The SRAMs stay on the clock net. The builder gives each its own leaf buffer
-# on a branch of the register tree and balances it with the registers, which
-# gave earlier SRAM arrivals and less skew than taking their pins off and
-# hanging them on the register tree afterwards.
+# Build the tree on the registers
+# The SRAMs come off the clock net first and are hung on the tree afterwards
+# at their planned offset, since the builder would balance them with the
+# registers and leave their inputs short of hold.
+source flow/macro_clock.tcl
+set sram_pins [detach_sram_clocks]
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
@@ -25,23 +24,10 @@ if {$::env(SCAN_ORDER_BY_LEAF)} {
   source flow/scan_order.tcl
 }
 
-# List the buffer and branch before each SRAM
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  error "Clock tree: [$net getName] has no driver"
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set leaf [[$inst findITerm $::env(SRAM_CLOCK_PIN)] getNet]
-    set branch [[[driver_of $leaf] findITerm A] getNet]
-    set parent [[[driver_of $branch] findITerm A] getNet]
-    puts "Clock tree: [$inst getName] on [$leaf getName] < [$branch getName] < [$parent getName]"
-  }
-}
+# Hang the SRAMs on the tree ahead of their registers
+estimate_parasitics -placement
+read_tree_constraints
+tap_sram_clocks $sram_pins [[[ord::get_db_block] findBTerm clk] getNet]
 
 # Time the tree with the port delays against it
 estimate_parasitics -placement
@@ -54,6 +40,7 @@ report_clock_skew -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+check_sram_clocks "as placed"
 report_design_area
 report_worst_slack -max
 report_worst_slack -min

@@ -47,20 +47,15 @@ proc pin_centre {iterm} {
 }
 
 # Take the nodes and the P memory off the clock net
-# The nodes get equal branches of the trunk. The P memory joins a leaf of
-# the register tree afterwards, because the builder would give it a macro
-# tree of its own that is clocked well ahead of the registers.
+# The nodes get equal branches of the trunk. The P memory is hung on the
+# spine's tree afterwards at its planned offset, because the builder would
+# give it a macro tree of its own, clocked far ahead of the registers.
 set clock_net [$clock_port getNet]
 foreach iterm $node_pins {
   $iterm disconnect
 }
-set memory_pin NULL
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $::env(P_MACRO)} {
-    set memory_pin [$inst findITerm $::env(SRAM_CLOCK_PIN)]
-    $memory_pin disconnect
-  }
-}
+source flow/macro_clock.tcl
+set memory_pins [detach_sram_clocks]
 
 # Gather the spine's sinks under one buffer at the spine's centre
 insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net clk \
@@ -179,87 +174,10 @@ if {[info exists ::env(CTS_TRUNK_WIDTH)] && $::env(CTS_TRUNK_WIDTH) ne ""} {
   puts "Clock tree: [join $wide_nets {, }] at width $::env(CTS_TRUNK_WIDTH), spacing $::env(CTS_TRUNK_SPACING)"
 }
 
-# Hang the P memory on the nearest ungated leaf of the register tree
-proc gated {net} {
-  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      return 0
-    }
-    if {[string match ICG* [[$driver getMaster] getName]]} {
-      return 1
-    }
-    if {$driver eq $::spine_root} {
-      return 0
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return 0
-}
-if {$memory_pin ne "NULL"} {
-  lassign [pin_centre $memory_pin] memory_x memory_y
-  set best NULL
-  set best_distance 1e9
-  foreach pin [all_registers -clock_pins -clock clk] {
-    set clock_pin [sta::sta_to_db_pin $pin]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"
-        || [string match ICG* [[[$clock_pin getInst] getMaster] getName]]} {
-      continue
-    }
-    set leaf [$clock_pin getNet]
-    set driver [driver_of $leaf]
-    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
-      continue
-    }
-    lassign [$driver getLocation] x y
-    set distance [expr {abs($x / double($dbu) - $memory_x) + abs($y / double($dbu) - $memory_y)}]
-    if {$distance < $best_distance && ![gated $leaf]} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  if {$best eq "NULL"} {
-    error "Clock tree: no ungated leaf for the P memory"
-  }
-  $memory_pin connect $best
-  puts [format "Clock tree: P memory on %s, its driver %.1f um away" [$best getName] $best_distance]
-}
-
-# Read the node's internal insertion from its view
-# The view gives the latest and earliest register arrival behind the clock
-# pin as tables over the pin's slew. Their mean, at the pin's slew, is the
-# nodes' mean register arrival behind the pin.
-proc node_internal_insertion {corner slew} {
-  set view [lsearch -inline [split $::env([string toupper $corner]_LIB_FILES)] *$::env(NODE_MACRO)_$corner.lib]
-  if {![info exists ::view_text($view)]} {
-    set file [open $view]
-    set ::view_text($view) [read $file]
-    close $file
-  }
-  set text $::view_text($view)
-  set sum 0.0
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    if {![regexp "timing_type : $kind;\\s*cell_rise\\((\\w+)\\) \{\\s*values\\(\"(\[^\"\]+)\"\\)" $text -> template values]} {
-      error "Clock tree: no $kind in $view"
-    }
-    regexp "lu_table_template\\($template\\) \{\[^\}\]*index_1\\(\"(\[^\"\]+)\"\\)" $text -> index
-    set index [split $index ,]
-    set values [split $values ,]
-    set value [lindex $values end]
-    for {set i 1} {$i < [llength $index]} {incr i} {
-      if {$slew <= [lindex $index $i]} {
-        set x0 [lindex $index [expr {$i - 1}]]
-        set x1 [lindex $index $i]
-        set y0 [lindex $values [expr {$i - 1}]]
-        set y1 [lindex $values $i]
-        set value [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
-        break
-      }
-    }
-    set sum [expr {$sum + $value}]
-  }
-  expr {$sum / 2.0}
-}
+# Read the nodes' mean register arrival behind the clock pin at slow
+# The views' clock tree paths count the node's SRAMs, which are clocked ahead
+# of its registers, so the mean that the node's own run wrote is taken.
+source [file join [file dirname $::env(NODE_CLOCK_FILE)] $::env(NODE_MACRO)_slow_clock.tcl]
 
 # Measure the clock arrival at a pin at one corner, midway between early and
 # late, as the sign-off measures its mean register arrival
@@ -281,15 +199,14 @@ proc late_arrival {pin} {
 
 # Mean register arrival of the spine and of the nodes at slow
 # Both are midway between early and late: the nodes' is the clock pin's
-# arrival with the view's mean internal insertion at the pin's slew.
+# arrival with the node's mean register arrival behind it.
 proc arrivals {} {
   set spine_sum 0.0
   set spine_count 0
   set node_sum 0.0
   foreach iterm $::node_pins {
     set pin [get_pins [[$iterm getInst] getName]/clk]
-    set slew [get_property $pin slew_max]
-    set node_sum [expr {$node_sum + [mid_arrival $pin slow] + [node_internal_insertion slow $slew]}]
+    set node_sum [expr {$node_sum + [mid_arrival $pin slow] + $::node_register_arrival(slow)}]
   }
   foreach pin [all_registers -clock_pins -clock clk] {
     set ref [get_property [$pin instance] ref_name]
@@ -439,6 +356,11 @@ while {abs([lindex $state 3]) > $::env(CTS_BALANCE_TOLERANCE) && $delay_count < 
   }
 }
 report_balance $state "balanced"
+
+# Hang the P memory on the spine's tree ahead of its registers
+tap_sram_clocks $memory_pins [[$spine_root findITerm Y] getNet]
+estimate_parasitics -placement
+report_balance [balance_state] "with the P memory's tap"
 foreach name [concat clk_trunk_centre [lmap branch $branches {$branch getName}] [$spine_root getName]] {
   puts [format "Clock tree: late arrival %.1f ps at %s/A" [late_arrival [get_pins $name/A]] $name]
 }
@@ -459,6 +381,7 @@ detailed_placement
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
+check_sram_clocks "as placed"
 report_design_area
 report_worst_slack -max
 report_worst_slack -min

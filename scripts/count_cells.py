@@ -33,7 +33,7 @@ NAME_RULES = [
     ("spare", r"spare_(tie_)?\d+$", r"[A-Z]"),
     ("port_buffer", r"(input|output)\d+$", r"BUF"),
     ("scan_port", r"scan_(in_buffer|out_cell)_\d+$", r"(BUF|INV)"),
-    ("clock_tree", r"(clkbuf_|clk_trunk_|clk_branch_|clk_spine_root|clk_delay)", r"(BUF|INV|CKINV)"),
+    ("clock_tree", r"(clkbuf_|clk_trunk_|clk_branch_|clk_spine_root|clk_delay|clk_sram_tap_)", r"(BUF|INV|CKINV)"),
     ("hold", r"(hold\d+|node_input_delay\w*)$", r"(BUF|HB)"),
     ("repair", r"(rebuffer|load_slew|max_length|remap|wire)\d+$", r"[A-Z]"),
 ]
