@@ -457,6 +457,10 @@ three goals, because its hold repair padded ends that met its margin (871 buffer
 first run, and the goals were not raised. The run signed off in release 1.1 added 2,192, removed 1,660, resized 6,
 moved none and rerouted 5,342 nets.
 
+Release 1.3 rebuilds the frozen node with a new clock tree, and the estimate was taken again on its routed
+database before the late change ran on it: the cones hold 1,984 cells, of which 1,980 feed only the cones, against
+1,985 and 1,980 in 1.1, so the estimate and the goals stand.
+
 In release 1.0 the estimate was 2,450 cells added, 2,250 removed, 250 resized and 4,000 nets rerouted, and the goals
 were 2,700, 2,475, 275 and 4,400. The 1.0 ECO rerouted 6,033 nets, over its goal of 4,400, because the router also
 moves wires of untouched neighbours to make way. The nets-rerouted goal was then raised after that run, from 4,400 to
