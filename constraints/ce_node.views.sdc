@@ -15,3 +15,13 @@ source [file join [file dirname [info script]] ce_node.common.sdc]
 # 2.2 ps. flow/abstract.tcl adds this band to every hold check of the inputs
 # but the clock.
 set view_hold_guard 7
+
+# Setup guard band of the views at the data inputs, in ps
+# On the node of release 1.3 the views' setup constraint at the chain inputs
+# came out up to 8.4 ps shorter than the node's own timing at the same clock
+# and data slews (chain_in_data[270]: 178.0 ps in the view, 186.3 ps timed
+# with the view's constraints), which made the views up to 8.0 ps kinder
+# than flat timing there. The node of release 1.2 agreed within 0.1 ps.
+# flow/abstract.tcl adds this band to every setup check of the inputs but the
+# clock.
+set view_setup_guard 5

@@ -27,41 +27,43 @@ set folder $::env(ABSTRACT_DIR)
 set view $::env(DESIGN_NAME)_$corner
 write_timing_model -library_name $view $folder/$view.lib
 
-# Add the views' hold guard band to the hold checks of the data inputs
+# Add the views' guard bands to the hold and setup checks of the data inputs
 # A view holds each input as one lumped capacitance, so the top times its
 # driver into the node's whole input wire without the wire's resistance:
 # the driver's delay comes out longer than flat timing finds it, and the
-# hold check kinder. The guard band, which the views' constraints set, is
-# added to every hold constraint of every input but the clock.
-proc add_hold_guard {file guard} {
+# hold check kinder. The views' setup checks at some inputs also come out
+# shorter than the node's own timing at the same slews. The guard bands,
+# which the views' constraints set, are added to every hold or setup
+# constraint of every input but the clock.
+proc add_input_guard {file guard types label} {
   set source [open $file]
   set lines [split [read $source] "\n"]
   close $source
   set output {}
   set pin ""
   set input 0
-  set hold 0
+  set hit 0
   set inside 0
   set changed 0
   set pins {}
   foreach line $lines {
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
       set input 0
-      set hold 0
+      set hit 0
     } elseif {[regexp {^\s*direction : input;} $line] && $pin ne "clk"} {
       set input 1
     } elseif {[regexp {^\s*timing_type : (\S+);} $line -> type]} {
-      set hold [expr {$input && $type in {hold_rising hold_falling}}]
-      if {$hold} {
+      set hit [expr {$input && $type in $types}]
+      if {$hit} {
         dict set pins $pin 1
       }
     } elseif {[regexp {^\s*timing\(\)} $line]} {
-      set hold 0
+      set hit 0
     }
-    if {$hold && [string match *values(* $line]} {
+    if {$hit && [string match *values(* $line]} {
       set inside 1
     }
-    if {$hold && $inside} {
+    if {$hit && $inside} {
       set quoted [regexp -all -inline {"[^"]*"} $line]
       foreach text $quoted {
         set numbers [lmap value [split [string trim $text \"] ,] {format %.2f [expr {$value + $guard}]}]
@@ -76,17 +78,20 @@ proc add_hold_guard {file guard} {
   }
   set index [lsearch -regexp $output {^library \(}]
   if {$index < 0 || $changed == 0} {
-    error "Views: no hold constraints of inputs found in $file"
+    error "Views: no $label constraints of inputs found in $file"
   }
   set output [linsert $output [expr {$index + 1}] \
-    "  /* Hold checks of the data inputs carry a guard band of $guard ps, added by flow/abstract.tcl. */"]
+    "  /* $label checks of the data inputs carry a guard band of $guard ps, added by flow/abstract.tcl. */"]
   set sink [open $file w]
   puts -nonewline $sink [join $output "\n"]
   close $sink
-  puts "Views: hold guard band of $guard ps on [dict size $pins] inputs, $changed table values"
+  puts "Views: $label guard band of $guard ps on [dict size $pins] inputs, $changed table values"
 }
 if {[info exists ::view_hold_guard] && $::view_hold_guard != 0} {
-  add_hold_guard $folder/$view.lib $::view_hold_guard
+  add_input_guard $folder/$view.lib $::view_hold_guard {hold_rising hold_falling} Hold
+}
+if {[info exists ::view_setup_guard] && $::view_setup_guard != 0} {
+  add_input_guard $folder/$view.lib $::view_setup_guard {setup_rising setup_falling} Setup
 }
 
 # Write the mean register clock arrival behind the clock pin
