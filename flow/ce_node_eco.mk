@@ -30,7 +30,10 @@ export ECO_SPARE_PATTERN := spare_[0-9]*
 export ECO_SPARE_RADIUS := 20
 
 # Repair
-export ECO_SETUP_MARGIN := 10
+# Repair aims 25 ps above zero at SS: on release 1.3's frozen node a margin
+# of 10 ps left the chain input through the saturating adder at +19.7 ps in
+# the flow and +28.2 ps in the sign-off, under the ECO node's goal of +30 ps.
+export ECO_SETUP_MARGIN := 25
 export ECO_TEST_CONTROLS := scan_en
 export ECO_HOLD_MARGIN := 6
 
