@@ -52,6 +52,15 @@ signoff: signoff-checks signoff-eco-checks
 	    cat $(SIGNOFF_LOGS)/$${run#*:}.log; \
 	  done; \
 	done; exit $$status
+
+# Record runs: the four configurations one at a time, each a full run with
+# --record after the own checks, the nodes before the tops, so that no run
+# empties a folder that another run reads (a top's level check reads its
+# node's report).
+.PHONY: signoff-record
+signoff-record:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record
+
 signoff-checks: ce_node-gds ce_node-views ce_array-gds
 	$(MAKE) --no-print-directory ce_node-clock_check ce_node-slvt_check ce_node-count_cells ce_node-count_cells_selftest \
 	  xcheck scan_check bench_checks
