@@ -553,6 +553,66 @@ clock tree. A dash marks a figure that the run did not report.
      - 0
      - 0
      - 124,429 um2 die
+   * - 1.3 node tree stage alone, taps from the launching registers' leaf or the nearest early nets
+     - 02b6817 (before)
+     - node
+     - clock tree, failed its offset tolerance
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 1.3 node, taps from the root net, last buffer BUFx4 on two banks; stopped before the review's slew finding
+     - 02b6817 (before)
+     - node
+     - detailed routing, stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 1.3 node, SRAMs 40 ps (banks) and 10 ps (pilot buffers) ahead of their registers
+     - 02b6817
+     - node
+     - GDS and views; sign-off record run PASS
+     - +48.1 (sign-off)
+     - 0
+     - +5.0 (FF, sign-off)
+     - 0
+     - 0
+     - 53%
+   * - 1.3 late change on the new frozen node
+     - 02b6817
+     - node
+     - GDS and views
+     - +19.7 (final stage)
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - -
+   * - 1.3 top, P memory 55 ps ahead, views without a setup guard band
+     - 02b6817
+     - top
+     - GDS; 1,759 hold buffers over the goal, view correlation failed at 8.0 ps kinder
+     - +25.1, flat +25.1
+     - 0
+     - +5.6, flat +5.6
+     - 0
+     - 0
+     - 124,429 um2 die
+   * - 1.3 top on views with the 5 ps setup guard band
+     - 3f25612
+     - top
+     - GDS and the own checks PASS
+     - +29.2, flat +29.2
+     - 0
+     - +8.3, flat +7.5
+     - 0
+     - 0
+     - 124,429 um2 die
 
 The top's area counts the node macros, and its utilization is over the whole core. The records below give the
 cause and fix behind each decision:
@@ -579,4 +639,9 @@ cause and fix behind each decision:
   1.1 build, the cause of each difference, the crossing paths against the clock offset and the workarounds of 1.1.
 - *Release 1.2*: the runs that led to it, the record and release runs of all four configurations, and the pin
   comparison with release 1.1.
-
+- *SRAM clock arrival*: release 1.2's SRAM clock arrival against the registers that launch into each SRAM, with
+  setup and hold into and out of it, before repair and routed.
+- *Spine multiplier path: flat timing and sign-off*: the cause of the 14.5 ps between flat timing and the top's
+  sign-off on the spine's worst multiplier path.
+- *Release 1.3*: the layout runs of the SRAM clock plan, the views' setup guard band, the routed SRAM offsets, the
+  late change on the new frozen node and the record runs.

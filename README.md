@@ -13,6 +13,32 @@ The routed top of release 1.2 (left), and the frozen node (middle) and the ECO n
 
 ## Status
 
+**Release 1.3 is in progress.** It clocks each SRAM ahead of the registers that launch into it, so that the SRAMs'
+inputs meet hold without buffers (plan, *SRAM clock arrival*; the review's findings C1 to C10 in *Design review*).
+The layouts of the build of commit 3f25612, with the late change of commit e293718, meet every goal of 1.3 that the
+own checks hold, and the frozen node's record run gave SIGNOFF PASS. The ECO node's first record run missed its setup
+goal (+28.2 ps against +30 ps); the late change was run again with a larger repair margin, and that run's sign-off
+gave SIGNOFF PASS at +37.7 ps. The records of the ECO node and the reassembled top, and the release run, are still to
+come. `runs/signoff.csv` holds the 1.3 records of
+the frozen node and the frozen top and, until their 1.3 record runs, the 1.2 records of the ECO configurations.
+*Release 1.3* in `runs/` gives the runs.
+
+| Figure | 1.2 (86e1405) | 1.3 build (3f25612, ECO e293718) |
+|---|---|---|
+| SRAM offset at SS, basis banks / pilot buffers / P memory, routed | +0.7 to +12.6 / +10.4 to +10.9 / +16.8 ps | -39.7 to -46.0 / -21.8 to -23.6 / -53.1 ps |
+| Hold buffers, node (before SRAM inputs) | 888 (844) | 74 (2) |
+| Hold buffers, top's own (before the P memory) | 1,900 (771) | 1,210 (0) |
+| Cells as placed, array | 158,076 | 153,499 |
+| Setup at SS, node (sign-off) | +40.4 ps | +48.1 ps |
+| Hold at FF, node (sign-off) | +3.1 ps | +5.0 ps |
+| Flat setup at SS / hold at FF, both assemblies | +16.7 / +3.5 and +5.2 ps | +29.2 / +7.5 ps |
+| Setup into the P memory at SS, routed | +108.6 ps | +172.7 ps |
+| Clock, flat at SS: insertion / skew / top's share | 452.1 / 40.0 / 205.6 ps | 452.6 / 93.1 / 203.8 ps |
+| Spine-to-node offset, flat, SS / FF | +5.0 / +0.1 ps | +15.8 / +9.6 ps |
+| Node insertion / skew at SS (SRAMs counted) | 232.1 / 28.9 ps | 221.1 / 66.4 ps |
+| Views against flat timing, most kinder / harsher | 0.9 / 8.2 ps | 2.9 / 13.2 ps (with a 5 ps setup guard band) |
+| Node cell area / power | 4,854.2 um2 / 48.12 mW | 4,787.2 um2 / 47.95 mW |
+
 **Release 1.2 is commit 86e1405.** `make signoff` on a clean clone of it, with an empty build folder and the
 release bars, gave SIGNOFF PASS in all four configurations, and `make handoff` after it built the hand-off views,
 whose pins equal release 1.1's (*Release 1.2* in `runs/`). The record runs of each configuration, one at a time,
@@ -67,9 +93,13 @@ Open, none of which fails a check:
   the top has 1,900 hold buffers against 1,683 in 1.1, 932 of them from logic to registers against 684;
 - the views' hold guard band makes them up to 8.2 ps harsher than flat timing at the node inputs, by design;
 - the flat hold is +3.5 ps inside a node, at an SRAM input, as in 1.1;
-- flat timing has the spine's worst multiplier path at +16.7 ps, where the top's sign-off, which extracts the wires
-  itself, has it above +26.8 ps (not among its five worst); the cause of that difference inside the spine was not
-  examined (*Release 1.2* in `runs/`, *Worst paths*);
+- flat timing had the spine's worst multiplier path of 1.2 at +16.7 ps, where the top's sign-off has +31.2 ps: 10 to
+  11 ps come from the flow's extraction, which puts more capacitance on short nets than the sign-off's, and 3.5 to
+  4.3 ps from the layout tool timing two inputs of a gate on one net together; flat timing stays the more
+  pessimistic, and which extraction is closer to the wires is not known (*Spine multiplier path* in `runs/`);
+- release 1.3 (in progress): the node views' setup constraints at the chain inputs read up to 8.4 ps short of the
+  node's own timing on the new tree, and a 5 ps setup guard band stands in; the cause in the view writer was not
+  found. The skew across both levels is 93.1 ps against the limit of 100 ps, the thinnest margin of the build;
 - the late change's first run on the 1.1 frozen node missed three of its goals, which were set before it (plan,
   *Late change*); the run that met them followed two fixes to the flow, and 1.0's nets-rerouted goal had been raised
   after its run;
@@ -193,11 +223,12 @@ example under /var/cache) so that a run begins empty; every stage is redone when
 | `make ce_array-view_correlation_paths` | the paths that the correlation record quotes, with the views and flat |
 | `make ce_array-flat_worst_paths`, `make eco-array-flat_worst_paths` | the worst flat setup path at SS and hold path at FF in full, for the run record |
 | `make lane_banks` | the proof that each lane loads rows from its own bank, on the RTL of a named commit |
-| `make LEVEL-probe PROBE=SCRIPT` | a script of questions on a level's checkpoints, such as `scripts/hold_causes.tcl` |
+| `make LEVEL-probe PROBE=SCRIPT` | a script of questions on a level's checkpoints, such as `scripts/hold_causes.tcl`, or `scripts/macro_clock.tcl` for each SRAM's clock arrival against its registers |
 | `make pin_compare_release RELEASE_VIEWS=DIR` | the node's LEF and timing models against those of an earlier release's build |
 | `make xcheck scan_check` | the four-state reset check and the node's scan shift check |
 | `make eco-node`, `make eco-array` | the node ECO on the frozen node's routed database, and the reassembled top's GDS |
-| `make signoff` | both assemblies to GDS, the own checks, then the sign-off of all four configurations with the release bars (`make signoff SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` instead) |
+| `make signoff` | both assemblies to GDS, the own checks, then the sign-off of all four configurations with the release bars |
+| `make signoff-record` | the same with `--record`, which writes `runs/signoff.csv`: the four configurations one at a time, each a full run, the nodes before the tops, so that no run empties a folder that another run reads |
 | `make handoff` | after `make signoff`, the hand-off views of both assemblies, SDCs with numeric port delays and the pin comparison, in `build/handoff/` |
 | `signoff run signoff/ce_node.toml` | the frozen node's sign-off (then `ce_array`, `ce_node_eco` and `ce_array_eco`) |
 
