@@ -93,7 +93,9 @@ A Liberty view holds each input pin as one lumped capacitance, so your timer see
 without its resistance, and the driver of a node input comes out slower than it is. That made hold up to 6.5 ps too
 kind at the broadcast slot inputs. The views therefore carry a guard band of 7 ps on every hold check of the 1,111
 data inputs, at every corner; their header says so. It makes the views up to 8.2 ps harsher than flat timing on hold
-at the inputs, and is the only change of the 1.2 views against 1.1's.
+at the inputs, and is the only change of the 1.2 views against 1.1's. The build of release 1.3 also puts a 5 ps guard
+band on every setup check of the data inputs, since on its node the views' setup constraints at the chain inputs came
+out up to 8.4 ps short of the node's own timing at the same slews (*Release 1.3* in ``runs/``).
 
 The array's port budgets count from the mean clock arrival at the top's own registers, as the sign-off and the
 hand-off constraints take it, with the nodes as macros. The nodes' 28,952 registers are not in that mean. When you
