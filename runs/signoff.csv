@@ -2,19 +2,19 @@ name,figure,value
 ce_array,bench_steady_from_ns,7089
 ce_array,bench_steady_to_ns,13353
 ce_array,bench_subband_cycles,208
-ce_array,cell_area_um2,6378.2
+ce_array,cell_area_um2,6270.19
 ce_array,core_area_um2,122270
 ce_array,die_area_um2,124429
 ce_array,excepted_endpoints,428
 ce_array,exceptions,10
-ce_array,hold_slack_ns,0.006585
+ce_array,hold_slack_ns,0.00611
 ce_array,max_delays_ns,12.941
 ce_array,period_ns,0.941
-ce_array,power_mw,218.958
-ce_array,setup_slack_ns,0.020644
-ce_array,synth_cells,33240
+ce_array,power_mw,218.058
+ce_array,setup_slack_ns,0.039845
+ce_array,synth_cells,33128
 ce_array,timed_endpoints,36583
-ce_array,wire_length_um,860246
+ce_array,wire_length_um,839309
 ce_array_eco,bench_steady_from_ns,7089
 ce_array_eco,bench_steady_to_ns,13353
 ce_array_eco,bench_subband_cycles,208
@@ -34,18 +34,18 @@ ce_array_eco,wire_length_um,860246
 ce_node,bench_steady_from_ns,7089
 ce_node,bench_steady_to_ns,13353
 ce_node,bench_subband_cycles,208
-ce_node,cell_area_um2,4854.19
+ce_node,cell_area_um2,4787.24
 ce_node,core_area_um2,22399
 ce_node,die_area_um2,23093
 ce_node,excepted_endpoints,0
 ce_node,exceptions,2
-ce_node,hold_slack_ns,0.003135
+ce_node,hold_slack_ns,0.005015
 ce_node,period_ns,0.941
-ce_node,power_mw,48.1229
-ce_node,setup_slack_ns,0.040351
+ce_node,power_mw,47.9494
+ce_node,setup_slack_ns,0.048132
 ce_node,synth_cells,23760
 ce_node,timed_endpoints,31562
-ce_node,wire_length_um,260367
+ce_node,wire_length_um,261656
 ce_node_eco,bench_steady_from_ns,7089
 ce_node_eco,bench_steady_to_ns,13353
 ce_node_eco,bench_subband_cycles,208

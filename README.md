@@ -16,7 +16,7 @@ The routed top of release 1.2 (left), and the frozen node (middle) and the ECO n
 **Release 1.3 is in progress.** It clocks each SRAM ahead of the registers that launch into it, so that the SRAMs'
 inputs meet hold without buffers (plan, *SRAM clock arrival*; the review's findings C1 to C10 in *Design review*).
 The layouts of the build of commit 3f25612, with the late change of commit e293718, meet every goal of 1.3 that the
-own checks hold, and the frozen node's record run gave SIGNOFF PASS. The ECO node's first record run missed its setup
+own checks hold, and the record runs of the frozen node and the frozen top gave SIGNOFF PASS. The ECO node's first record run missed its setup
 goal (+28.2 ps against +30 ps); the late change was run again with a larger repair margin, and that run's sign-off
 gave SIGNOFF PASS at +37.7 ps. The records of the ECO node and the reassembled top, and the release run, are still to
 come. `runs/signoff.csv` holds the 1.3 records of
@@ -31,6 +31,8 @@ the frozen node and the frozen top and, until their 1.3 record runs, the 1.2 rec
 | Cells as placed, array | 158,076 | 153,499 |
 | Setup at SS, node (sign-off) | +40.4 ps | +48.1 ps |
 | Hold at FF, node (sign-off) | +3.1 ps | +5.0 ps |
+| Setup at SS / hold at FF, top (sign-off) | +20.6 / +6.6 ps | +39.8 / +6.1 ps |
+| Setup at SS, ECO node (sign-off) | +39.4 ps | +37.7 ps (second run, not yet recorded) |
 | Flat setup at SS / hold at FF, both assemblies | +16.7 / +3.5 and +5.2 ps | +29.2 / +7.5 ps |
 | Setup into the P memory at SS, routed | +108.6 ps | +172.7 ps |
 | Clock, flat at SS: insertion / skew / top's share | 452.1 / 40.0 / 205.6 ps | 452.6 / 93.1 / 203.8 ps |
@@ -38,6 +40,9 @@ the frozen node and the frozen top and, until their 1.3 record runs, the 1.2 rec
 | Node insertion / skew at SS (SRAMs counted) | 232.1 / 28.9 ps | 221.1 / 66.4 ps |
 | Views against flat timing, most kinder / harsher | 0.9 / 8.2 ps | 2.9 / 13.2 ps (with a 5 ps setup guard band) |
 | Node cell area / power | 4,854.2 um2 / 48.12 mW | 4,787.2 um2 / 47.95 mW |
+| Top's own cell area / power, frozen | 6,378.2 um2 / 218.96 mW | 6,270.2 um2 / 218.06 mW |
+| ECO node cell area / power | 4,904.8 um2 / 48.15 mW | 4,837.4 um2 / 47.97 mW |
+| Chain hop into the SE node, reassembled, flat setup at SS | +80.9 ps | +108.1 ps |
 
 **Release 1.2 is commit 86e1405.** `make signoff` on a clean clone of it, with an empty build folder and the
 release bars, gave SIGNOFF PASS in all four configurations, and `make handoff` after it built the hand-off views,
