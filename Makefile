@@ -15,7 +15,7 @@ help:
 	@echo "        power_sources power_sources_check power_sources_selftest count_cells count_cells_selftest probe"
 	@echo "        clock_check clock_check_selftest slvt_check slvt_check_selftest"
 	@echo "        flat_timing flat_timing_selftest flat_clock_check flat_clock_check_selftest"
-	@echo "        flat_input_arrival flat_input_arrival_selftest flat_worst_paths"
+	@echo "        flat_input_arrival flat_input_arrival_selftest flat_worst_paths chain_hops"
 	@echo "        view_correlation view_correlation_selftest view_correlation_paths"
 	@echo "Checks: xcheck xcheck_selftest xcheck_netlist scan_check scan_check_selftest"
 	@echo "        bench_checks bench_checks_selftest lane_banks lane_banks_selftest"
@@ -593,6 +593,18 @@ flat_input_arrival: $(R)/6_final.odb FORCE
 	@echo "$(LEVEL): earliest arrival at the node inputs, flat, at fast, against the budget of $(FLAT_INPUT_BUDGET_PS) ps"
 	$(call flat_settings,fast,func,$(R)/6_final.spef,$(FLAT_NODE_SPEF)) FLAT_PROBE_REPORT=$(FLAT_DIR)/input_arrival_fast.tsv \
 	  $(call check_script,scripts/flat_input_arrival.tcl,$(FLAT_DIR)/input_arrival_fast.log)
+
+# Chain hop slack into each node of the frozen array, flat, at both corners
+# (the reassembled array's is eco-array-chain_hops)
+define flat_hops_run
+	$(call flat_settings,$(1),func,$(R)/6_final.spef,$(FLAT_NODE_SPEF)) FLAT_HOPS_REPORT=$(FLAT_DIR)/chain_hops_$(1).tsv \
+	  $(call check_script,scripts/flat_chain_hops.tcl,$(FLAT_DIR)/chain_hops_$(1).log)
+	cat $(FLAT_DIR)/chain_hops_$(1).tsv
+
+endef
+chain_hops: $(R)/6_final.odb FORCE
+	@mkdir -p $(FLAT_DIR)
+	$(foreach corner,slow fast,$(call flat_hops_run,$(corner)))
 
 # Show the arrival check failing against a budget of 200 ps
 flat_input_arrival_selftest: $(R)/6_final.odb FORCE
