@@ -49,15 +49,15 @@ ce_node,wire_length_um,261656
 ce_node_eco,bench_steady_from_ns,7089
 ce_node_eco,bench_steady_to_ns,13353
 ce_node_eco,bench_subband_cycles,208
-ce_node_eco,cell_area_um2,4904.76
+ce_node_eco,cell_area_um2,4837.41
 ce_node_eco,core_area_um2,22399
 ce_node_eco,die_area_um2,23093
 ce_node_eco,excepted_endpoints,0
 ce_node_eco,exceptions,2
-ce_node_eco,hold_slack_ns,0.006212
+ce_node_eco,hold_slack_ns,0.007767
 ce_node_eco,period_ns,0.941
-ce_node_eco,power_mw,48.1487
-ce_node_eco,setup_slack_ns,0.039434
+ce_node_eco,power_mw,47.9741
+ce_node_eco,setup_slack_ns,0.037673
 ce_node_eco,synth_cells,24114
 ce_node_eco,timed_endpoints,31562
-ce_node_eco,wire_length_um,268028
+ce_node_eco,wire_length_um,269592
