@@ -203,10 +203,10 @@ Clock latency
 
 The top sets the offset between its own registers and the nodes' registers from the paths that cross between them:
 it balances their worst hold slack into the nodes against that out of them, and the nodes' mean register arrival is
-the arrival at the node's clock pin plus the node's internal latency from the view. In release 1.2 the spine's
-registers come 5.0 ps after the nodes' at SS and 0.1 ps after them at FF, on the mean of early and late arrival (plan,
-*Clock tree*). The figures below come from the node's routed database, with extracted wires and the 5% late derate
-at the slow corner.
+the arrival at the node's clock pin plus the node's internal latency from the view. In release 1.3 the spine's
+registers come 15.8 ps after the nodes' at SS and 9.6 ps after them at FF, on the mean of early and late arrival
+(release 1.2: 5.0 and 0.1 ps; plan, *Clock tree*). The figures below come from the 1.3 node's routed database, with
+extracted wires and the 5% late derate at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -217,25 +217,28 @@ at the slow corner.
      - Typical (TT)
      - Fast (FF)
    * - mean register arrival, written with the views (``ce_node_CORNER_clock.tcl``)
-     - 194.1 ps
-     - 144.1 ps
-     - 116.2 ps
+     - 183.6 ps
+     - 135.7 ps
+     - 109.0 ps
    * - latest sink (insertion)
-     - 232.1 ps
+     - 221.1 ps
      -
-     - 138.0 ps
-   * - earliest sink
-     - 203.1 ps
+     - 132.4 ps
+   * - earliest sink, an SRAM
+     - 154.6 ps
      -
-     - 121.7 ps
-   * - skew inside the node
-     - 28.9 ps
+     - 85.0 ps
+   * - skew inside the node, SRAMs counted
+     - 66.5 ps
      -
-     - 16.3 ps
+     - 47.5 ps
 
-The node's share of the insertion is 290 ps, so 232.1 ps leaves 57.9 ps of it unused (``make ce_node-clock_check``).
-The node's sign-off run measured 24.8 ps of clock skew, 11.9 ps of skew among the port registers and 25.1 ps of
-clock slew.
+From release 1.3 on, the node clocks its SRAMs ahead of the registers that launch into them (basis banks about
+40 ps, pilot buffers about 22 ps at SS; plan, *SRAM clock arrival*), so the earliest sink is an SRAM and the skew
+with the SRAMs counted is larger than among the registers. In release 1.2 the insertion was 232.1 ps, the earliest
+sink 203.1 ps and the skew 28.9 ps at SS. The node's share of the insertion is 290 ps, so 221.1 ps leaves 68.9 ps
+of it unused (``make ce_node-clock_check``). The 1.3 node's sign-off run measured 19.9 ps of clock skew among its
+registers, 7.6 ps of skew among the port registers and 26.2 ps of clock slew (1.2: 24.8, 11.9 and 25.1 ps).
 
 Ports and budgets
 =================
@@ -248,10 +251,13 @@ every input against the budget. The outputs and the scan ports keep a minimum de
 
 The top's clock pin ``clk`` is on the south edge at the southwest corner, beside ``rst_n``. The clock insertion from
 that pin to every flop and macro of the top and the four nodes must stay within 595 ps, with the 5% late derate and
-the clock port's driver, and the skew within 100 ps across both levels. The routed top has 452.1 ps of insertion and
-40.0 ps of skew at SS, flat over both levels, and its own share, from the pin to a node's clock pin before the derate,
-is at most 205.6 ps of its 230 ps (``make ce_array-flat_clock_check`` in the release run of release 1.2 at commit
-86e1405). The ECO node's tree is the frozen one, so the reassembled array has the same figures. ``hclk`` enters on the west edge with the AHB-Lite pins.
+the clock port's driver, and the skew within 100 ps across both levels. The routed top of release 1.3 has 452.6 ps of insertion and
+93.1 ps of skew at SS, flat over both levels with the SRAMs counted, and its own share, from the pin to a node's clock
+pin before the derate, is at most 203.8 ps of its 230 ps (``make ce_array-flat_clock_check`` on the build of the 1.3
+record runs). The skew runs from a basis bank, clocked early on purpose, at 359.4 ps to a spine register at 452.6 ps,
+and leaves 6.9 ps of the limit: a top that moves the nodes' clock later against the spine's uses it up. Release 1.2
+had 452.1 ps, 40.0 ps and 205.6 ps. The ECO node's tree is the frozen one, so the reassembled array has the same
+figures. ``hclk`` enters on the west edge with the AHB-Lite pins.
 
 Scan
 ====
