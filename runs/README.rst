@@ -613,6 +613,26 @@ clock tree. A dash marks a figure that the run did not report.
      - 0
      - 0
      - 124,429 um2 die
+   * - 1.3 late change, second run, setup repair 25 ps above zero
+     - e293718
+     - node
+     - GDS and views; sign-off record run PASS
+     - +37.7 (sign-off)
+     - 0
+     - +7.8 (FF, sign-off)
+     - 0
+     - 0
+     - -
+   * - release 1.3 record runs, one configuration at a time, nodes first
+     - 3f25612, e293718
+     - both
+     - sign-off with --record, PASS at all four
+     - +48.1 node, +37.7 ECO node, +39.8 top
+     - 0
+     - +5.0 node, +7.8 ECO node, +6.1 top (FF)
+     - 0
+     - 0
+     - 124,429 um2 die
 
 The top's area counts the node macros, and its utilization is over the whole core. The records below give the
 cause and fix behind each decision:
@@ -644,4 +664,6 @@ cause and fix behind each decision:
 - *Spine multiplier path: flat timing and sign-off*: the cause of the 14.5 ps between flat timing and the top's
   sign-off on the spine's worst multiplier path.
 - *Release 1.3*: the layout runs of the SRAM clock plan, the views' setup guard band, the routed SRAM offsets, the
-  late change on the new frozen node and the record runs.
+  worst path on the macro side of each SRAM class, the basis reads into the multipliers, hold buffers and cells by
+  class, the late change on the new frozen node, the worst paths, the record and release runs of all four
+  configurations, and the pin comparison with release 1.2.
