@@ -129,6 +129,20 @@ pin_compare_selftest: FORCE
 	if $(call compare_pins,$(PIN_COMPARE_FROM),$(PIN_COMPARE_FROM),$(PIN_COMPARE_FROM)/ce_node.lef,$(PIN_SELFTEST_DIR)/unread_line.lef) \
 	    > $(PIN_SELFTEST_DIR)/unread_line.log; then echo "pin_compare: the comparison passed an unread line"; exit 1; fi
 	grep '^FAIL' $(PIN_SELFTEST_DIR)/unread_line.log
+	@echo "pin_compare: one timing table entry 1 ps larger, which must pass and list that arc"
+	awk '!done && match($$0, /values\("-?[0-9.]+/) {head = substr($$0, 1, RSTART + 7); value = substr($$0, RSTART + 8, RLENGTH - 8); \
+	  $$0 = head (value + 1) substr($$0, RSTART + RLENGTH); done = 1} 1; END {exit !done}' \
+	  $(PIN_COMPARE_FROM)/ce_node_slow.lib > $(PIN_SELFTEST_DIR)/changed_arc.lib
+	python3 scripts/compare_pins.py --macro ce_node --lef $(PIN_COMPARE_FROM)/ce_node.lef $(PIN_COMPARE_FROM)/ce_node.lef \
+	  --liberty slow $(PIN_COMPARE_FROM)/ce_node_slow.lib $(PIN_SELFTEST_DIR)/changed_arc.lib > $(PIN_SELFTEST_DIR)/changed_arc.log
+	grep -m1 '^  changed arc .*largest change +1.00' $(PIN_SELFTEST_DIR)/changed_arc.log
+	grep -q '^Pin comparison: 1 of [0-9]* timing tables at slow changed' $(PIN_SELFTEST_DIR)/changed_arc.log
+	@echo "pin_compare: a timing table with one entry missing, which must fail"
+	sed '0,/values("-\?[0-9.]*,/s//values("/' $(PIN_COMPARE_FROM)/ce_node_slow.lib > $(PIN_SELFTEST_DIR)/short_table.lib
+	if python3 scripts/compare_pins.py --macro ce_node --lef $(PIN_COMPARE_FROM)/ce_node.lef $(PIN_COMPARE_FROM)/ce_node.lef \
+	    --liberty slow $(PIN_COMPARE_FROM)/ce_node_slow.lib $(PIN_SELFTEST_DIR)/short_table.lib \
+	    > $(PIN_SELFTEST_DIR)/short_table.log; then echo "pin_compare: the comparison passed a short table"; exit 1; fi
+	grep '^FAIL' $(PIN_SELFTEST_DIR)/short_table.log
 
 # Show the SDC check failing, on the frozen node's files
 handoff_sdc_selftest: FORCE

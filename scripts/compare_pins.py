@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Pin comparison of two macro views."""
+"""Pin comparison of two macro views.
+
+The LEF pins and the Liberty pins must agree: a pin that moves, changes its shape, direction or another attribute,
+or is only in one view, fails the comparison. Loads and limits that a rerouted node may change are listed, and so is
+every timing arc whose tables changed, with its largest change in the library's time unit.
+"""
 
 import argparse
 import gzip
@@ -308,6 +313,166 @@ def compare_liberty(first, second, names, tolerance):
     return differences, changes
 
 
+# Timing arcs
+
+TABLES = {"cell_rise", "cell_fall", "rise_transition", "fall_transition", "rise_constraint", "fall_constraint"}
+ARC_KEYS = ("related_pin", "timing_type", "timing_sense", "when")
+
+
+def numbers(arguments, where):
+    """The numbers of a Liberty table argument list, such as values("1, 2", "3, 4")."""
+    try:
+        return [float(item) for argument in arguments for item in argument.replace("\\", " ").split(",") if item.strip()]
+    except ValueError:
+        raise Unparsed(f"{where}: a table entry is not a number") from None
+
+
+def liberty_arcs(path, cell_name):
+    """Every timing table of one cell, keyed by its pin, arc and table name: (indices, values)."""
+    library = read_liberty(path)
+    templates = {}
+    for item in library[3]:
+        if item[0] == "lu_table_template" and item[1]:
+            templates[item[1][0]] = {child[0]: numbers(child[1], f"{path}:{child[4]}")
+                                     for child in item[3] if child[0].startswith("index_")}
+    units = [item[2] for item in library[3] if item[0] == "time_unit"]
+    cells = [item for item in library[3] if item[0] == "cell" and item[1] == [cell_name]]
+    if not cells:
+        raise Unparsed(f"{path}: no cell {cell_name}")
+    arcs = {}
+
+    def add(owner, group):
+        seen = {}
+        for timing in group[3]:
+            if timing[0] != "timing":
+                continue
+            attributes = {child[0]: child[2] for child in timing[3] if child[2] is not None}
+            key = (owner,) + tuple(attributes.get(name, "") for name in ARC_KEYS)
+            seen[key] = seen.get(key, 0) + 1
+            for table in timing[3]:
+                if table[0] not in TABLES:
+                    continue
+                where = f"{path}:{table[4]}"
+                template = table[1][0] if table[1] else ""
+                indices = dict(templates.get(template, {}))
+                values = None
+                for child in table[3]:
+                    if child[0].startswith("index_"):
+                        indices[child[0]] = numbers(child[1], where)
+                    elif child[0] == "values":
+                        values = numbers(child[1], where)
+                if values is None:
+                    raise Unparsed(f"{where}: table {table[0]} has no values")
+                if template not in templates and template != "scalar" and not indices:
+                    raise Unparsed(f"{where}: table {table[0]} names no known template ({template})")
+                arcs[key + (seen[key], table[0])] = (indices, values)
+
+    for child in cells[0][3]:
+        if child[0] == "pin":
+            for name in child[1]:
+                add(name, child)
+        elif child[0] == "bus":
+            add(f"bus {child[1][0]}", child)
+            for bit in child[3]:
+                if bit[0] == "pin":
+                    for name in bit[1]:
+                        add(name, bit)
+    return arcs, (units[0] if units else "(no time unit)")
+
+
+def arc_text(key):
+    owner, related, timing_type, sense, when, count, table = key
+    text = f"{related or '(no related pin)'} -> {owner} {timing_type or 'combinational'}"
+    if sense:
+        text += f" {sense}"
+    if when:
+        text += f" when {when}"
+    if count > 1:
+        text += f" #{count}"
+    return f"{text} {table}"
+
+
+def interpolate(points, values, x):
+    """Linear interpolation over sorted breakpoints, extended along the end segments as a timer does."""
+    if len(points) == 1:
+        return values[0]
+    position = 1
+    while position < len(points) - 1 and x > points[position]:
+        position += 1
+    x0, x1 = points[position - 1], points[position]
+    y0, y1 = values[position - 1], values[position]
+    return y0 if x1 == x0 else y0 + (y1 - y0) * (x - x0) / (x1 - x0)
+
+
+def evaluate(indices, values, point):
+    """A table's value at one point of its index space (one or two indices)."""
+    first = indices.get("index_1", [0.0])
+    second = indices.get("index_2")
+    if second is None:
+        if len(values) != len(first):
+            raise Unparsed(f"a table of {len(values)} values on {len(first)} breakpoints")
+        return interpolate(first, values, point[0])
+    if len(values) != len(first) * len(second):
+        raise Unparsed(f"a table of {len(values)} values on {len(first)} x {len(second)} breakpoints")
+    rows = [interpolate(second, values[row * len(second):(row + 1) * len(second)], point[1])
+            for row in range(len(first))]
+    return interpolate(first, rows, point[0])
+
+
+def common_points(first, second):
+    """Breakpoints of both tables that lie inside both tables' ranges, for each index."""
+    axes = []
+    for name in ("index_1", "index_2"):
+        if (name in first) != (name in second):
+            return None
+        if name not in first:
+            break
+        low = max(min(first[name]), min(second[name]))
+        high = min(max(first[name]), max(second[name]))
+        axes.append(sorted({x for x in first[name] + second[name] if low <= x <= high}))
+    if not axes:
+        return [(0.0,)]
+    if len(axes) == 1:
+        return [(x,) for x in axes[0]]
+    return [(x, y) for x in axes[0] for y in axes[1]]
+
+
+def compare_arcs(first, second, names):
+    """Every timing table that differs, with its largest change, and the largest change of each pin group.
+
+    Two views of one arc may have different breakpoints (the slews and loads of the routed node), so both tables
+    are evaluated at the breakpoints of either that lie inside both tables' ranges, as a timer interpolates.
+    """
+    lines = []
+    groups = {}
+    for key in sorted(set(first) | set(second)):
+        if key not in second or key not in first:
+            lines.append(f"arc {arc_text(key)}: only in {names[0] if key in first else names[1]}")
+            continue
+        (first_index, first_values), (second_index, second_values) = first[key], second[key]
+        points = common_points(first_index, second_index)
+        if not points:
+            lines.append(f"arc {arc_text(key)}: the tables share no index range")
+            continue
+        try:
+            pairs = [(evaluate(first_index, first_values, point), evaluate(second_index, second_values, point), point)
+                     for point in points]
+        except Unparsed as error:
+            raise Unparsed(f"arc {arc_text(key)}: {error}") from None
+        low, high, point = max(pairs, key=lambda pair: abs(pair[1] - pair[0]))
+        change = high - low
+        if abs(change) < 0.005:
+            continue
+        at = ", ".join(f"{x:g}" for x in point)
+        lines.append(f"arc {arc_text(key)}: largest change {change:+.2f} at ({at}), "
+                     f"{low:.2f} in {names[0]}, {high:.2f} in {names[1]}")
+        group = (re.sub(r"\[\d+\]$", "", key[0]), key[2] or "combinational", key[6])
+        entry = groups.setdefault(group, [0, float("inf"), float("-inf")])
+        entry[0] += 1
+        entry[1] = min(entry[1], change)
+        entry[2] = max(entry[2], change)
+    return lines, groups
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--macro", required=True, help="macro and Liberty cell name")
@@ -327,6 +492,7 @@ def main():
 
     differences = 0
     changes = 0
+    arcs_changed = 0
     try:
         print(f"Pin comparison: LEF, first {args.lef[0]}, second {args.lef[1]}")
         found = compare_lef(read_lef(args.lef[0], args.macro), read_lef(args.lef[1], args.macro), LABELS)
@@ -347,13 +513,26 @@ def main():
                   f"{len(changed)} changed loads and limits")
             differences += len(found)
             changes += len(changed)
+            first_arcs, unit = liberty_arcs(first, args.macro)
+            second_arcs, second_unit = liberty_arcs(second, args.macro)
+            if unit != second_unit:
+                raise Unparsed(f"{second}: time unit {second_unit}, not {unit} as in {first}")
+            arc_lines, groups = compare_arcs(first_arcs, second_arcs, LABELS)
+            for line in arc_lines:
+                print(f"  changed {line}")
+            tables = len(set(first_arcs) | set(second_arcs))
+            print(f"Pin comparison: {len(arc_lines)} of {tables} timing tables at {corner} changed, in units of {unit}")
+            for (group, timing_type, table), (count, low, high) in sorted(groups.items()):
+                print(f"  arc group {group} {timing_type} {table}: {count} tables, changes {low:+.2f} to {high:+.2f}")
+            arcs_changed += len(arc_lines)
     except Unparsed as error:
         print(f"FAIL: unparsed: {error}")
         sys.exit(1)
     if differences:
         print(f"FAIL: {differences} differences")
         sys.exit(1)
-    print(f"PASS: pins, shapes, places and directions are the same; {changes} changed loads and limits are listed")
+    print(f"PASS: pins, shapes, places and directions are the same; {changes} changed loads and limits and "
+          f"{arcs_changed} changed timing tables are listed")
 
 
 if __name__ == "__main__":
