@@ -73,7 +73,10 @@ The views of release 1.1 come from ``make signoff`` and then ``make handoff`` on
 923284e, and those of release 1.0 from the same two commands at commit 8111d9e. The manifest names the make target
 behind each file. The views of release 1.2 come from ``make signoff`` and then ``make handoff`` on a clean checkout
 of commit 86e1405, and the figures below that name release 1.2 come from that run or from the build of its record
-runs at commit 88ee6f8, whose layouts it equals byte for byte.
+runs at commit 88ee6f8, whose layouts it equals byte for byte. The views of release 1.3 come from ``make signoff``
+and then ``make handoff`` on a clean checkout of commit d540aac, and the figures below that name release 1.3 come
+from that run or from the build of its record runs (commit 3f25612, the late change at e293718), whose layouts it
+equals byte for byte.
 
 The node's Liberty views are timed on its routed clock tree and extracted wires, one corner a session, at the
 functional period and without port drivers, because the top's own drivers and clock trunk stand in for them. The
@@ -127,13 +130,14 @@ pessimism removal. With a reference pin the timer credits an output path with th
 launching register shares with the reference register, and a number can't carry that credit. The hand-off SDCs are
 therefore stricter at the outputs by that credit, which is largest on ``chain_out_data`` at SS (30.8 ps at the
 node) and on ``scan_out`` at SS at the top (46.5 ps in release 1.2, whose top clock tree differs from 1.1's; 1.1
-had 25.6 ps at TT). The frozen node still meets every port delay of these files, with at least 37.8 ps of setup
-slack at SS and 11.1 ps of hold slack at FF on any signal port, the ECO node with 28.5 ps and 11.1 ps, and the
-top of release 1.2, timing its nodes by their views, with 17.6 ps and 9.6 ps. Time them with clock reconvergence
-pessimism removal, as the sign-off does: without it the register-to-register hold at FF reads -5.5 ps inside the
-node and -14.1 ps at the top (release 1.2, from ``scripts/handoff_crpr.tcl``; 1.1: -15.1 ps), where the sign-off,
-with it, has +3.1 ps and +6.6 ps. The node's and the ECO node's hand-off SDCs of release 1.2 are byte-identical to
-1.1's.
+had 25.6 ps at TT; the credit was not measured again for release 1.3). In release 1.3 the frozen node meets every
+port delay of these files with at least 42.4 ps of setup slack at SS and 4.9 ps of hold slack at FF on any signal
+port (``scan_in[0]``), the ECO node with 28.5 ps and 8.3 ps, and the top, timing its nodes by their views, with
+35.4 ps and 7.5 ps (release 1.2: 37.8 and 11.1 ps, 28.5 and 11.1 ps, 17.6 and 9.6 ps). Time them with clock
+reconvergence pessimism removal, as the sign-off does: without it the register-to-register hold at FF reads -2.2 ps
+inside the node and -17.9 ps at the top, where with it the same files give +8.9 ps at both (release 1.3, from
+``scripts/handoff_crpr.tcl`` on the release build; 1.2: -5.5 and -14.1 ps without, +3.5 and +5.2 ps with). The node's and the ECO
+node's hand-off SDCs of release 1.2 are byte-identical to 1.1's.
 
 Port budgets
 ------------
@@ -184,6 +188,15 @@ release build: for both nodes the abstracts are identical (1,711 pins), the 1,72
 corner show no difference, and no load or limit changed. The timing models differ from 1.1's only in the hold
 constraints of the data inputs, which carry the guard band and which the comparison does not read (*Release 1.2* in
 ``runs/``).
+
+For release 1.3, ``make pin_compare_release`` compares the 1.3 node's views, frozen and ECO, with those of the 1.2
+release build, and now lists every changed timing arc as well. For both nodes the abstracts are identical (1,711
+pins) and the 1,722 pins of the timing models at each corner show no difference. Every timing table changed with the
+new clock tree: at SS the node's minimum clock tree path is 46 to 53 ps shorter, since an SRAM is now its earliest
+sink, and its maximum clock tree path 13 to 17 ps shorter; the input setup constraints mostly rose and the hold
+constraints mostly fell, by up to about 50 ps at the tables' largest slews, with the node's registers about 10 ps
+earlier and the 5 ps setup guard band (*Release 1.3* in ``runs/`` gives each pin group). Time the 1.3 node with its
+own views: a top balanced to the 1.2 views would clock the spine about 10 ps late against the nodes.
 
 Node abstract
 =============

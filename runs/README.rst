@@ -633,6 +633,16 @@ clock tree. A dash marks a figure that the run did not report.
      - 0
      - 0
      - 124,429 um2 die
+   * - release 1.3: ``make signoff`` with the release bars on a clean clone, layouts byte-identical to the record build's
+     - d540aac
+     - both
+     - sign-off with --release, PASS at all four; hand-off views, no pin moved against 1.2
+     - +48.1 node, +37.7 ECO node, +39.8 top, flat +29.2 and +29.2
+     - 0
+     - +5.0 node, +7.8 ECO node, +6.1 top, flat +7.5 and +7.5
+     - 0
+     - 0
+     - 124,429 um2 die
 
 The top's area counts the node macros, and its utilization is over the whole core. The records below give the
 cause and fix behind each decision:
