@@ -103,6 +103,8 @@ Open, none of which fails a check:
   11 ps come from the flow's extraction, which puts more capacitance on short nets than the sign-off's, and 3.5 to
   4.3 ps from the layout tool timing two inputs of a gate on one net together; flat timing stays the more
   pessimistic, and which extraction is closer to the wires is not known (*Spine multiplier path* in `runs/`);
+- in 1.3 the worst flat setup path, in the spine's reciprocal (`u_spine.u_gain.u_reciprocal.remainder[4]`), reads
+  +29.2 ps flat and +42.2 ps in the top's sign-off; that path was not read stage by stage;
 - the late change's first run on the 1.3 frozen node missed its setup goal (+28.2 ps against +30 ps) and was run
   again with a larger repair margin; on the 1.1 frozen node its first run had missed three goals (plan, *Late change*);
 - the lane bank proof runs on the RTL of a named commit and is not part of `make ci`;
