@@ -237,7 +237,8 @@ its node, which takes at least 2 cycles, so the port takes at most one beat ever
 free. It depends on the node's pilot writer, which gives way to the datapath on the pilot buffers, on the hop register
 of the north nodes, and on the beat's region, which may still be held from the previous frame of the same buffer. A
 source must therefore not expect ``pilot_ready`` in particular cycles within a frame. The rate that it can count on
-is the throughput of the section "Throughput and lanes" of the specification, at which no beat waits for a region.
+is the throughput of the section "Throughput and lanes" of the specification, at which no beat waits for a region,
+and how long it then waits for its node is free.
 
 The array waits for ``pilot_sof`` after every core reset, after the enable rise that starts it, after every init, and
 after a framing error. A subband region can take a beat while it is not held from the previous frame of the same
@@ -324,7 +325,8 @@ nothing.
    * - E5
      - A write to ``CTRL`` while ``CTRL.enable`` and ``STATUS.running`` differ, that is while the array is still
        starting or stopping. The write data arrives only in the data phase, after the first ERROR cycle, so the
-       response cannot depend on it: a write that leaves enable unchanged gets OKAY and does nothing.
+       response cannot depend on it, and every write to ``CTRL`` in this state gets ERROR, also one that would leave
+       enable unchanged. Outside E5 such a write gets OKAY and changes nothing.
    * - E6
      - A write to ``BETA``, ``INV_BETA``, ``P_INIT`` or ``THRESHOLD`` while ``CTRL.enable`` or ``STATUS.running`` is 1.
    * - E7
@@ -416,7 +418,9 @@ STATUS
 ------
 
 ``STATUS`` bits other than ``cmd_busy`` and ``core_reset_seen`` are ``clk``-domain values brought over one by one
-through synchronizers. A read returns the values in the transfer's address-phase cycle. Writes are OKAY and only
+through synchronizers. Each bit follows its ``clk``-domain value within 7 ns, which is one ``clk`` period on the
+crossing path and two ``hclk`` edges in the synchronizer, or three if it resolves late. A read returns the values in
+the transfer's address-phase cycle. Writes are OKAY and only
 clear ``core_reset_seen``.
 
 .. list-table::
@@ -433,18 +437,21 @@ clear ``core_reset_seen``.
      - RO
      - 0 after ``rst_n``
      - The ``clk`` domain has taken the enable rise and copied the configuration. It stays 1 through inits and falls
-       when the stop that follows enable falling has ended. It acknowledges ``CTRL.enable``.
+       when the stop that follows enable falling has ended. It acknowledges ``CTRL.enable``, and rises within 6 ``hclk``
+       cycles of the edge at which a write sets enable.
    * - 1
      - cmd_busy
      - RO
      - 0 after ``hresetn``
      - A command is in its handshake, from the write until the acknowledge has fallen again. Just after ``hresetn`` it
-       reads 1 while the acknowledge of a command from before the reset falls.
+       can read 1 while the acknowledge of a command from before the reset falls, up to the sixth ``hclk`` edge after
+       the reset's first edge.
    * - 2
      - core_reset
      - RO
      - 1 during ``rst_n``
-     - The ``clk`` domain is in reset.
+     - The ``clk`` domain is in reset. It rises within 9 ns of ``rst_n`` falling and falls within 12 ns of ``rst_n``
+       rising.
    * - 3
      - core_reset_seen
      - W1C
@@ -472,7 +479,8 @@ Command handshake
 
 You request an init by writing 1 to ``CMD``. The write gets OKAY when no command is busy and the core is out of reset,
 and ``cmd_busy`` then reads 1. While the array is stopped, it records the init as pending and acknowledges at once,
-and the init runs at the next enable rise. While it is running, the array stops after its closing slot, waits until
+and the init runs at the next enable rise. At once means that ``cmd_busy`` falls within 11 ``hclk`` cycles of the
+edge at which the write sets the request. While it is running, the array stops after its closing slot, waits until
 every row of earlier updates has left the basis port, runs the init slot, clears ``framing_error`` and acknowledges. It
 then resumes and waits for ``pilot_sof``. If enable has fallen by the end of the closing slot, the array acknowledges
 at once, stops, and keeps the init pending for the next enable rise. A command that arrives while an init is pending

@@ -658,8 +658,9 @@ A subband whose beats are still arriving when a slot ends is therefore waited fo
 region is held and updates the previous subband, where closing the previous subband at once would give the late one
 a projection-only slot and a closing slot of its own.
 
-The first row of an update leaves the basis port 209 to 232 cycles after the event that lets its slot start: the
-last beat of the next subband at the top port, or the end of the wait. The node offers the row from slot cycle 208,
+The first row of an update leaves the basis port 209 to 232 cycles after the last of the events that its slot waits
+for: the last beat of the next subband at the top port, L cycles since the previous slot start, or the end of the
+1023-cycle wait. The node offers the row from slot cycle 208,
 and up to 24 cycles go to the beat's way into its node, the spine's slot start and the merge.
 
 The backpressure hold keeps a slot whose update phase updates subband u from starting while a row of u's previous
@@ -836,8 +837,10 @@ configuration changes, so the ``clk`` domain either copies the values written be
 at all. If it did copy, it starts, sees enable fall and stops, as after any fall of enable. The flop that holds the
 previous edge's enable has no reset, because clearing it with ``hresetn`` would cut the wait short.
 
-While the logic behind a port is in reset, the port takes nothing. ``pilot_ready`` and ``basis_valid`` are 0 during a
-core reset, and during ``hresetn`` the slave answers with ``ahb_readyout`` = 1 and OKAY.
+While the logic behind a port is in reset, the port takes nothing. ``pilot_ready`` and ``basis_valid`` fall at the
+second ``clk`` edge after ``rst_n`` falls, and ``pilot_ready`` rises at the fourth or fifth edge after it rises. A beat
+that moves before the reset acts is dropped with everything in flight. During ``hresetn`` the slave answers with
+``ahb_readyout`` = 1 and OKAY.
 
 Minimum lengths
 ---------------
