@@ -39,7 +39,11 @@ Each run is chosen with ``+test=NAME``.
    * - ``backpressure``
      - ``basis_ready`` low for longer than a frame
    * - ``framing``
-     - early and late start of frame
+     - early and late start of frame, then frames cut by an early ``pilot_sof`` after each of the first 16 beats, by
+       a disable, an init command and ``hresetn`` at the same 16 points, and by each of the four 7 beats into
+       subband 13 and one beat short of a full frame. After every cut a frame in each pilot buffer runs past the cut
+       subband, so a subband projected in the slot that updates it, a region left held and nodes on the other pilot
+       buffer from the spine's show in the compared rows.
    * - ``reset_cdc``
      - each reset across the enable crossing, ``hresetn`` at its minimum length across the configuration copy (all four
        configuration registers away from their reset values, an init pending, eight phases of the two clocks), and a

@@ -1931,7 +1931,108 @@ package ce_bench;
       wait_all_done();
       wait_drained(200);
       expect_status(FRAMING_ERROR, FRAMING_ERROR, "framing_error after a late pilot_sof");
+      cut_by_early_start();
+      cut_short_subband();
+      cut_by_stop();
       finish_test();
+    endtask
+
+    // Ways to end a frame before its last beat
+    typedef enum {CUT_BY_EARLY_START, CUT_BY_DISABLE, CUT_BY_INIT, CUT_BY_FABRIC_RESET} cut_t;
+
+    function string cut_name(cut_t cut);
+      case (cut)
+        CUT_BY_EARLY_START: return "early pilot_sof";
+        CUT_BY_DISABLE: return "disable";
+        CUT_BY_INIT: return "init command";
+        default: return "hresetn";
+      endcase
+    endfunction
+
+    // Wait until every queued beat has moved
+    task wait_beats_taken(int timeout_cycles = 20000);
+      int waited = 0;
+      while (beats.size() > 0) begin
+        @(posedge vif.clk);
+        waited++;
+        if (waited > timeout_cycles) begin
+          fail($sformatf("%0d beats not taken after %0d cycles", beats.size(), timeout_cycles));
+          return;
+        end
+      end
+    endtask
+
+    // End a frame after the given number of taken beats, then send two frames of the given number of subbands.
+    // The second of them fills the cut frame's buffer past the cut subband, so a region left held there, or nodes
+    // switched to the other buffer, show in its rows.
+    task cut_frame(cut_t cut, int taken, int subbands);
+      note($sformatf("%s after %0d %s, then two frames of %0d subbands", cut_name(cut), taken,
+        (taken == 1) ? "beat" : "beats", subbands));
+      queue_frame(taken / BEATS_PER_SUBBAND, taken % BEATS_PER_SUBBAND);
+
+      // Stop once the last beat is taken, and start again
+      if (cut != CUT_BY_EARLY_START)
+        wait_beats_taken();
+      case (cut)
+        CUT_BY_DISABLE: begin
+          disable_array();
+          enable_array();
+        end
+        CUT_BY_INIT:
+          init_while_running();
+        CUT_BY_FABRIC_RESET: begin
+          fabric_reset(HRESET_MIN_CYCLES);
+          enable_array();
+        end
+        default: ;
+      endcase
+
+      queue_frame(subbands);
+      queue_frame(subbands);
+      wait_all_done();
+    endtask
+
+    // Early start of frame after each beat of the first two subbands
+    task cut_by_early_start();
+
+      // Cut in subband 1 first, where the next frame's subband 0 is held before the cut frame's is updated
+      for (int taken = BEATS_PER_SUBBAND; taken <= 2 * BEATS_PER_SUBBAND; taken++)
+        cut_frame(CUT_BY_EARLY_START, taken, 2);
+
+      // Cut in subband 0
+      for (int taken = 1; taken < BEATS_PER_SUBBAND; taken++)
+        cut_frame(CUT_BY_EARLY_START, taken, 2);
+    endtask
+
+    // Each kind of cut one beat before the end of a subband late in the frame
+    task cut_short_subband();
+      note("two full frames");
+      queue_frame(SUBBANDS);
+      queue_frame(SUBBANDS);
+      wait_all_done();
+
+      // Cut 7 beats into subband 13
+      cut_frame(CUT_BY_EARLY_START, 13 * BEATS_PER_SUBBAND + 7, SUBBANDS);
+      cut_frame(CUT_BY_DISABLE, 13 * BEATS_PER_SUBBAND + 7, SUBBANDS);
+      cut_frame(CUT_BY_INIT, 13 * BEATS_PER_SUBBAND + 7, SUBBANDS);
+      cut_frame(CUT_BY_FABRIC_RESET, 13 * BEATS_PER_SUBBAND + 7, SUBBANDS);
+
+      // Cut one beat short of a full frame
+      cut_frame(CUT_BY_EARLY_START, FRAME_BEATS - 1, SUBBANDS);
+    endtask
+
+    // A disable, an init command and hresetn after each beat of the first two subbands
+    task cut_by_stop();
+      cut_t stops[3] = '{CUT_BY_DISABLE, CUT_BY_INIT, CUT_BY_FABRIC_RESET};
+      foreach (stops[i]) begin
+        for (int taken = 1; taken <= 2 * BEATS_PER_SUBBAND; taken++)
+          cut_frame(stops[i], taken, 2);
+      end
+
+      note("two full frames");
+      queue_frame(SUBBANDS);
+      queue_frame(SUBBANDS);
+      wait_all_done();
     endtask
 
     // rst_n alone at each clk cycle across the enable rise
