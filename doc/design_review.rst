@@ -10,7 +10,9 @@ testbench's runs, named by their plusarg, the sign-off command's checks, and the
 are the findings of a review of release 1.3's SRAM clock plan (plan, *SRAM clock arrival*), made by working cases
 through the plan, the tree stage's scripts and release 1.2's measurements. The review ran while the tree stage was
 being tried; one node layout run that had started before its findings came in was stopped at detailed routing, and
-every fix below went into the runs that followed.
+every fix below went into the runs that followed. F1 to F4 are faults of release 1.3's top, found by working input
+cases through the spine's RTL and the top's constraints. F1 to F3 are fixed in the spine RTL and F4 in the top's
+constraints, and the top is laid out again on the unchanged node.
 
 .. list-table::
    :header-rows: 1
@@ -273,3 +275,33 @@ every fix below went into the runs that followed.
      - The plan states that release 1.3 rebuilds the frozen node and runs the late change again on it, with its
        frozen tables and goals taken from the new database before the run.
      - ``make eco-node``, the ECO node's sign-off (frozen check), ``make pin_compare``
+   * - F1
+     - A subband is projected in the slot that updates it
+     - A frame cut by an early ``pilot_sof`` after 8 to 15 beats leaves its subband 0 awaiting its update when the
+       next frame's subband 0 is held. One slot then projects subband 0 and updates it, so the projection reads every
+       row by slot cycle 60 and the update writes them back from cycle 96. The next frame's subband 0 is projected on
+       W before the update, and all 512 words of its update differ from the model's.
+     - high
+     - The scheduler gives the pending update a closing slot first when the next subband to project has its number,
+       and the projection a slot of its own (plan, *Scheduler*).
+     - framing (early starts after 8 to 15 beats)
+   * - F2
+     - A frame that ends one beat short of a subband leaves that subband held
+     - A frame that ends after 8k + 7 beats, by an early ``pilot_sof`` or a stop, keeps its beat count. The next
+       frame's first beat is sent while the count still ends in 7, so the spine takes it as beat 7 of subband k in
+       the old buffer and marks that region held. When the next frame of that buffer reaches subband k, its beat waits
+       and the array sends an update of subband k that no taken beats justify.
+     - high
+     - The beat count returns to 0 when a frame ends, as after a full frame, so nothing after the frame end reads the
+       ended frame's position.
+     - framing (subband 13 cut by each of the four, a frame of 255 beats, and cuts after 7 and 15 beats by each of
+       the four)
+   * - F3
+     - A frame that ends after exactly 7 beats swaps the nodes' pilot buffers
+     - The spine sends start-of-frame beats without data to the nodes that had no first beat when the count is below
+       8, and the first node to fill is (count + 1) / 2 in two bits. After 7 beats every node has had its first beat,
+       but the fill starts at node 0 and sends all four a start of frame, so each node changes buffers and the spine
+       does not. Every later projection reads the other buffer until ``rst_n``.
+     - high
+     - The fill runs only when fewer than 7 beats were sent, which are the cases in which a node had no first beat.
+     - framing (cuts after 7 beats by an early ``pilot_sof``, a disable, an init command and ``hresetn``)

@@ -650,18 +650,25 @@ Scheduler
 The spine runs slots in (frame, subband) order while the array is running. It starts a slot when L cycles have
 passed since the previous slot start and the backpressure hold allows it:
 
-- a projection slot for subband s when s's pilot region is held,
+- a projection slot for subband s when s's pilot region is held and no subband s of an earlier frame awaits its
+  update,
 - a closing slot for the last projected subband when the next subband's region is not held and not filling, when
-  1023 cycles have passed since the previous slot start with that region still filling, or when a stop is requested.
+  1023 cycles have passed since the previous slot start with that region still filling, when the next subband to
+  project has the number of the one that awaits its update, or when a stop is requested.
 
 A subband whose beats are still arriving when a slot ends is therefore waited for. Its projection slot starts once its
 region is held and updates the previous subband, where closing the previous subband at once would give the late one
 a projection-only slot and a closing slot of its own.
 
+The two numbers meet when a frame that ended early in its second subband is followed by the next frame's subband 0.
+One slot that projected and updated subband 0 would project on W before the update, because the projection
+reads every row of the subband by slot cycle 60 and the update writes the rows back from cycle 96 (at LANES = 2). The
+update therefore gets a closing slot, and the projection a slot of its own.
+
 The first row of an update leaves the basis port 209 to 232 cycles after the last of the events that its slot waits
 for: the last beat of the next subband at the top port, L cycles since the previous slot start, or the end of the
-1023-cycle wait. The node offers the row from slot cycle 208,
-and up to 24 cycles go to the beat's way into its node, the spine's slot start and the merge.
+1023-cycle wait. The node offers the row from slot cycle 208, and up to 24 cycles go to the beat's way into its
+node, the spine's slot start and the merge.
 
 The backpressure hold keeps a slot whose update phase updates subband u from starting while a row of u's previous
 update has not yet left the top port. The spine keeps a 7-bit count of rows still to leave for each subband, set to

@@ -191,9 +191,14 @@ module ce_pilot_in (
       fill_node <= 2'd0;
       fill_after <= 1'b0;
     end else if (end_frame) begin
+      // The ended frame's count is read here for the last time. Node n had its first beat when beat 2n was
+      // sent, so only a frame that ends before beat 6 was sent leaves a node without one. The count then
+      // starts again at 0, as after a full frame, so that nothing after the frame end reads the ended frame's
+      // position.
       fill_after <= run;
       fill_node <= 2'((beat_count + 8'd1) >> 1);
-      if (beat_count < 8'd8) begin
+      beat_count <= 8'd0;
+      if (beat_count < 8'd7) begin
         state <= FRAME_FILL;
       end else begin
         state <= run ? FRAME_AFTER : FRAME_WAIT_SOF;

@@ -60,6 +60,7 @@ module ce_scheduler
   logic       update_parity;
   logic [4:0] update_subband;
   logic       free_at_end;
+  logic       pending_same;
 
   logic [6:0] rows_left [32];
   logic       hold_clear;
@@ -96,8 +97,11 @@ module ce_scheduler
   // Hold the update of a subband until its previous rows have left
   assign hold_clear = !pending_valid || rows_left[pending_subband] == 7'd0;
 
+  // A slot that projected subband s while it updated subband s would project on the rows before that update
+  assign pending_same = pending_valid && pending_subband == pointer_subband[4:0];
+
   // Pick the next slot. A closing slot waits while the next subband is still arriving, for at most about a
-  // thousand cycles.
+  // thousand cycles. When the next subband is the one awaiting its update, that update gets a closing slot first.
   always_comb begin
     start_init = 1'b0;
     start_project = 1'b0;
@@ -105,7 +109,7 @@ module ce_scheduler
     if (slot_done) begin
       if (init_wanted) begin
         start_init = !gain_busy;
-      end else if (run && candidate && hold_clear) begin
+      end else if (run && candidate && hold_clear && !pending_same) begin
         start_project = 1'b1;
       end else if (pending_valid && hold_clear) begin
         start_close = !run || !candidate_filling || timer == 10'(TIMER_MAX);
