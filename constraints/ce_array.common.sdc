@@ -89,11 +89,15 @@ set_input_delay {*}$fabric -min 0 -add_delay $test_controls
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# Bound the paths from hclk to clk to one hclk period and drop their hold checks, because the clocks are unrelated and each
+# Bound the paths from hclk to clk to one core period and drop their hold checks, because the clocks are unrelated and each
 # path ends in a two-flop synchronizer or in a copy of configuration registers that have held still for two hclk cycles.
-# A core period would be too short, since hresetn reaches its synchronizer 1 ns into the hclk cycle.
-set_max_delay $hclk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# The configuration reset relies on this bound, since it comes 4 ns after enable falls.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+
+# Bound hresetn to its core synchronizer by one hclk period instead, because its input delay already takes 1 ns. The core
+# then sees the reset within two core periods of the hclk edge that samples it, which the reset's minimum length covers.
+set_max_delay $hclk_period -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
 
 # Bound the paths from clk to hclk to one core period and drop their hold checks, because the clocks are unrelated and each
 # path ends in a two-flop synchronizer

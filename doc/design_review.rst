@@ -305,3 +305,14 @@ constraints, and the top is laid out again on the unchanged node.
      - high
      - The fill runs only when fewer than 7 beats were sent, which are the cases in which a node had no first beat.
      - framing (cuts after 7 beats by an early ``pilot_sof``, a disable, an init command and ``hresetn``)
+   * - F4
+     - The bound on the crossing paths from ``hclk`` to ``clk`` is looser than the plan
+     - The constraints bounded every path from ``hclk`` to ``clk`` by one ``hclk`` period (2.0 ns), for the sake of
+       ``hresetn``, whose input delay is 1 ns. The bound also covered enable, the init request and the configuration
+       registers. With ``hresetn`` sampled right after an enable write, the ``clk`` domain could then still copy at
+       3.88 ns, 0.12 ns before the configuration reset at 4 ns, and no check covered it. At one ``clk`` period the
+       margin is 1.18 ns.
+     - medium
+     - The register paths from ``hclk`` to ``clk`` are bounded by one ``clk`` period, and the ``hresetn`` port path
+       by one ``hclk`` period with its own reason (plan, *Clock-domain crossings*).
+     - the sign-off's timing and exceptions checks on the new top layout, whose crossing paths meet the bound

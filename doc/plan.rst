@@ -870,7 +870,10 @@ Clock-domain crossings
 ======================
 
 Every crossing goes through ``ce_sync``, a two-flop synchronizer, except the configuration, which is copied while it
-cannot change. Each crossing path is bounded to one ``clk`` period without clock latency and has no hold check.
+cannot change. Each crossing path is bounded to one ``clk`` period without clock latency and has no hold check. The
+path from the ``hresetn`` port to its ``clk`` synchronizer is bounded to one ``hclk`` period instead, because its
+input delay already takes 1 ns, so the ``clk`` domain sees the reset within two ``clk`` periods of the ``hclk`` edge
+that samples it.
 
 .. list-table::
    :header-rows: 1
