@@ -643,6 +643,36 @@ clock tree. A dash marks a figure that the run did not report.
      - 0
      - 0
      - 124,429 um2 die
+   * - top after the spine's mend (F1 to F4), on release 1.3's node views
+     - ae0cce8
+     - top
+     - GDS; goals of cell area and cell count missed
+     - +23.6 (flow), flat +25.1
+     - 0
+     - +5.9 (flow), flat +5.9
+     - 0
+     - 0
+     - 124,429 um2 die
+   * - the same top synthesized with release 1.3's choices, in a scratch folder (not taken)
+     - ae0cce8 with the synthesis option
+     - top
+     - GDS; 2,641 hold buffers of its own, 6,448.5 um2
+     - +16.2 (flow)
+     - 0
+     - +5.9 (flow)
+     - 0
+     - 0
+     - 124,429 um2 die
+   * - sign-off of the mended top with the release bars
+     - ae0cce8
+     - both
+     - nodes PASS, both tops FAIL on the goals check alone (cell area)
+     - +48.1 node, +37.7 ECO node, +26.9 top
+     - 0
+     - +5.0 node, +7.8 ECO node, +8.8 top
+     - 0
+     - 0
+     - 124,429 um2 die
 
 The top's area counts the node macros, and its utilization is over the whole core. The records below give the
 cause and fix behind each decision:
@@ -677,3 +707,6 @@ cause and fix behind each decision:
   worst path on the macro side of each SRAM class, the basis reads into the multipliers, hold buffers and cells by
   class, the late change on the new frozen node, the worst paths, the record and release runs of all four
   configurations, and the pin comparison with release 1.2.
+- *Spine framing and the crossing bound*: the framing run's cuts before and after the mend of F1 to F3, the new bound
+  of F4, the top's layout on the mended RTL, why it grew past its area and cell goals, the synthesis with release
+  1.3's choices that was not taken, and the sign-off runs.
