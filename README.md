@@ -7,11 +7,48 @@ hardened node (`ce_node`: 16 antennas, two complex MAC lanes, six SRAMs) placed 
 top level's own logic (`ce_array`: gain engine, slot scheduler, pilot input, basis merge, AHB-Lite register file and
 the 256x256 SRAM for the inverse-correlation matrices).
 
-<img src="runs/images/release_1_3_array_route.png" alt="routed top" height="300"> <img src="runs/images/release_1_3_node_route.png" alt="routed node" height="300"> <img src="runs/images/release_1_3_node_eco_route.png" alt="routed ECO node" height="300">
+<img src="runs/images/spine_framing_array_route.png" alt="routed top" height="300"> <img src="runs/images/release_1_3_node_route.png" alt="routed node" height="300"> <img src="runs/images/release_1_3_node_eco_route.png" alt="routed ECO node" height="300">
 
-The routed top of release 1.3 (left), the frozen node (middle) and the ECO node (right).
+The routed top after the spine's mend (left), and release 1.3's frozen node (middle) and ECO node (right).
 
 ## Status
+
+**The top after the spine's mend is not signed off: it misses its cell area goal.** Commit 1e7b9c8 mends three
+faults of the spine's pilot framing and slot choice, and commit ae0cce8 bounds the register paths from `hclk` to
+`clk` by one `clk` period, as the plan states (design review F1 to F4). The top was laid out again on release 1.3's
+nodes, whose databases and late change are unchanged. With the release bars, both nodes give SIGNOFF PASS, and both
+top configurations give SIGNOFF FAIL on the goals check alone: the top's own cell area is 6,444.3 um2 against the
+goal of 6,378.2 um2 (release 1.2's area, set for release 1.3). Every other check of both top runs passed, as did flat
+timing, the flat clock checks and the view correlation of both assemblies, and `make handoff` built the views. The
+own cell count also misses its goal, with 155,630 cells as placed in the array against 155,000. Synthesis of the
+mended RTL keeps its medium-effort build, which its estimate rates 0.6% better than the high-effort one that release
+1.3 kept, and that build has 1,670 more cells, most of them in the unchanged gain engine (*Spine framing and the
+crossing bound* in `runs/`). The figures of the mended top come from the build of commit ae0cce8, whose sign-off runs
+wrote its rows in `runs/signoff.csv`. Release 1.3 below remains the signed-off release.
+
+| Configuration | Mended top, commit ae0cce8 | Release 1.3 |
+|---|---|---|
+| frozen node (`signoff/ce_node.toml`) | SIGNOFF PASS, 29 checks (release 1.3's node) | SIGNOFF PASS, 29 checks |
+| frozen top (`signoff/ce_array.toml`) | SIGNOFF FAIL: goals (cell area) | SIGNOFF PASS, 30 checks |
+| ECO node (`signoff/ce_node_eco.toml`) | SIGNOFF PASS, 30 checks (release 1.3's ECO node) | SIGNOFF PASS, 30 checks |
+| reassembled top with the ECO node (`signoff/ce_array_eco.toml`) | SIGNOFF FAIL: goals (cell area) | SIGNOFF PASS, 31 checks |
+
+| Figure of the top | Release 1.3 | Mended top |
+|---|---|---|
+| Setup at SS / hold at FF, top's sign-off | +39.8 / +6.1 ps | +26.9 / +8.8 ps |
+| Flat setup at SS / hold at FF, both assemblies | +29.2 / +7.5 ps | +25.1 / +5.9 ps |
+| Clock, flat at SS: insertion / skew across both levels / top's share | 452.6 / 93.1 / 203.8 ps | 458.2 / 93.5 / 214.2 ps |
+| Spine-to-node clock offset, SS / FF | +15.8 / +9.6 ps | +16.0 / +5.2 ps |
+| Chain hop into the southeast node, flat setup at SS: frozen / reassembled | +196.9 / +108.1 ps | +195.6 / +101.1 ps |
+| Earliest node input, flat at FF: frozen / reassembled | 55.4 / 56.3 ps | 50.7 / 51.6 ps |
+| Views against flat timing, most kinder / harsher: frozen / reassembled | 2.9 / 13.2, 0.6 / 13.2 ps | 2.9 / 13.0, 0.9 / 13.0 ps |
+| Worst register path from `hclk` to `clk`, top's sign-off at SS, against its bound | bound 2,000 ps | 634.9 ps of 941 ps to spare |
+| Static IR drop: top / reassembled top | 1.384 / 1.385% | 1.586 / 1.586% |
+| Power on the workload at TT: top / reassembled top (goals 218.96, 219.07 mW) | 218.06 / 218.16 mW | 218.58 / 218.69 mW |
+| Top's own cell area (goal 6,378.2 um2) | 6,270.2 um2 | 6,444.3 um2, missed |
+| Top's own cells as placed / hold buffers of its own (goal 1,250) | 43,123 / 1,210 | 45,254 / 980 |
+| Cells as placed in the array (goal 155,000) | 153,499 | 155,630, missed |
+| Synthesized cells of the top | 33,128 | 34,798 |
 
 **Release 1.3 is commit d540aac.** `make signoff` on a clean clone of it, with an empty build folder and the release
 bars, gave SIGNOFF PASS in all four configurations, and the own checks passed; `make handoff` after it built the
@@ -70,20 +107,36 @@ The worst paths behind the SRAM rows, and the table of cells by class, are in *R
 reads have ample time; the stage through the multiplier, which the requirements' known risks name with them, is the
 node's worst setup path in both releases.
 
-Closed: specification, reference model, RTL at `LANES` = 2, the testbench with coverage and mutants at both levels
-for both designs, the bench assertions (`make bench_checks`), the proof that each lane loads from its own bank
-(`make lane_banks`), constraints by mode, the flow from RTL to GDS at both levels with the SRAM clock arrival planned
-and built at both, the node ECO as scripted stages, sign-off of all four configurations for release 1.3, flat timing
-with its setup goal, flat clock insertion and skew and the node input arrival over both levels for both assemblies,
-the view correlation of both assemblies, the four-state reset check, the scan shift checks, the SLVT share, generated
-power feed points checked in both top configurations, the cell and hold buffer counts with their goals, the hand-off
-views (`make handoff`), the pin comparisons of the ECO node and of the 1.0, 1.1 and 1.2 nodes, and the release runs
-of 1.2 and 1.3.
+Closed: specification, reference model, RTL at `LANES` = 2, the testbench with coverage and mutants at both levels for
+both designs, the bench assertions (`make bench_checks`), the proof that each lane loads from its own bank (`make
+lane_banks`), constraints by mode, the flow from RTL to GDS at both levels with the SRAM clock arrival planned and
+built at both, the node ECO as scripted stages, sign-off of all four configurations for release 1.3, flat timing with
+its setup goal, flat clock insertion and skew and the node input arrival over both levels for both assemblies, the
+view correlation of both assemblies, the spine's framing faults F1 to F3 and the crossing bound F4 with the framing
+run's cuts, the four-state reset check, the scan shift checks, the SLVT share, generated power feed points checked in
+both top configurations, the cell and hold buffer counts with their goals in release 1.3, the hand-off views (`make
+handoff`), the pin comparisons of the ECO node and of the 1.0, 1.1 and 1.2 nodes, and the release runs of 1.2 and 1.3.
+
+Open after the spine's mend:
+
+- the mended top misses two goals, so both top configurations fail sign-off on the goals check: its own cell area
+  is 6,444.3 um2 against 6,378.2 um2, and the array has 155,630 cells as placed against 155,000. A synthesis that
+  builds the operators as release 1.3's run did gave 33,268 cells, but its layout, made in a scratch folder, needed
+  2,641 hold buffers at the top and came to 6,448.5 um2, and was not taken. The hold buffers before the pilot input
+  and chain registers, which take a few hundred in every layout of the top, were not examined further;
+- the framing run offers no beat while a stop is in progress, and it sees the beat that F2 stalled through wrong or
+  missing rows, not through the timing of `pilot_ready`;
+- the latencies that *Interface* gives for the status bits, `running`, `core_reset`, `cmd_busy` and the command
+  acknowledge are counted from the RTL's register and synchronizer stages and the crossing bound; no simulation
+  measures them;
+- the hand-off CRPR figures and the SRAM clock offsets in `runs/` and *Integration notes* are release 1.3's and were
+  not measured again on the mended top.
 
 Open, none of which fails a check:
 
-- the skew across both levels is 93.1 ps against the limit of 100 ps, the thinnest margin of the build: the basis
-  banks are clocked about 40 ps ahead of the node's registers on purpose, and the latest sink is a spine register;
+- the skew across both levels is 93.5 ps against the limit of 100 ps (93.1 ps in release 1.3), the thinnest margin
+  of the build: the basis banks are clocked about 40 ps ahead of the node's registers on purpose, and the latest sink
+  is a spine register;
 - the node views' setup constraints at the chain inputs read up to 8.4 ps short of the node's own timing on the 1.3
   tree, and a 5 ps setup guard band at the data inputs stands in; the cause in the view writer was not found. With it
   the views are at most 2.9 ps kinder and 13.2 ps harsher than flat timing;
@@ -115,6 +168,7 @@ Open, none of which fails a check:
 
 ## Targets and results
 
+The table below gives releases 1.2 and 1.3; the mended top's figures are in the second table under *Status*.
 Every 1.3 figure comes from the build of the 1.3 record runs (commit 3f25612, the late change at e293718), their
 sign-off reports and the own checks, and the release run at d540aac gave SIGNOFF PASS against those records with
 byte-identical layouts (*Release 1.3* in `runs/`). Every 1.2 figure comes from the release run of release 1.2,
