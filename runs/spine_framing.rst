@@ -167,5 +167,18 @@ signed off again after that, and their figures equal their release 1.3 rows.
 
 The surviving mutants are the two of *Verification* (the gain engine's clock gate open during reset, and the
 rows-left count decremented at zero). ``make handoff`` after the runs built the hand-off views of both assemblies
-(63 files), and its manifest names the two failing sign-off verdicts. The hand-off CRPR figures and the SRAM clock
-offsets of *Release 1.3* were not measured again on this top.
+(63 files), and its manifest names the two failing sign-off verdicts. ``scripts/handoff_crpr.tcl`` on the frozen top's
+functional hand-off files gives:
+
+.. code-block:: text
+
+  Hand-off CRPR: ce_array.func.fast.sdc at fast, register-to-register hold 5.9 ps with pessimism removal
+    (u_spine.u_gain.g_mult[3].u_mult.partial[6][9]$_DFF_P_/SI), -17.5 ps without
+    (u_spine.u_gain.u_reciprocal.denominator[0]$_DFFE_PP_/SI)
+  Hand-off CRPR: worst signal port setup 203.4 ps at basis_ready, hold 9.8 ps at ahb_addr[9]
+  Hand-off CRPR: ce_array.func.slow.sdc at slow, ... worst signal port setup 25.1 ps at pilot_valid
+
+``make ce_array-probe PROBE=scripts/macro_clock.tcl`` on the routed top (``runs/sram_clock/spine_framing_ce_array_6_final.tsv``)
+puts the P memory's clock 59.0 ps ahead of the registers that launch into it at SS (1.3: 53.1 ps), with setup into
+it +130.5 ps and out of it +523.8 ps at SS, and hold into it +36.5 ps and out of it +142.0 ps at FF (1.3: +172.7,
++627.2, +29.9 and +130.8 ps). The nodes' SRAMs are release 1.3's.

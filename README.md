@@ -43,6 +43,7 @@ wrote its rows in `runs/signoff.csv`. Release 1.3 below remains the signed-off r
 | Earliest node input, flat at FF: frozen / reassembled | 55.4 / 56.3 ps | 50.7 / 51.6 ps |
 | Views against flat timing, most kinder / harsher: frozen / reassembled | 2.9 / 13.2, 0.6 / 13.2 ps | 2.9 / 13.0, 0.9 / 13.0 ps |
 | Worst register path from `hclk` to `clk`, top's sign-off at SS, against its bound | bound 2,000 ps | 634.9 ps of 941 ps to spare |
+| P memory: clock offset at SS / setup into it at SS / hold into it at FF | -53.1 / +172.7 / +29.9 ps | -59.0 / +130.5 / +36.5 ps |
 | Static IR drop: top / reassembled top | 1.384 / 1.385% | 1.586 / 1.586% |
 | Power on the workload at TT: top / reassembled top (goals 218.96, 219.07 mW) | 218.06 / 218.16 mW | 218.58 / 218.69 mW |
 | Top's own cell area (goal 6,378.2 um2) | 6,270.2 um2 | 6,444.3 um2, missed |
@@ -129,8 +130,7 @@ Open after the spine's mend:
 - the latencies that *Interface* gives for the status bits, `running`, `core_reset`, `cmd_busy` and the command
   acknowledge are counted from the RTL's register and synchronizer stages and the crossing bound; no simulation
   measures them;
-- the hand-off CRPR figures and the SRAM clock offsets in `runs/` and *Integration notes* are release 1.3's and were
-  not measured again on the mended top.
+- the top's static IR drop rose from 1.384% to 1.586% (limit 2.0%), and why was not examined.
 
 Open, none of which fails a check:
 
