@@ -124,9 +124,13 @@ Synthesis can build the operators as an earlier run did (its option for a small 
 the mended top in a scratch folder, with the choices of release 1.3's synthesis, gave 33,268 cells with every
 operator built as in 1.3, but its layout needed 2,641 hold buffers of its own, most of them at the pilot input
 registers (``south_data``, 1,204) and the chain registers (``chain_data``, 790), and came to 6,448.5 um2 with
-+16.2 ps of setup in the flow's timing. It was not taken. The hold buffers at the port registers depend on where the
-tree puts those registers' clock against the mean arrival that the port delays count from (+1.6 ps at FF in the
-mended layout), and all three layouts have several hundred of them (1.3: 415 and 513, mended: 568 and none).
++16.2 ps of setup in the flow's timing. It was not taken. The hold buffers at these registers depend on where the
+tree puts their clock. In that layout the chain registers, which capture from the nodes, came 3 to 10 ps after the
+spine's mean register arrival at FF and the nodes 8 ps before it; in the mended layout they lie 1 to 6 ps before
+the mean and need none. The pilot input registers sit near the mean that the port delays count from in both (+1.6 ps
+at FF in the mended layout), and every layout of the top gives them several hundred (1.3: 415 at the pilot input and
+513 at the chain registers, mended: 568 and none). A second build of the same scratch flow gave the same counts, and
+a build of the mended flow in another folder gave the mended layout byte for byte.
 
 Sign-off
 ========

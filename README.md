@@ -124,7 +124,8 @@ Open after the spine's mend:
   is 6,444.3 um2 against 6,378.2 um2, and the array has 155,630 cells as placed against 155,000. A synthesis that
   builds the operators as release 1.3's run did gave 33,268 cells, but its layout, made in a scratch folder, needed
   2,641 hold buffers at the top and came to 6,448.5 um2, and was not taken. The hold buffers before the pilot input
-  and chain registers, which take a few hundred in every layout of the top, were not examined further;
+  and chain registers, a few hundred in every layout of the top, follow where the tree happens to put those
+  registers' clock, and no clock plan for them was made;
 - the framing run offers no beat while a stop is in progress, and it sees the beat that F2 stalled through wrong or
   missing rows, not through the timing of `pilot_ready`;
 - the latencies that *Interface* gives for the status bits, `running`, `core_reset`, `cmd_busy` and the command
