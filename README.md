@@ -23,8 +23,10 @@ timing, the flat clock checks and the view correlation of both assemblies, and `
 own cell count also misses its goal, with 155,630 cells as placed in the array against 155,000. Synthesis of the
 mended RTL keeps its medium-effort build, which its estimate rates 0.6% better than the high-effort one that release
 1.3 kept, and that build has 1,670 more cells, most of them in the unchanged gain engine (*Spine framing and the
-crossing bound* in `runs/`). The figures of the mended top come from the build of commit ae0cce8, whose sign-off runs
-wrote its rows in `runs/signoff.csv`. Release 1.3 below remains the signed-off release.
+crossing bound* in `runs/`). The figures of the mended top come from the build of commit ae0cce8, whose record runs
+wrote the tops' rows of `runs/signoff.csv` in place of release 1.3's (which stay at commit d540aac). Because the own
+cell count fails, `make signoff` now stops before the sign-off runs; the runs above followed the own checks with
+`signoff run` for each configuration, the nodes first. Release 1.3 below remains the signed-off release.
 
 | Configuration | Mended top, commit ae0cce8 | Release 1.3 |
 |---|---|---|
