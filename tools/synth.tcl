@@ -31,8 +31,12 @@ read_sdc -read_dir $env(SDC_DIRS) $env(SDC_FILE)
 set_clock_latency 0 [all_clocks]
 set_layout_estimate -figures [list derate $env(SYNTH_DERATE_MARGIN)]
 
-# Build the netlist
-synthesize -effort $env(SYNTH_EFFORT) -stages $results/1_synth_stages
+# Build the netlist, like an earlier build where one is given
+set like {}
+if {[info exists env(SYNTH_LIKE)] && $env(SYNTH_LIKE) ne ""} {
+  set like [list -like $env(SYNTH_LIKE)]
+}
+synthesize -effort $env(SYNTH_EFFORT) {*}$like -stages $results/1_synth_stages
 
 # Report
 report_results > $reports/synth_results.rpt
@@ -41,6 +45,7 @@ report_design_area > $reports/synth_area.rpt
 report_estimate -path_count 20 > $reports/synth_estimate.rpt
 report_checks -path_count 20 -group_path_count 5 > $reports/synth_checks.rpt
 write_register_record $results/1_synth_registers.tsv
+report_choices > $results/1_synth_choices.txt
 
 # Write
 write_netlist $results/1_synth.v

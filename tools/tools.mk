@@ -10,7 +10,7 @@ THREADS ?= 6
 define synthesize
 	RESULTS_DIR=$(1) REPORTS_DIR=$(2) NUM_CORES=$(THREADS) \
 	  gatesyn --run-record $(2)/synth.run.json tools/synth.tcl > $(3)/synth.log 2>&1
-	grep -h "FLOW-040\|PROOF-001" $(3)/synth.log
+	grep -h "FLOW-040\|FLOW-047\|FLOW-063\|PROOF-001" $(3)/synth.log
 	gatesyn ref --top $(DESIGN_NAME) $(foreach lib,$(SLOW_LIB_FILES) $(ADDITIONAL_LIBS),--lib $(lib)) \
 	  --remove-port $(SCAN_OUT_PORT) --threads $(THREADS) \
 	  --findings $(1)/reference.findings -o $(1)/reference.v $(VERILOG_FILES) > $(3)/reference.log 2>&1
