@@ -342,8 +342,25 @@ lint: FORCE
 	$(call lint,$(DESIGN_NAME),$(LOGS)/elaborated.v,$(LOGS)/lint.log)
 
 # Synthesis
-$(STAMPS)/synth.stamp: $(VERILOG_FILES) $(SDC_INPUTS) $(NODE_VIEWS) tools/synth.tcl FORCE
-	$(call stamp,$@,$(VERILOG_FILES) $(SDC_INPUTS) $(NODE_VIEWS),tools/synth.tcl)
+$(STAMPS)/synth.stamp: $(VERILOG_FILES) $(SDC_INPUTS) $(NODE_VIEWS) $(SYNTH_LIKE) tools/synth.tcl FORCE
+	$(call stamp,$@,$(VERILOG_FILES) $(SDC_INPUTS) $(NODE_VIEWS) $(SYNTH_LIKE),tools/synth.tcl)
+
+# Synthesize a level's sources of an earlier commit for the choices that its
+# own synthesis follows, in a build folder of their own
+# Sources and constraints come from the commit, the node's views and the
+# scripts from this tree. The synthesis is redone only when their content changes.
+ifneq ($(SYNTH_LIKE),)
+LIKE_SOURCES := $(LIKE_BUILD)/src
+$(SYNTH_LIKE): $(NODE_VIEWS) FORCE
+	@echo "$(LEVEL): synthesis of commit $(SYNTH_LIKE_COMMIT) for its choices"
+	rm -rf $(LIKE_SOURCES).new
+	mkdir -p $(LIKE_SOURCES).new
+	git archive $(SYNTH_LIKE_COMMIT) rtl constraints | tar -x -C $(LIKE_SOURCES).new
+	if test -d $(LIKE_SOURCES) && diff -r -q $(LIKE_SOURCES).new $(LIKE_SOURCES) > /dev/null; \
+	  then rm -rf $(LIKE_SOURCES).new; else rm -rf $(LIKE_SOURCES); mv $(LIKE_SOURCES).new $(LIKE_SOURCES); fi
+	$(MAKE) --no-print-directory LEVEL=$(LEVEL) FLOW_BUILD=$(LIKE_BUILD)/flow NODE_RESULTS=$(NODE_RESULTS) SYNTH_LIKE= \
+	  VERILOG_FILES="$(addprefix $(LIKE_SOURCES)/,$(VERILOG_FILES))" SDC_FILE=$(LIKE_SOURCES)/$(SDC_FILE) synth
+endif
 $(R)/1_synth.v: $(STAMPS)/synth.stamp
 	@echo "$(LEVEL): synthesis"
 	$(call synthesize,$(R),$(REPORTS_DIR),$(LOGS))

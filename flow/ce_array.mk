@@ -16,6 +16,16 @@ export SDC_FILE := constraints/ce_array.flow.sdc
 export SDC_DIRS := /opt/signoff
 export SYNTH_DERATE_MARGIN := 0.05
 export SYNTH_EFFORT := high
+# Build the operators as release 1.3's synthesis did, where the text is the same
+# A fresh synthesis of the spine's later mend drew the whole top anew, with
+# 1,670 more cells, most of them in the unchanged gain engine, and kept the
+# medium-effort build by 0.6% of its estimate; its routed top missed the cell
+# area goal by 66 um2. Synthesis now follows the choices of the release's own
+# run, which is made again from that commit's sources in LIKE_BUILD, so
+# unchanged logic keeps its released structure.
+SYNTH_LIKE_COMMIT := d540aac
+LIKE_BUILD := build/like
+export SYNTH_LIKE := $(LIKE_BUILD)/flow/ce_array/results/1_synth_choices.txt
 NODE_VIEWS := $(NODE_DIR)/ce_node.lef $(foreach corner,slow fast typical,$(NODE_DIR)/ce_node_$(corner).lib)
 # The node's mean register clock arrival at FF, which the layout constraints read
 export NODE_CLOCK_FILE := $(NODE_DIR)/ce_node_fast_clock.tcl
@@ -28,6 +38,15 @@ export TYPICAL_LIB_FILES := $(TYPICAL_LIB_FILES) $(NODE_DIR)/ce_node_typical.lib
 # synthesis may use it, where nothing else has an asynchronous reset, and the
 # layout steps keep the platform's bar so that no repair brings it elsewhere.
 $(FLOW_BUILD)/ce_array/results/1_synth.v: export DONT_USE_CELLS := $(filter-out DFFASRHQN*,$(DONT_USE_CELLS))
+# Let the top's layout take the kit's delay cells
+# The platform bars every cell of a fractional drive (*xp*), and the delay
+# cells HB1xp67 to HB4xp67 are among them. Hold repair otherwise pads with
+# BUFx2 and BUFx4, which give less delay for their area: the pilot input
+# registers, whose ports have no minimum input delay, took 568 such buffers
+# in the mended top. Every other cell of a fractional drive stays barred, and
+# synthesis keeps the platform's bar, as the rule above is read first.
+TOP_XP_BAR := A*xp*_ASAP7* F*xp*_ASAP7* HAxp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7*
+export DONT_USE_CELLS := $(subst *xp*_ASAP7*,$(TOP_XP_BAR),$(DONT_USE_CELLS))
 
 # Floorplan
 # Node origins lie on a 2.16 um grid, a common multiple of the 0.27 um rows

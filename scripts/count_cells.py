@@ -26,13 +26,15 @@ NOT_PLACED_LOGIC = {"tap", "fill", "decap"}
 
 # Names that the flow's steps give their cells, with the masters they may have
 # A name that matches no rule, or a rule with another master, fails the count.
+# Hold repair may size a port or scan buffer to a delay cell (HB) where the
+# layout allows them.
 NAME_RULES = [
     ("fill", r"FILLER_", r"FILLER"),
     ("decap", r"DECAP", r"DECAP"),
     ("tap", r"(TAP_TAPCELL_ROW_|PHY_EDGE_ROW_)", r"TAPCELL"),
     ("spare", r"spare_(tie_)?\d+$", r"[A-Z]"),
-    ("port_buffer", r"(input|output)\d+$", r"BUF"),
-    ("scan_port", r"scan_(in_buffer|out_cell)_\d+$", r"(BUF|INV)"),
+    ("port_buffer", r"(input|output)\d+$", r"(BUF|HB)"),
+    ("scan_port", r"scan_(in_buffer|out_cell)_\d+$", r"(BUF|INV|HB)"),
     ("clock_tree", r"(clkbuf_|clk_trunk_|clk_branch_|clk_spine_root|clk_delay|clk_sram_tap_)", r"(BUF|INV|CKINV)"),
     ("hold", r"(hold\d+|node_input_delay\w*)$", r"(BUF|HB)"),
     ("repair", r"(rebuffer|load_slew|max_length|remap|wire)\d+$", r"[A-Z]"),
