@@ -400,7 +400,13 @@ $(eval $(call layout_stage,cts_repair,$(CTS_REPAIR_TCL),$(R)/4_1_cts.odb,$(R)/4_
 $(eval $(call layout_stage,global_route,flow/global_route.tcl,$(R)/4_2_repair.odb,$(R)/5_1_grt.odb,flow/corners.tcl))
 $(eval $(call layout_stage,detail_route,flow/detail_route.tcl,$(R)/5_1_grt.odb,$(R)/5_2_route.odb,flow/corners.tcl))
 ifneq ($(ECO_TCL),)
+# The timing ECO runs in two rounds, each in a session of its own
+$(STAMPS)/eco.stamp $(R)/5_3_eco.odb: export ECO_INPUT := 5_2_route
+$(STAMPS)/eco.stamp $(R)/5_3_eco.odb: export ECO_OUTPUT := 5_3_eco
 $(eval $(call layout_stage,eco,$(ECO_TCL),$(R)/5_2_route.odb,$(R)/5_3_eco.odb,flow/corners.tcl))
+$(STAMPS)/eco_second.stamp $(R)/5_4_eco.odb: export ECO_INPUT := 5_3_eco
+$(STAMPS)/eco_second.stamp $(R)/5_4_eco.odb: export ECO_OUTPUT := 5_4_eco
+$(eval $(call layout_stage,eco_second,$(ECO_TCL),$(R)/5_3_eco.odb,$(R)/5_4_eco.odb,flow/corners.tcl))
 endif
 $(eval $(call layout_stage,final,$(FINAL_TCL),$(R)/$(FINAL_INPUT).odb,$(R)/6_final.odb,flow/corners.tcl))
 

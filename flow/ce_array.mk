@@ -217,7 +217,8 @@ export ROUTING_ADJUSTMENT := 0.1
 # Detailed route
 export DETAIL_ROUTE_ITERATIONS := 64
 
-# Timing ECO on the routed wires, before fill
+# Timing ECO on the routed wires, before fill, in two rounds (5_3_eco and
+# 5_4_eco): the second repairs what the first round's reroute made late
 export ECO_TCL := flow/top_eco.tcl
 # A node input that arrives less than 2 ps after the node's minimum input
 # delay gets a buffer before its pin
@@ -227,7 +228,7 @@ export ECO_SETUP_MARGIN := 15
 export ECO_TEST_CONTROLS := scan_en test_mode
 export ECO_REROUTE_ROUNDS := 3
 export FINAL_TCL := flow/top_final.tcl
-export FINAL_INPUT := 5_3_eco
+export FINAL_INPUT := 5_4_eco
 
 # GDS merge
 # The routed node's GDS brings the node's cell and the cells inside it.

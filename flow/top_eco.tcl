@@ -1,15 +1,22 @@
 # Array timing ECO on the routed wires
+#
+# The flow runs it twice: on the routed database (ECO_INPUT 5_2_route, output
+# 5_3_eco), and again on the first round's result (5_3_eco to 5_4_eco). Each
+# round's reroute moves some wires of nets that it did not change, and the
+# second round repairs the paths that those moves made late.
 
 source flow/common.tcl
 source flow/corners.tcl
-load_corners 5_2_route
+set eco_input $::env(ECO_INPUT)
+set eco_output $::env(ECO_OUTPUT)
+load_corners $eco_input
 set_routing_layers -clock $::env(CLOCK_MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 
 # Time the extracted wires at both corners
-# The routing stage's extraction is read back: extraction alone leaves the
-# timer on placement estimates until its SPEF is read.
-read_spef $results/5_2_route.spef
+# The input's extraction is read back: extraction alone leaves the timer on
+# placement estimates until its SPEF is read.
+read_spef $results/$eco_input.spef
 read_tree_constraints
 report_worst_slack -max
 report_worst_slack -min
@@ -124,8 +131,16 @@ dict for {name net} $touched {
 puts "ECO: [dict size $touched] nets of changed cells unrouted"
 
 # Route the changed nets again
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-detailed_route -output_drc $reports/eco_route_drc.rpt \
+# The global router's guides are updated for the changed nets alone: left to
+# clear its overflow, it also moved the guides of nets around it, and the
+# detailed router then rerouted those nets too. In the first trial layout with
+# the delay cells, 29 nets that the round did not change grew by more than
+# 3 fF, up to 23.8 fF, and setup fell from +23.9 to -46.8 ps; with the guides
+# kept, 16 grew and setup came to +7.0 ps. The detailed router clears the
+# overflow that is left, as it does after the routing stage's own global route.
+global_route -end_incremental -allow_congestion -congestion_iterations 0 \
+  -congestion_report_file $reports/${eco_output}_congestion.rpt
+detailed_route -output_drc $reports/${eco_output}_route_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
 
@@ -133,7 +148,7 @@ detailed_route -output_drc $reports/eco_route_drc.rpt \
 # The router stops once its count falls too slowly, and a further call goes on
 # from the wires that it left. Unrouting the nets of a violation instead moved
 # it to their neighbours at the crowded AHB-Lite pins.
-set drc_report $reports/eco_route_drc.rpt
+set drc_report $reports/${eco_output}_route_drc.rpt
 for {set round 1} {$round <= $::env(ECO_REROUTE_ROUNDS) && [file size $drc_report] > 0} {incr round} {
   puts "ECO: routing round $round on the leftover violations"
   detailed_route -output_drc $drc_report \
@@ -142,12 +157,12 @@ for {set round 1} {$round <= $::env(ECO_REROUTE_ROUNDS) && [file size $drc_repor
 }
 
 # Save before extraction, which drops the router's patches
-save_checkpoint 5_3_eco
+save_checkpoint $eco_output
 
 # Time the extracted wires again
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/5_3_eco.spef
-read_spef $results/5_3_eco.spef
+write_spef $results/$eco_output.spef
+read_spef $results/$eco_output.spef
 report_design_area
 report_worst_slack -max
 report_worst_slack -min
