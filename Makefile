@@ -13,6 +13,7 @@ help:
 	@echo "        cts cts_repair global_route detail_route eco final gds views"
 	@echo "        report picture picture_route check check_selftest equivalence abstract"
 	@echo "        power_sources power_sources_check power_sources_selftest count_cells count_cells_selftest probe"
+	@echo "        electrical_check_selftest"
 	@echo "        clock_check clock_check_selftest slvt_check slvt_check_selftest"
 	@echo "        flat_timing flat_timing_selftest flat_clock_check flat_clock_check_selftest"
 	@echo "        flat_input_arrival flat_input_arrival_selftest flat_worst_paths chain_hops"
@@ -68,7 +69,7 @@ signoff-checks: ce_node-gds ce_node-views ce_array-gds
 	  ce_array-flat_clock_check \
 	  ce_array-flat_input_arrival ce_array-flat_input_arrival_selftest ce_array-view_correlation \
 	  ce_array-view_correlation_selftest ce_array-slvt_check ce_array-count_cells \
-	  ce_array-count_cells_selftest scan_check_top
+	  ce_array-count_cells_selftest ce_array-electrical_check_selftest scan_check_top
 signoff-eco-checks: signoff-checks
 	$(MAKE) --no-print-directory eco-node-checks eco-node-except_check eco-node-except_selftest
 	$(MAKE) --no-print-directory eco-array eco-array-flat_timing eco-array-flat_clock_check eco-array-flat_input_arrival \
@@ -385,6 +386,7 @@ DETAIL_PLACE_TCL ?= flow/detail_place.tcl
 CTS_TCL ?= flow/cts.tcl
 CTS_REPAIR_TCL ?= flow/cts_repair.tcl
 FINAL_TCL ?= flow/final.tcl
+FINAL_SCRIPTS ?= flow/corners.tcl
 FINAL_INPUT ?= 5_2_route
 $(eval $(call layout_stage,floorplan,$(FLOORPLAN_TCL),$(R)/1_synth.v,$(R)/2_1_floorplan.odb))
 $(eval $(call layout_stage,scan_swap,flow/scan_swap.tcl,$(R)/2_1_floorplan.odb,$(R)/2_2_scan_swap.odb))
@@ -400,15 +402,31 @@ $(eval $(call layout_stage,cts_repair,$(CTS_REPAIR_TCL),$(R)/4_1_cts.odb,$(R)/4_
 $(eval $(call layout_stage,global_route,flow/global_route.tcl,$(R)/4_2_repair.odb,$(R)/5_1_grt.odb,flow/corners.tcl))
 $(eval $(call layout_stage,detail_route,flow/detail_route.tcl,$(R)/5_1_grt.odb,$(R)/5_2_route.odb,flow/corners.tcl))
 ifneq ($(ECO_TCL),)
-# The timing ECO runs in two rounds, each in a session of its own
+# The timing ECO runs in two rounds, each in a session of its own, and a slew
+# ECO that moves no cell or wire follows them
+ECO_SCRIPTS := flow/corners.tcl flow/electrical_check.tcl
 $(STAMPS)/eco.stamp $(R)/5_3_eco.odb: export ECO_INPUT := 5_2_route
 $(STAMPS)/eco.stamp $(R)/5_3_eco.odb: export ECO_OUTPUT := 5_3_eco
-$(eval $(call layout_stage,eco,$(ECO_TCL),$(R)/5_2_route.odb,$(R)/5_3_eco.odb,flow/corners.tcl))
+$(eval $(call layout_stage,eco,$(ECO_TCL),$(R)/5_2_route.odb,$(R)/5_3_eco.odb,$(ECO_SCRIPTS)))
 $(STAMPS)/eco_second.stamp $(R)/5_4_eco.odb: export ECO_INPUT := 5_3_eco
 $(STAMPS)/eco_second.stamp $(R)/5_4_eco.odb: export ECO_OUTPUT := 5_4_eco
-$(eval $(call layout_stage,eco_second,$(ECO_TCL),$(R)/5_3_eco.odb,$(R)/5_4_eco.odb,flow/corners.tcl))
+$(eval $(call layout_stage,eco_second,$(ECO_TCL),$(R)/5_3_eco.odb,$(R)/5_4_eco.odb,$(ECO_SCRIPTS)))
+ifneq ($(ECO_SLEW_TCL),)
+$(STAMPS)/eco_slew.stamp $(R)/5_5_eco.odb: export ECO_INPUT := 5_4_eco
+$(STAMPS)/eco_slew.stamp $(R)/5_5_eco.odb: export ECO_OUTPUT := 5_5_eco
+$(eval $(call layout_stage,eco_slew,$(ECO_SLEW_TCL),$(R)/5_4_eco.odb,$(R)/5_5_eco.odb,$(ECO_SCRIPTS)))
 endif
-$(eval $(call layout_stage,final,$(FINAL_TCL),$(R)/$(FINAL_INPUT).odb,$(R)/6_final.odb,flow/corners.tcl))
+
+# Show the electrical check of the final stage failing on the final layout
+# with every slew limit at 50 ps
+electrical_check_selftest: $(R)/6_final.odb FORCE
+	@mkdir -p $(LOGS)
+	@echo "$(LEVEL): electrical check with every slew limit at 50 ps, which must fail"
+	if ELECTRICAL_SELFTEST_SLEW=0.05 $(call check_script,flow/electrical_selftest.tcl,$(LOGS)/electrical_check_selftest.log); \
+	  then echo "$(LEVEL): the electrical check passed a slew limit of 50 ps"; exit 1; fi
+	grep -q '^FAIL: pins over their slew' $(LOGS)/electrical_check_selftest.log
+endif
+$(eval $(call layout_stage,final,$(FINAL_TCL),$(R)/$(FINAL_INPUT).odb,$(R)/6_final.odb,$(FINAL_SCRIPTS)))
 
 # GDS of the final layout, merged with the cells' layouts
 export GDS_DEF := $(R)/6_final.def

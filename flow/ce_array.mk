@@ -218,8 +218,13 @@ export ROUTING_ADJUSTMENT := 0.1
 export DETAIL_ROUTE_ITERATIONS := 64
 
 # Timing ECO on the routed wires, before fill, in two rounds (5_3_eco and
-# 5_4_eco): the second repairs what the first round's reroute made late
+# 5_4_eco): the second repairs what the first round's reroute made late. A
+# slew ECO (5_5_eco) then swaps the driver of each pin that the second round's
+# reroute left over its slew limit to its low-threshold cell, moving no cell
+# or wire, and the final stage fails on any pin over its slew or capacitance
+# limit
 export ECO_TCL := flow/top_eco.tcl
+export ECO_SLEW_TCL := flow/top_eco_slew.tcl
 # A node input that arrives less than 2 ps after the node's minimum input
 # delay gets a buffer before its pin
 export NODE_INPUT_DELAY_MARGIN_PS := 2
@@ -228,7 +233,8 @@ export ECO_SETUP_MARGIN := 15
 export ECO_TEST_CONTROLS := scan_en test_mode
 export ECO_REROUTE_ROUNDS := 3
 export FINAL_TCL := flow/top_final.tcl
-export FINAL_INPUT := 5_4_eco
+FINAL_SCRIPTS := flow/corners.tcl flow/electrical_check.tcl
+export FINAL_INPUT := 5_5_eco
 
 # GDS merge
 # The routed node's GDS brings the node's cell and the cells inside it.

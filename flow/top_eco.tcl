@@ -7,6 +7,7 @@
 
 source flow/common.tcl
 source flow/corners.tcl
+source flow/electrical_check.tcl
 set eco_input $::env(ECO_INPUT)
 set eco_output $::env(ECO_OUTPUT)
 load_corners $eco_input
@@ -168,3 +169,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -max
 report_tns -min
+
+# Slew and capacitance limits on the extracted wires, which repair saw only
+# before this round's reroute (the slew ECO after the rounds mends them)
+check_electrical 0

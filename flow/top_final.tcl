@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/corners.tcl
+source flow/electrical_check.tcl
 load_corners $::env(FINAL_INPUT)
 
 # Fill the rows
@@ -34,3 +35,6 @@ report_clock_skew -hold >> $reports/final_clock.rpt
 foreach file {final_area final_wns final_clock} {
   puts [string trim [read [open $reports/$file.rpt]]]
 }
+
+# No pin may be over its slew or capacitance limit on the final wires
+check_electrical 1

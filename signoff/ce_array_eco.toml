@@ -17,7 +17,7 @@ gds = "build/eco/flow/ce_array/reassembled/6_final.gds"
 # the frozen final DEF byte for byte, and the check refuses a start that is the
 # final layout itself. Fill cells are not counted as changes.
 [frozen]
-start = "build/flow/ce_array/results/5_4_eco.def"
+start = "build/flow/ce_array/results/5_5_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "netlist"]
 
 # Modes
