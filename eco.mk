@@ -61,10 +61,12 @@ eco-synth: eco-sources
 
 # Layout ECO of the node on its frozen routed database
 # The frozen flow's final stage, GDS and views then run on the ECO's last
-# checkpoint, in the same build folder as the patched synthesis.
+# checkpoint, in the same build folder as the patched synthesis; the final
+# stage fails on any pin over its slew or capacitance limit, as the top's does.
 ECO_NODE_MAKE = $(MAKE) --no-print-directory LEVEL=ce_node FLOW_BUILD=$(ECO_FLOW_BUILD) \
   VERILOG_FILES="$(ECO_NODE_VERILOG)" ECO_STAGES=flow/ce_node_eco.mk ECO_FROZEN_RESULTS=$(FLOW_BUILD)/ce_node/results \
-  FINAL_TCL=flow/top_final.tcl FINAL_INPUT=7_3_eco_repair
+  FINAL_TCL=flow/top_final.tcl FINAL_SCRIPTS="flow/corners.tcl flow/electrical_check.tcl" \
+  FINAL_INPUT=7_3_eco_repair
 .PHONY: eco-node eco-node-checks eco-node-except eco-node-except_selftest
 eco-node-%: eco-synth FORCE
 	$(ECO_NODE_MAKE) $*
