@@ -139,9 +139,9 @@ port (``scan_in[0]``), the ECO node with 28.5 ps and 8.3 ps, and the top, timing
 reconvergence pessimism removal, as the sign-off does: without it the register-to-register hold at FF reads -2.2 ps
 inside the node and -17.9 ps at the top, where with it the same files give +8.9 ps at both (release 1.3, from
 ``scripts/handoff_crpr.tcl`` on the release build; 1.2: -5.5 and -14.1 ps without, +3.5 and +5.2 ps with). The top
-laid out again after the spine's mend (commit ae0cce8) meets them with 25.1 ps of setup at SS (``pilot_valid``) and
-9.8 ps of hold at FF on any signal port, and its register-to-register hold at FF reads -17.5 ps without pessimism
-removal and +5.9 ps with it. The node's and the ECO
+laid out again after the spine's mend (commit 193aff4) meets them with 37.3 ps of setup at SS (``basis_ready``) and
+14.0 ps of hold at FF on any signal port (``ahb_addr[3]``), and its register-to-register hold at FF reads -12.6 ps
+without pessimism removal and +5.0 ps with it. The node's and the ECO
 node's hand-off SDCs of release 1.2 are byte-identical to 1.1's.
 
 Port budgets

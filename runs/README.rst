@@ -673,6 +673,56 @@ clock tree. A dash marks a figure that the run did not report.
      - 0
      - 0
      - 124,429 um2 die
+   * - mended top synthesized with release 1.3's choices, delay cells for hold, ECO in two rounds
+     - 27aac61
+     - top
+     - GDS; 6,261.8 um2 of its own cells, 384 hold buffers of its own, 153,656 cells in the array
+     - +21.4 (flow), flat +21.4
+     - 0
+     - +5.0 (flow), flat +5.0
+     - 0
+     - 0
+     - 124,429 um2 die
+   * - sign-off of that top with the release bars
+     - 27aac61
+     - both
+     - nodes PASS, both tops FAIL on the electrical check alone (one pin over its slew limit)
+     - +48.1 node, +37.7 ECO node, +30.1 top
+     - 0
+     - +5.0 node, +7.8 ECO node, +7.7 top
+     - 0
+     - 0
+     - 124,429 um2 die
+   * - a third ECO round on that top (not taken)
+     - 27aac61 with a third round
+     - top
+     - GDS; four pins over their slew limit
+     - +6.5 (flow)
+     - 0
+     - +5.0 (flow)
+     - 0
+     - 0
+     - 124,429 um2 die
+   * - the same top with the slew ECO
+     - 193aff4
+     - top
+     - GDS; one driver swapped, no pin over its limits
+     - +21.4 (flow)
+     - 0
+     - +5.0 (flow)
+     - 0
+     - 0
+     - 124,429 um2 die
+   * - sign-off of that top with the release bars
+     - 193aff4
+     - both
+     - PASS at all four
+     - +48.1 node, +37.7 ECO node, +30.1 top, flat +21.4 and +21.4
+     - 0
+     - +5.0 node, +7.8 ECO node, +7.7 top, flat +5.0 and +5.0
+     - 0
+     - 0
+     - 124,429 um2 die
 
 The top's area counts the node macros, and its utilization is over the whole core. The records below give the
 cause and fix behind each decision:
@@ -710,3 +760,6 @@ cause and fix behind each decision:
 - *Spine framing and the crossing bound*: the framing run's cuts before and after the mend of F1 to F3, the new bound
   of F4, the top's layout on the mended RTL, why it grew past its area and cell goals, the synthesis with release
   1.3's choices that was not taken, and the sign-off runs.
+- *The top's cell area goal*: the synthesis with release 1.3's choices, the delay cells for hold repair, the ECO in
+  two rounds and the slew ECO that bring the mended top under its goals, the trials that led there, and the sign-off
+  runs.

@@ -132,6 +132,8 @@ at FF in the mended layout), and every layout of the top gives them several hund
 513 at the chain registers, mended: 568 and none). A second build of the same scratch flow gave the same counts, and
 a build of the mended flow in another folder gave the mended layout byte for byte.
 
+The top that meets both goals again, from commit 27aac61, is in *The top's cell area goal*.
+
 Sign-off
 ========
 

@@ -7,51 +7,58 @@ hardened node (`ce_node`: 16 antennas, two complex MAC lanes, six SRAMs) placed 
 top level's own logic (`ce_array`: gain engine, slot scheduler, pilot input, basis merge, AHB-Lite register file and
 the 256x256 SRAM for the inverse-correlation matrices).
 
-<img src="runs/images/spine_framing_array_route.png" alt="routed top" height="300"> <img src="runs/images/release_1_3_node_route.png" alt="routed node" height="300"> <img src="runs/images/release_1_3_node_eco_route.png" alt="routed ECO node" height="300">
+<img src="runs/images/area_goal_array_route.png" alt="routed top" height="300"> <img src="runs/images/release_1_3_node_route.png" alt="routed node" height="300"> <img src="runs/images/release_1_3_node_eco_route.png" alt="routed ECO node" height="300">
 
-The routed top after the spine's mend (left), and release 1.3's frozen node (middle) and ECO node (right).
+The routed top of commit 193aff4 (left), and release 1.3's frozen node (middle) and ECO node (right).
 
 ## Status
 
-**The top after the spine's mend is not signed off: it misses its cell area goal.** Commit 1e7b9c8 mends three
-faults of the spine's pilot framing and slot choice, and commit ae0cce8 bounds the register paths from `hclk` to
-`clk` by one `clk` period, as the plan states (design review F1 to F4). The top was laid out again on release 1.3's
-nodes, whose databases and late change are unchanged. With the release bars, both nodes give SIGNOFF PASS, and both
-top configurations give SIGNOFF FAIL on the goals check alone: the top's own cell area is 6,444.3 um2 against the
-goal of 6,378.2 um2 (release 1.2's area, set for release 1.3). Every other check of both top runs passed, as did flat
-timing, the flat clock checks and the view correlation of both assemblies, and `make handoff` built the views. The
-own cell count also misses its goal, with 155,630 cells as placed in the array against 155,000. Synthesis of the
-mended RTL keeps its medium-effort build, which its estimate rates 0.6% better than the high-effort one that release
-1.3 kept, and that build has 1,670 more cells, most of them in the unchanged gain engine (*Spine framing and the
-crossing bound* in `runs/`). The figures of the mended top come from the build of commit ae0cce8, whose record runs
-wrote the tops' rows of `runs/signoff.csv` in place of release 1.3's (which stay at commit d540aac). Because the own
-cell count fails, `make signoff` now stops before the sign-off runs; the runs above followed the own checks with
-`signoff run` for each configuration, the nodes first. Release 1.3 below remains the signed-off release.
+**The top after the spine's mend meets its goals again: all four configurations give SIGNOFF PASS with the release
+bars.** Commit 1e7b9c8 mends three faults of the spine's pilot framing and slot choice, and commit ae0cce8 bounds the
+register paths from `hclk` to `clk` by one `clk` period, as the plan states (design review F1 to F4). The top's first layout on that RTL missed its cell area goal
+(6,444.3 um2 against 6,378.2 um2) and its cell count goal, because synthesis kept its medium-effort build and redrew
+the unchanged gain engine with 1,670 more cells. Four commits bring it back under both goals on the same RTL,
+constraints, node views and floorplan (*The top's cell area goal* in `runs/`): synthesis builds the top's operators
+as release 1.3's own synthesis did, from that run's choices made again from commit d540aac (296e466, 379eca3); the
+top's hold repair may take the kit's delay cells (379eca3); the top's timing ECO runs in two rounds that keep the
+global route guides of the nets they do not change (27aac61); and a slew ECO swaps the driver of any pin that the
+second round's reroute left over its slew limit to the low-threshold cell of the same footprint, after which the
+final stage fails on any pin over its limits (193aff4). The nodes' databases and the late change are release 1.3's,
+and their sign-off runs on this build match their release 1.3 rows. Every figure of the top below comes from the
+build of commit 193aff4: its own checks (`make signoff-checks signoff-eco-checks`), record runs of both top
+configurations that wrote the tops' rows of `runs/signoff.csv` (commit 945f6a0, on the layout of 27aac61; the same
+runs on the layout of 193aff4 wrote the same rows), and the sign-off of all four configurations with the release
+bars.
 
-| Configuration | Mended top, commit ae0cce8 | Release 1.3 |
+| Configuration | Top of commit 193aff4 | Release 1.3 |
 |---|---|---|
 | frozen node (`signoff/ce_node.toml`) | SIGNOFF PASS, 29 checks (release 1.3's node) | SIGNOFF PASS, 29 checks |
-| frozen top (`signoff/ce_array.toml`) | SIGNOFF FAIL: goals (cell area) | SIGNOFF PASS, 30 checks |
+| frozen top (`signoff/ce_array.toml`) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
 | ECO node (`signoff/ce_node_eco.toml`) | SIGNOFF PASS, 30 checks (release 1.3's ECO node) | SIGNOFF PASS, 30 checks |
-| reassembled top with the ECO node (`signoff/ce_array_eco.toml`) | SIGNOFF FAIL: goals (cell area) | SIGNOFF PASS, 31 checks |
+| reassembled top with the ECO node (`signoff/ce_array_eco.toml`) | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks |
 
-| Figure of the top | Release 1.3 | Mended top |
+| Figure of the top | Release 1.3 | Top of commit 193aff4 |
 |---|---|---|
-| Setup at SS / hold at FF, top's sign-off | +39.8 / +6.1 ps | +26.9 / +8.8 ps |
-| Flat setup at SS / hold at FF, both assemblies | +29.2 / +7.5 ps | +25.1 / +5.9 ps |
-| Clock, flat at SS: insertion / skew across both levels / top's share | 452.6 / 93.1 / 203.8 ps | 458.2 / 93.5 / 214.2 ps |
-| Spine-to-node clock offset, SS / FF | +15.8 / +9.6 ps | +16.0 / +5.2 ps |
-| Chain hop into the southeast node, flat setup at SS: frozen / reassembled | +196.9 / +108.1 ps | +195.6 / +101.1 ps |
-| Earliest node input, flat at FF: frozen / reassembled | 55.4 / 56.3 ps | 50.7 / 51.6 ps |
-| Views against flat timing, most kinder / harsher: frozen / reassembled | 2.9 / 13.2, 0.6 / 13.2 ps | 2.9 / 13.0, 0.9 / 13.0 ps |
-| Worst register path from `hclk` to `clk`, top's sign-off at SS, against its bound | bound 2,000 ps | 634.9 ps of 941 ps to spare |
-| P memory: clock offset at SS / setup into it at SS / hold into it at FF | -53.1 / +172.7 / +29.9 ps | -59.0 / +130.5 / +36.5 ps |
-| Static IR drop: top / reassembled top | 1.384 / 1.385% | 1.586 / 1.586% |
-| Power on the workload at TT: top / reassembled top (goals 218.96, 219.07 mW) | 218.06 / 218.16 mW | 218.58 / 218.69 mW |
-| Top's own cell area (goal 6,378.2 um2) | 6,270.2 um2 | 6,444.3 um2, missed |
-| Top's own cells as placed / hold buffers of its own (goal 1,250) | 43,123 / 1,210 | 45,254 / 980 |
-| Cells as placed in the array (goal 155,000) | 153,499 | 155,630, missed |
-| Synthesized cells of the top | 33,128 | 34,798 |
+| Setup at SS / hold at FF, top's sign-off | +39.8 / +6.1 ps | +30.1 / +7.7 ps |
+| Flat setup at SS / hold at FF, both assemblies | +29.2 / +7.5 ps | +21.4 / +5.0 ps |
+| Clock, flat at SS: insertion / skew across both levels / top's share | 452.6 / 93.1 / 203.8 ps | 437.5 / 80.9 / 207.0 ps |
+| Spine-to-node clock offset, SS / FF | +15.8 / +9.6 ps | +3.6 / +1.2 ps |
+| Chain hop into the southeast node, flat setup at SS: frozen / reassembled | +196.9 / +108.1 ps | +192.5 / +103.7 ps |
+| Earliest node input, flat at FF: frozen / reassembled | 55.4 / 56.3 ps | 53.2 / 53.1 ps |
+| Views against flat timing, most kinder / harsher: frozen / reassembled | 2.9 / 13.2, 0.6 / 13.2 ps | 2.9 / 12.6, 0.7 / 12.6 ps |
+| Worst register path from `hclk` to `clk`, top's sign-off at SS, against its bound | bound 2,000 ps | 640.5 ps of 941 ps to spare |
+| P memory: clock offset at SS / setup into it at SS / hold into it at FF | -53.1 / +172.7 / +29.9 ps | -61.3 / +97.1 / +30.6 ps |
+| Static IR drop: top / reassembled top | 1.384 / 1.385% | 1.384 / 1.384% |
+| Power on the workload at TT: top / reassembled top (goals 218.96, 219.07 mW) | 218.06 / 218.16 mW | 218.28 / 218.38 mW |
+| Top's own cell area (goal 6,378.2 um2) | 6,270.2 um2 | 6,261.8 um2 |
+| Top's own cells as placed / hold buffers of its own (goal 1,250) | 43,123 / 1,210 | 43,280 / 384 |
+| Cells as placed in the array (goal 155,000) | 153,499 | 153,656 |
+| Synthesized cells of the top, sign-off's count | 33,128 | 33,263 |
+
+The flat clock figures, offsets, hops, input arrival and view correlation come from the own checks and `make
+ce_array-chain_hops`; the offset is the mean of the spine's registers' early and late clock arrival less the nodes'
+registers', from the flat clock check's sink tables. The P memory figures come from `make ce_array-probe
+PROBE=scripts/macro_clock.tcl` (`runs/sram_clock/area_goal_ce_array_6_final.tsv`).
 
 **Release 1.3 is commit d540aac.** `make signoff` on a clean clone of it, with an empty build folder and the release
 bars, gave SIGNOFF PASS in all four configurations, and the own checks passed; `make handoff` after it built the
@@ -113,33 +120,36 @@ node's worst setup path in both releases.
 Closed: specification, reference model, RTL at `LANES` = 2, the testbench with coverage and mutants at both levels for
 both designs, the bench assertions (`make bench_checks`), the proof that each lane loads from its own bank (`make
 lane_banks`), constraints by mode, the flow from RTL to GDS at both levels with the SRAM clock arrival planned and
-built at both, the node ECO as scripted stages, sign-off of all four configurations for release 1.3, flat timing with
+built at both, the node ECO as scripted stages, sign-off of all four configurations for release 1.3 and for the top of
+commit 193aff4, flat timing with
 its setup goal, flat clock insertion and skew and the node input arrival over both levels for both assemblies, the
 view correlation of both assemblies, the spine's framing faults F1 to F3 and the crossing bound F4 with the framing
 run's cuts, the four-state reset check, the scan shift checks, the SLVT share, generated power feed points checked in
-both top configurations, the cell and hold buffer counts with their goals in release 1.3, the hand-off views (`make
+both top configurations, the cell area, cell and hold buffer counts with their goals, the hand-off views (`make
 handoff`), the pin comparisons of the ECO node and of the 1.0, 1.1 and 1.2 nodes, and the release runs of 1.2 and 1.3.
 
-Open after the spine's mend:
+Open after the spine's mend and the area goal's layout:
 
-- the mended top misses two goals, so both top configurations fail sign-off on the goals check: its own cell area
-  is 6,444.3 um2 against 6,378.2 um2, and the array has 155,630 cells as placed against 155,000. A synthesis that
-  builds the operators as release 1.3's run did gave 33,268 cells, but its layout, made in a scratch folder, needed
-  2,641 hold buffers at the top and came to 6,448.5 um2, and was not taken. The hold buffers before the pilot input
-  and chain registers, a few hundred in every layout of the top, follow where the tree happens to put those
-  registers' clock, and no clock plan for them was made;
+- the spine's clock tree as the global router draws it departs from the tree stage's estimate (in the trials with
+  release 1.3's choices the spine's registers spread over 284 to 356 ps at FF, and the tree's upper nets took about
+  35% more capacitance than estimated); hold repair pays for the difference, now with 384 buffers of its own, most of
+  them delay cells before the pilot input and chain registers. No clock plan for those registers was made;
+- each round of the top's timing ECO still moves some wires of nets that it did not change; the second round repairs
+  the paths that the first round's moves made late (+7.0 ps after the first round, +21.4 ps after the second, in
+  the flow's timing), and the slew ECO mends a pin that the second round's moves left over its slew limit only by
+  swapping its driver to the low-threshold cell; a pin whose driver has none fails the final stage;
 - the framing run offers no beat while a stop is in progress, and it sees the beat that F2 stalled through wrong or
   missing rows, not through the timing of `pilot_ready`;
 - the latencies that *Interface* gives for the status bits, `running`, `core_reset`, `cmd_busy` and the command
   acknowledge are counted from the RTL's register and synchronizer stages and the crossing bound; no simulation
   measures them;
-- the top's static IR drop rose from 1.384% to 1.586% (limit 2.0%), and why was not examined.
+- the first layout of the mended top had a static IR drop of 1.586% (limit 2.0%), and why was not examined; the top
+  of commit 193aff4 has 1.384%, as release 1.3 has.
 
 Open, none of which fails a check:
 
-- the skew across both levels is 93.5 ps against the limit of 100 ps (93.1 ps in release 1.3), the thinnest margin
-  of the build: the basis banks are clocked about 40 ps ahead of the node's registers on purpose, and the latest sink
-  is a spine register;
+- the skew across both levels is 80.9 ps against the limit of 100 ps (93.1 ps in release 1.3): the basis banks are
+  clocked about 40 ps ahead of the node's registers on purpose, and the latest sink is a spine register;
 - the node views' setup constraints at the chain inputs read up to 8.4 ps short of the node's own timing on the 1.3
   tree, and a 5 ps setup guard band at the data inputs stands in; the cause in the view writer was not found. With it
   the views are at most 2.9 ps kinder and 13.2 ps harsher than flat timing;
@@ -165,13 +175,15 @@ Open, none of which fails a check:
   again with a larger repair margin; on the 1.1 frozen node its first run had missed three goals (plan, *Late change*);
 - the lane bank proof runs on the RTL of a named commit and is not part of `make ci`;
 - the late change's saturating adder takes part of the flat chain hop into the southeast node: the hop meets setup by
-  108.1 ps reassembled against 196.9 ps frozen;
+  103.7 ps reassembled against 192.5 ps frozen on the top of commit 193aff4 (1.3: 108.1 and 196.9 ps);
 - the sign-off's DRC runs on a drawn sample of windows (49 of the node's 242, 252 of the top's 1,260), and its RTL
-  comparison rests 393 of the node's and 714 of the top's compare points, in the multipliers, on random cycles.
+  comparison rests 393 of the node's and 714 of the top's compare points, in the multipliers, on random cycles (110
+  of the top's in the sign-off of commit 193aff4).
 
 ## Targets and results
 
-The table below gives releases 1.2 and 1.3; the mended top's figures are in the second table under *Status*.
+The table below gives releases 1.2 and 1.3; the figures of the top of commit 193aff4 are in the
+second table under *Status*.
 Every 1.3 figure comes from the build of the 1.3 record runs (commit 3f25612, the late change at e293718), their
 sign-off reports and the own checks, and the release run at d540aac gave SIGNOFF PASS against those records with
 byte-identical layouts (*Release 1.3* in `runs/`). Every 1.2 figure comes from the release run of release 1.2,
