@@ -121,9 +121,8 @@ register and its two arrivals.
 
 The numbers count from the clock edge at the clock port, so you must time these files with the clock propagated
 through the routed tree, which the files set. The written reasons for the exceptions are only in the committed
-constraints. From commit ae0cce8 the top's files bound the register paths from ``hclk`` to ``clk`` by one ``clk``
-period and the path from the ``hresetn`` port to its ``clk`` synchronizer by one ``hclk`` period (plan, *Clock-domain
-crossings*).
+constraints. The top's files bound the register paths from ``hclk`` to ``clk`` by one ``clk`` period and the path
+from the ``hresetn`` port to its ``clk`` synchronizer by one ``hclk`` period (plan, *Clock-domain crossings*).
 
 The script then reads the written file alone, with no such procedure loaded, and compares the setup and hold slack of every
 port with the original constraints. It fails on any difference above 0.01 ps, and on a file that still holds a

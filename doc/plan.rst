@@ -582,7 +582,8 @@ the previous projecting slot, or both.
      - 1
      - 0
      - when the next subband is neither held nor arriving, or has been arriving for 1023 cycles since the previous slot
-       start, or a stop is requested, so that the last projected subband never waits long for later pilots
+       start, or is held with the number of the subband that awaits its update, or a stop is requested, so that the
+       last projected subband never waits long for later pilots
    * - init
      - 0
      - 0
@@ -653,8 +654,8 @@ passed since the previous slot start and the backpressure hold allows it:
 - a projection slot for subband s when s's pilot region is held and no subband s of an earlier frame awaits its
   update,
 - a closing slot for the last projected subband when the next subband's region is not held and not filling, when
-  1023 cycles have passed since the previous slot start with that region still filling, when the next subband to
-  project has the number of the one that awaits its update, or when a stop is requested.
+  1023 cycles have passed since the previous slot start with that region still filling, when the next subband's
+  region is held and has the number of the one that awaits its update, or when a stop is requested.
 
 A subband whose beats are still arriving when a slot ends is therefore waited for. Its projection slot starts once its
 region is held and updates the previous subband, where closing the previous subband at once would give the late one
