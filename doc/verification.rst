@@ -51,6 +51,28 @@ Each run is chosen with ``+test=NAME``.
    * - ``init_running``
      - an init while running, with each reset swept over the command's handshake, the stop and the init slot
 
+A second testbench top, ``ce_array_port_tb``, runs the same harness around ``ce_array_port_bench``, which extends the
+bench class with two runs of port checks that the runs above leave out. The sign-off configurations of both top
+assemblies name it as an extra bench, so its runs count in the coverage and mutant checks that ``make ci`` runs
+(coverage at the frozen top, mutants at both tops), where a failing run fails the check. At a release the sign-off
+counts the design's own bench alone, so these runs don't bind there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - What it checks
+   * - ``slot_interval``
+     - two frames at the full pilot rate; node 0 must complete each update of the second frame exactly L = 208 cycles
+       after the one before it, 32 intervals in all, as the array updates one subband every L cycles in steady state
+       (section "Throughput and lanes" of the specification)
+   * - ``command_ack``
+     - an init command while the array runs, after which ``cmd_busy`` must not fall before ``initializing`` has risen
+       and fallen again; then rows held behind ``basis_ready``, a stop, a command while stopped and an enable, so that
+       the init waits for rows, and a second command during that wait, after which ``cmd_busy`` and ``initializing``
+       must both read 1 for 500 ns (*Interface*, "Command handshake")
+
 The project's own checks add the four-state reset check (no control output unknown after reset), the scan shift
 checks of every chain at both levels, and the internal assertions. The sign-off's testbench sees only the array's
 ports, so the assertions that need internal signals are bound into the RTL from ``tb/ce_array_checks.sv``, and
@@ -92,6 +114,15 @@ breaks a rule that only an internal assertion sees, and ``make bench_checks`` ca
 runs use its testbench alone. The others change nothing that the ports show or that the specification fixes. A mutant
 that kept region 21 from being marked as filling, so that the closing slot no longer waited for a subband still
 arriving, survived until the ``gaps`` run timed each update's first row.
+
+Two one-line changes outside the draw pass every run of ``ce_array_tb`` and are caught by ``ce_array_port_tb``. A slot
+one cycle longer than L (``slot_done`` from ``timer > length - 1``) stays within the ``gaps`` run's 24-cycle allowance
+on first rows, and the ``workload`` run prints ``subband_cycles`` without judging it; ``slot_interval`` fails on it
+with updates 209 cycles apart. An init command acknowledged before its init has run (the acknowledge condition of the
+stop inverted) shows only in ``STATUS`` while the handshake is open, where the ``handshake`` and ``init_running`` runs
+read it too early or after it has settled; ``command_ack`` fails on it with ``cmd_busy`` down 18 ns after the command
+while running and 18 ns after the second command while the init waits for rows. Each change was run with the RTL
+changed on that line alone, and both runs pass on the design as it stands.
 
 .. list-table::
    :header-rows: 1

@@ -77,6 +77,13 @@ gds = "build/eco/flow/ce_node/results/6_final.gds"
 lib = { slow = "$node_views/ce_node_slow.lib", typical = "$node_views/ce_node_typical.lib", fast = "$node_views/ce_node_fast.lib" }
 report = "build/signoff/ce_node_eco/report.json"
 
+# Port checks of the slot interval and the init command's acknowledge, on the patched testbench extended
+[[extra_bench]]
+top = "ce_array_port_tb"
+files = ["build/eco/src/model/ce_model.sv", "build/eco/src/tb/ce_stimulus.sv", "build/eco/src/tb/ce_array_if.sv",
+  "build/eco/src/tb/ce_bench.sv", "build/eco/src/tb/ce_port_bench.sv", "build/eco/src/tb/ce_array_port_tb.sv"]
+plusargs = ["+test=slot_interval", "+test=command_ack"]
+
 # Crossings between hclk and clk
 [[crossing]]
 scheme = "synchroniser"

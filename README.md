@@ -28,7 +28,7 @@ and their sign-off runs on this build match their release 1.3 rows. Every figure
 build of commit 193aff4: its own checks (`make signoff-checks signoff-eco-checks`), record runs of both top
 configurations that wrote the tops' rows of `runs/signoff.csv` (commit 945f6a0, on the layout of 27aac61; the same
 runs on the layout of 193aff4 wrote the same rows), and the sign-off of all four configurations with the release
-bars.
+bars. The port checks of `ce_array_port_tb`, added after it, change no RTL, constraint or layout.
 
 | Configuration | Top of commit 193aff4 | Release 1.3 |
 |---|---|---|
@@ -118,7 +118,8 @@ reads have ample time; the stage through the multiplier, which the requirements'
 node's worst setup path in both releases.
 
 Closed: specification, reference model, RTL at `LANES` = 2, the testbench with coverage and mutants at both levels for
-both designs, the bench assertions (`make bench_checks`), the proof that each lane loads from its own bank (`make
+both designs, the port checks of the slot interval and the init command's acknowledge (`ce_array_port_tb`, whose runs
+count in the coverage and mutant checks of both tops), the bench assertions (`make bench_checks`), the proof that each lane loads from its own bank (`make
 lane_banks`), constraints by mode, the flow from RTL to GDS at both levels with the SRAM clock arrival planned and
 built at both, the node ECO as scripted stages, sign-off of all four configurations for release 1.3 and for the top of
 commit 193aff4, flat timing with
@@ -148,6 +149,11 @@ Open after the spine's mend and the area goal's layout:
 
 Open, none of which fails a check:
 
+- the port checks of `ce_array_port_tb` bind only outside a release: they run as an extra bench, which the sign-off
+  counts in its coverage and mutant checks but not at a release, because the design's own testbench is held by the
+  sign-off's lock check and already has the twelve runs that the sign-off allows. A scheduler whose slots last one
+  cycle longer than L, and a run control that acknowledges an init command before its init, pass the design's own
+  testbench and fail these runs (*Verification* in `doc/`);
 - the skew across both levels is 80.9 ps against the limit of 100 ps (93.1 ps in release 1.3): the basis banks are
   clocked about 40 ps ahead of the node's registers on purpose, and the latest sink is a spine register;
 - the node views' setup constraints at the chain inputs read up to 8.4 ps short of the node's own timing on the 1.3
