@@ -54,8 +54,9 @@ Each run is chosen with ``+test=NAME``.
 A second testbench top, ``ce_array_port_tb``, runs the same harness around ``ce_array_port_bench``, which extends the
 bench class with two runs of port checks that the runs above leave out. The sign-off configurations of both top
 assemblies name it as an extra bench, so its runs count in the coverage and mutant checks that ``make ci`` runs
-(coverage at the frozen top, mutants at both tops), where a failing run fails the check. At a release the sign-off
-counts the design's own bench alone, so these runs don't bind there.
+(coverage at the frozen top, mutants at both tops), where a failing run fails the check. The sign-off's gate-level
+runs use the design's own bench alone, and so do its coverage and mutant checks at a release, so these runs don't bind
+there (*Port checks of the testbench* in ``runs/``).
 
 .. list-table::
    :header-rows: 1

@@ -763,3 +763,5 @@ cause and fix behind each decision:
 - *The top's cell area goal*: the synthesis with release 1.3's choices, the delay cells for hold repair, the ECO in
   two rounds and the slew ECO that bring the mended top under its goals, the trials that led there, and the sign-off
   runs.
+- *Port checks of the testbench*: the two one-line changes that the design's testbench passed, the extra bench that
+  catches them, where its runs count, and the sign-off of all four configurations after it.

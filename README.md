@@ -28,7 +28,9 @@ and their sign-off runs on this build match their release 1.3 rows. Every figure
 build of commit 193aff4: its own checks (`make signoff-checks signoff-eco-checks`), record runs of both top
 configurations that wrote the tops' rows of `runs/signoff.csv` (commit 945f6a0, on the layout of 27aac61; the same
 runs on the layout of 193aff4 wrote the same rows), and the sign-off of all four configurations with the release
-bars. The port checks of `ce_array_port_tb`, added after it, change no RTL, constraint or layout.
+bars. The port checks of `ce_array_port_tb`, added after it, change no RTL, constraint or layout; on the build of
+commit c34c7d5, which adds them, all four configurations again give SIGNOFF PASS with the release bars and the same
+figures (*Port checks of the testbench* in `runs/`).
 
 | Configuration | Top of commit 193aff4 | Release 1.3 |
 |---|---|---|
@@ -150,10 +152,10 @@ Open after the spine's mend and the area goal's layout:
 Open, none of which fails a check:
 
 - the port checks of `ce_array_port_tb` bind only outside a release: they run as an extra bench, which the sign-off
-  counts in its coverage and mutant checks but not at a release, because the design's own testbench is held by the
-  sign-off's lock check and already has the twelve runs that the sign-off allows. A scheduler whose slots last one
-  cycle longer than L, and a run control that acknowledges an init command before its init, pass the design's own
-  testbench and fail these runs (*Verification* in `doc/`);
+  counts in its coverage and mutant checks but not at a release nor in its gate-level runs, because the design's own
+  testbench is held by the sign-off's lock check and already has the twelve runs that the sign-off allows. A scheduler
+  whose slots last one cycle longer than L, and a run control that acknowledges an init command before its init, pass
+  the design's own testbench and fail these runs (*Verification* in `doc/`);
 - the skew across both levels is 80.9 ps against the limit of 100 ps (93.1 ps in release 1.3): the basis banks are
   clocked about 40 ps ahead of the node's registers on purpose, and the latest sink is a spine register;
 - the node views' setup constraints at the chain inputs read up to 8.4 ps short of the node's own timing on the 1.3
